@@ -1,0 +1,466 @@
+========================================
+Cowberry-SF fabric plane: specification
+========================================
+
+The fabric plane is an eight-port multicast cell switch. Cells of 32 bytes enter
+each port as four 64-bit beats, cross a five-stage multicast Balanced Gamma
+network and leave each destination port as four beats. A switch ASIC carries 16
+planes, and the ingress and egress logic outside the plane stripes and
+resequences cells across them. The network follows *Architecture and
+Performance Analysis of the Multicast Balanced Gamma Switch for Broadband
+Communications* (Li, Venkatesan and Heys), sections II.C and II.D and Table I.
+
+The plane is built as two levels. ``port_tile`` holds one port's queues and is
+hardened once and placed eight times. ``fabric_plane`` is the top level, which
+we call the spine: it holds the network, the pipeline stations on the long
+buses, the slot timer, the reset distribution and the AHB-Lite slave.
+
+Everything runs on one clock, ``clk``, at 1.125 GHz (0.888 ns) at the SS corner
+(0.63 V, 100 C) in ASAP7.
+
+Sizes
+=====
+
+All sizes are in ``fabric_pkg``.
+
+================================  =========  ==========================================
+Name                              Value      Meaning
+================================  =========  ==========================================
+``PORTS``                         8          ports, numbered ``d2 d1 d0``
+``ACCEPT_LANES``                  4          cells accepted per output port per slot
+``SLOT_CYCLES``                   18         cycles in a slot
+``BEATS_PER_CELL``                4          64-bit beats in a cell
+``PAYLOAD_FLITS``                 16         16-bit payload flits in a cell
+``INPUT_CELLS``                   128        input queue depth
+``OUTPUT_BANKS``, ``BANK_CELLS``  4, 64      output queue banks and cells per bank
+``GROUPS``                        64         multicast groups per port
+``STATIONS_TO_SPINE``             1          stations on each tile-to-spine bus
+``STATIONS_TO_TILE``              1          stations on each spine-to-tile bus
+``CONFIG_STATIONS``               2          stations on the config bus, each way
+``RESET_PIPE_DEPTH``              3          reset pipeline registers after the synchronizer
+================================  =========  ==========================================
+
+The slot
+========
+
+The plane works in slots of 18 cycles. Each tile may offer its head-of-line
+cell to the network once per slot, so a port takes at most one cell per slot
+in, which is 256 bits in 15.984 ns or 16.016 Gb/s. Each port can receive up to
+``ACCEPT_LANES`` cells per slot out.
+
+A cell crosses the network in three phases, as in the reference (section
+II.D). Phases of successive cells overlap, so each network element holds two
+sets of settings: the ones being reserved and the ones carrying payload.
+
+1. Reservation. The tile sends the head cell's tag (remaining destination mask
+   and priority) into the network. Each element splits the mask, copies the tag
+   where the mask has destinations on both sides, ranks competing tags and
+   records which input owns each of its outputs.
+2. Acknowledgment. The last stage knows which copies reached a free lane. The
+   delivered destinations travel back through the owners recorded in every
+   element to the source tile, which clears them from the head cell's mask.
+   Undelivered copies stay for the next slot.
+3. Payload. In the next slot the tile sends the cell once, as one header flit
+   and 16 payload flits, over the paths that the reservation set up. Elements
+   copy the flits where the tag was copied. An idle cycle ends each payload
+   slot, in which every element takes on its next settings.
+
+Tile pin schedule
+-----------------
+
+Every tile-level timing is given at the tile's pins, as a phase counted from
+the cycle in which ``slot_start`` is high at the tile pin (phase 0). All tiles
+see ``slot_start`` in the same cycle. Every tile output is driven from a
+register, and every tile input is registered before use, unless the
+interface document says otherwise.
+
+=====================  =======  ================================================
+Signal (tile pin)      Phase    Meaning
+=====================  =======  ================================================
+``slot_start``         0        one cycle high every 18 cycles
+``reserve_*``          2        tag of reservation k, one cycle
+``lane_ready``         8        value used by stage S4 for reservation k
+``acknowledge_*``      14       delivered copies of reservation k, one cycle
+``uplink_data``        0 to 17  payload of reservation k in slot k+1: header at
+                                phase 0, payload flits at 1 to 16, zero at 17
+``lane_data``          7 to 6   payload arriving in slot k+1: header at phase 7,
+                                flits at phases 8 to 23 (5 of slot k+2), zero
+                                at phase 6
+=====================  =======  ================================================
+
+A header flit has bit 15 set and carries the egress label in bits 9:0. Bits
+14:10 are zero. A zero flit on a lane in
+the header cycle means that no cell arrives on that lane in this slot. Payload
+flit ``4b + f + 1`` (``f`` from 0 to 3) carries bits ``16f+15:16f`` of beat
+``b``.
+
+Reservation round trip
+----------------------
+
+The round trip runs from the tag in the tile's output register to the
+acknowledgment in the tile's acknowledgment register. Counted at 0 when the tag
+is at the tile pin:
+
+=====  ==========================================================
+Cycle  Register that holds the tag or acknowledgment
+=====  ==========================================================
+0      tile output register (tile pin, phase 2)
+1      station in the spine band
+2      network input register
+3      S1 output register (S0 and S1 routed in one cycle)
+4, 5   S2 rank register, S2 assignment register
+6, 7   S3 rank register, S3 assignment register
+8, 9   S4 rank register, S4 assignment register
+10     acknowledgment register between S4 and S2
+11     acknowledgment register at the network input
+12     station in the spine band (tile pin, phase 14)
+13     tile acknowledgment register (phase 15)
+=====  ==========================================================
+
+The round trip is 13 cycles against the specification's 18. The next tag
+leaves at phase 2 of the next slot, 18 cycles after the last one, and depends
+on the acknowledgment, so the loop is what binds: 13 cycles, one cycle to form
+the new remaining mask (phase 16) and the tag's output register leave 3 cycles
+to spare. S4 reads ``lane_ready`` in its assignment cycle (9) from a register
+fed through the station, so the pin value at cycle 6 (phase 8) counts.
+
+Payload path
+------------
+
+The payload latency runs from the input queue read of a cell's first beat to
+the output queue write of that beat. With beat 0 read at phase 16 of slot k:
+
+====================================================  ======
+Step                                                  Cycles
+====================================================  ======
+SRAM read and read register (beat 0 held at phase 0)  2
+serializer: first payload flit at the pin (phase 1)   1
+station                                               1
+network input register                                1
+S1, S2, S3, S4 output registers                       4
+station (lane pin, phase 8)                           1
+lane input register                                   1
+four flits into a word (word register at phase 13)    4
+output queue write (phase 14)                         1
+total                                                 16
+====================================================  ======
+
+The target is 17. The count is the same for every port pair, because every
+path crosses all five stages and every bus has the same number of stations.
+The output queue writes every word in a fixed cycle, with priority over egress
+reads, so the latency never depends on load (see the output queue schedule).
+
+Network
+=======
+
+Five stages of eight elements. S0 elements are 1x2, S1 elements 2x4 and S2 to
+S4 elements 4x4. Element and port numbers are written in binary, ``a b c``.
+An element's outputs are numbered as in the reference: 0 up regular, 1 up
+alternate, 2 down regular, 3 down alternate. The up side carries destinations
+whose split bit is 0.
+
+Wiring
+------
+
+- Port ``i`` drives S0 element ``i``.
+- S0 element ``i``: up to S1 element ``i`` input 0, down to S1 element
+  ``(i+4) mod 8`` input 1.
+- S1 element ``k``: outputs 0 and 1 to S2 element ``k`` inputs 0 and 1,
+  outputs 2 and 3 to S2 element ``(k+4) mod 8`` inputs 2 and 3.
+- S2 element ``a b c``: output 0 to S3 ``0 b c``, 1 to S3 ``0 !b c``,
+  2 to S3 ``1 b c``, 3 to S3 ``1 !b c``.
+- S3 element ``x b c``: output 0 to S4 ``x 0 c``, 1 to S4 ``x 0 !c``,
+  2 to S4 ``x 1 c``, 3 to S4 ``x 1 !c``.
+- S4 element ``x y z``: outputs 0 and 1 to port ``x y 0`` lanes ``z`` and
+  ``2+z``, outputs 2 and 3 to port ``x y 1`` lanes ``z`` and ``2+z``.
+
+S3 and S4 inputs are numbered with the two regular links first and the two
+alternates after, each pair in order of the sending element's number. So S3
+``x b c`` takes input 0 from S2 ``0 b c``, 1 from S2 ``1 b c``, 2 from
+S2 ``0 !b c`` and 3 from S2 ``1 !b c``. S4 ``x y z`` takes input 0 from S3
+``x 0 z``, 1 from S3 ``x 1 z``, 2 from S3 ``x 0 !z`` and 3 from S3 ``x 1 !z``.
+
+Split bits and tag width
+------------------------
+
+=====  =========  ======================================  ============
+Stage  Split bit  Destinations a tag can still carry      Mask bits
+=====  =========  ======================================  ============
+S0     d2         all ports                               8
+S1     d1         ports with the d2 of the input          4
+S2     d2         ports with the d1 of the input          4
+S3     d1         one d2 and one d1                       2 (and d1)
+S4     d0         one d2 and one d1                       2
+=====  =========  ======================================  ============
+
+Each element carries only the mask bits that its stage can still split, and
+the acknowledgment narrows in the same way on its way back. A tag also carries
+its 3-bit priority through every stage.
+
+Element rules
+-------------
+
+For each input that holds a tag, the element splits the mask by its split
+bit. The part with bit 0 wants the up side and the part with bit 1 wants the
+down side. A tag with destinations on both sides wants both, and is copied if
+both are granted.
+
+S0 and S1 never block. S0 routes its one input to up, down or both. In S1,
+input 0 takes the regular link of each side that it wants and input 1 takes
+the regular link of a side that input 0 does not want, else the alternate.
+
+S2, S3 and S4 rank the inputs that hold a tag, higher priority first. Ties are
+broken in input order starting at the rotation ``r`` of that stage, that is
+inputs ``r, r+1, r+2, r+3`` (mod 4). Then for each side separately, the ranked
+tags that want that side take its free links in order, the regular link first
+and the alternate second. The rest are blocked on that side.
+
+The rotation of each stage is a separate digit of one 6-bit slot counter, so
+that every combination of stage orders occurs once in 64 slots: S2 uses bits
+1:0, S3 bits 3:2 and S4 bits 5:4. The counter advances by one every slot and
+starts at 0 after reset.
+
+At S4, a lane at or above ``ACCEPT_LANES`` does not exist, and a lane whose
+``lane_ready`` bit was low at phase 8 counts as taken. A ranked tag then takes
+the next free link of its side.
+
+Acknowledgment
+--------------
+
+A copy is delivered when an S4 output is granted to it. The delivered mask of
+an S4 output is that port's bit. The acknowledgment of an element input is the
+OR of the delivered masks of the outputs that it owns, and the delivered mask
+of an element output is the acknowledgment of the element input that it
+feeds. The tile receives the OR over its tag's copies as
+``acknowledge_mask[7:0]`` with ``acknowledge_valid`` high. A tag that was not
+sent gives ``acknowledge_valid`` low. A tag that was wholly blocked gives
+``acknowledge_valid`` high with a zero mask.
+
+Payload crossbar
+----------------
+
+Each element output carries the flit of the input that owns it, or zero when
+no input owns it. Ownership comes from the reservation before, taken on in
+each stage's idle cycle, so a copy that was blocked at some stage carries its
+payload up to that stage and no further.
+
+Properties
+----------
+
+Two properties are proved in the reference model by exhaustive sweep and must
+hold at every ``ACCEPT_LANES`` from 2 to 4:
+
+- Reach: a tag with mask ``m`` that meets no other tag is delivered to exactly
+  the ports in ``m``, for all 255 non-zero masks from every input.
+- Permutations: when each of the eight inputs sends one unicast tag and the
+  destinations form a permutation, every tag is delivered in one slot, for all
+  40,320 permutations and all 64 rotation values.
+
+A third property is checked by simulation in the reference model: when every
+input holds cells of equal priority for one port, every input is served within
+64 slots.
+
+Port tile
+=========
+
+Ingress and input queue
+-----------------------
+
+``ingress_port`` accepts beats with ``ingress_valid`` and ``ingress_ready``
+both high. The first beat after reset, and every fourth beat after it, is a
+cell's first beat, and ``ingress_group`` is sampled with it. A cell takes a
+free input queue entry at its first beat. The tile lowers ``ingress_ready``
+while no entry is free for a new cell, and in any cycle in which the input
+queue bank that the next beat would use is being read for payload.
+
+The input queue holds 128 cells in two 256x64 SRAMs. Beat ``b`` of the cell in
+entry ``e`` is in bank ``b[0]`` at address ``{e, b[1]}``. Each cell's group
+is kept in registers. Entries are taken and freed in order, so the queue is a
+ring.
+
+==========  ================================================
+Phase       Input queue bank access
+==========  ================================================
+16          payload read, beat 0 (bank 0)
+2           payload read, beat 1 (bank 1)
+6           payload read, beat 2 (bank 0)
+10          payload read, beat 3 (bank 1)
+other       ingress writes
+==========  ================================================
+
+Head of line
+------------
+
+The head cell is the oldest cell whose mask is not yet empty. When a cell
+reaches the head, its group entry is taken from the group table: mask,
+priority and label. The remaining mask starts as the group's mask. A cell
+whose group has an empty mask is dropped at the head and counted, and its
+entry is freed.
+
+In each slot the head cell's tag leaves at phase 2 with the remaining mask
+and the priority. The acknowledgment at phase 14 is registered at phase 15,
+and its mask is cleared from the remaining mask. When the acknowledgment mask
+is not zero, the cell's payload is read from phase 16 and sent in the next
+slot, with its label in the header. When the remaining mask becomes empty the
+next cell takes the head, and its tag leaves at phase 2 of the next slot. A
+tag never carries a destination that was acknowledged before.
+
+The group entry of the cell after the head is read ahead, so that a completed
+cell costs no slot. A table write completed before a cell reaches the head
+applies to that cell: a config write to the group of the prefetched entry
+replaces the prefetched fields in the cycle of the write, and a prefetch read
+that is in flight during such a write is taken from the written value. The
+cell at the head keeps the entry that it took.
+
+An input queue entry is freed after the last payload beat of its cell is read
+for the last time, which may be a slot after its mask became empty.
+
+Output queue
+------------
+
+The output queue holds 256 cells in four 256x64 SRAM banks of 64 cells each.
+Each of the ``ACCEPT_LANES`` lane receivers turns 16-bit flits back into
+64-bit words and writes them to its bank. With four lanes, lane ``L`` writes
+bank ``L``. With fewer lanes, the cells of one slot go to consecutive banks in
+lane order, starting at the bank after the last one used, so every bank is
+used.
+
+A lane receiver writes the four words of a cell at phases 14, 0, 4 and 8
+(words 0 to 3), in the cycle after each word is complete. Writes have priority
+over reads and all lanes write in the same cycles, so a bank is written in at
+most four cycles of a slot and read in the other fourteen.
+
+The queue's order is slot order, and lane order within a slot. A small order
+queue of bank numbers (256 entries) records it, taking up to four entries in
+one cycle. Labels are kept in registers beside each bank.
+
+Egress reads ahead. Each bank has an egress buffer of four words (one cell),
+filled in order from that bank in cycles in which the bank is not written. The
+egress port takes words from the buffer of the bank at the head of the order
+queue, so a write cycle never stalls egress while the buffer holds words. The
+egress port sends 16 words per slot when four lanes deliver every slot, as
+long as ``egress_ready`` is high.
+
+A bank's cell is taken when its header arrives and freed when its last word
+has been read into the egress buffer. ``lane_ready[L]`` is high when the bank
+that lane ``L`` writes next has at least ``LANE_READY_MIN_FREE`` (2) free
+cells. The value at phase 8 governs one grant, and that grant's header arrives
+at phase 8 of the next slot, after the next phase-8 sample. So at most one
+earlier grant is not yet counted at any sample, and a granted copy always
+finds room. With fewer than four lanes, every bank must have two free cells.
+
+Group table and config target
+-----------------------------
+
+The group table is a 64x21 SRAM: bits 7:0 mask, 10:8 priority and 20:11
+label. It is read for the head of line and read or written over the config
+bus. Head reads have priority, and a config access waits for a free cycle.
+
+Per-port counters (32 bits, wrapping):
+
+=======  ==================================================================
+Word     Counter
+=======  ==================================================================
+0x40     cells accepted at ingress
+0x41     cells sent at egress
+0x42     cells dropped at the head for an empty mask
+0x43     slots in which the head cell's tag was sent and wholly blocked
+=======  ==================================================================
+
+A config write to a counter clears it.
+
+Spine
+=====
+
+Slot timer
+----------
+
+``slot_timer`` counts phases 0 to 17 and drives ``slot_start`` so that it is
+high at every tile pin at phase 0, through the same stations as the other
+spine-to-tile buses. It also holds the 6-bit rotation counter. Both start
+from zero when the spine leaves reset, and the first ``slot_start`` reaches
+the tiles within 18 cycles of that.
+
+Stations
+--------
+
+``bus_station`` is a plain pipeline register with no enable. Every bus of one
+kind has the same number of stations on every copy, so all ports keep equal
+counts. The bus plan lists them.
+
+AHB-Lite slave and config bus
+-----------------------------
+
+The slave takes word accesses (``hsize`` = 2, ``haddr[1:0]`` = 0). Address bits
+12:10 select the port and bits 9:2 the tile's config word. Bits 15:13 must be
+zero.
+
+============  ==========  =================================================
+Word          Access      Contents
+============  ==========  =================================================
+0x00 - 0x3F   read/write  group entry: 7:0 mask, 10:8 priority, 20:11 label
+0x40 - 0x43   read/clear  counters
+other         none        ERROR response
+============  ==========  =================================================
+
+Other sizes, misaligned addresses and addresses with bits 15:13 set also get
+an ERROR response. IDLE and BUSY transfers get a zero-wait OKAY.
+
+Each access is sent to its tile as one ``config_valid`` pulse with address,
+direction and write data, through the config stations, and the slave holds
+``hreadyout`` low until the tile answers with one ``config_read_valid``
+pulse. The tile answers a write too, after the write is done. The slave
+completes a write only when this confirmation arrives, so no posted write can
+be lost. Only one access is outstanding at a time.
+
+Reset
+=====
+
+``rst_n`` is asynchronous and active low. It enters a two-flop reset
+synchronizer at the west edge. The synchronizer output resets the AHB front
+end (address capture, ``hreadyout``, ``hresp``) directly, and passes three
+pipeline registers of equal depth to the rest of the spine and to every tile,
+so all tiles enter and leave reset in the same cycle, three cycles after the
+front end. Every flop other than the synchronizer's has a synchronous reset.
+
+Tiles in reset
+--------------
+
+A tile is in reset while its ``rst_n`` input is low. In those cycles:
+
+- ``ingress_ready`` and ``egress_valid`` are low, from the very cycle in which
+  the tile's reset input falls (the output registers are gated with it);
+- ``ingress_reset`` and ``egress_reset`` are high (the same cycles exactly);
+- every partly received or partly sent cell is dropped.
+
+The stream neighbours clear their beat counts and discard any partial cell
+while ``ingress<p>_reset`` or ``egress<p>_reset`` is high, and restart at a
+cell's first beat. A plane reset therefore never shifts the cell framing.
+
+The AHB front end in reset
+--------------------------
+
+The front end's address capture and pending flag follow ``hready`` through
+reset: an address phase to the slave while the front end is in reset is
+captured and marked pending, ``hreadyout`` is held low for it, and it is
+performed after the front end leaves reset. An access whose request had
+already been sent to a tile when the front end entered reset is answered with
+an ERROR response after release, because the tile's answer was lost in the
+tile's own reset. While any tile is in reset, the slave holds a pending access
+with wait states and sends nothing to the tiles.
+
+Modes and clocks
+================
+
+======  ===========  ========  =============================================
+Mode    Name         Period    Case analysis
+======  ===========  ========  =============================================
+func    functional   0.888 ns  ``scan_en`` = 0
+shift   scan shift   10 ns     none; ``scan_en`` is timed from its port
+======  ===========  ========  =============================================
+
+Uncertainty is 27 ps for setup and 8 ps for hold in both modes. Setup is
+signed off at SS and hold at SS and FF. Each tile has two scan chains. The top
+has 16 chains, each a spine segment followed by one tile chain. Clock gates
+take ``scan_en`` as their test enable. Every SRAM's clock is gated off in
+cycles in which it is not accessed.
