@@ -1,6 +1,6 @@
-=====================
+======================
 Fabric plane interface
-=====================
+======================
 
 Top level: ``fabric_plane``
 ===========================
@@ -77,3 +77,191 @@ Port                       Dir    Width   Meaning
 ``config_read_valid``      out    1       answer to a request, one cycle
 ``config_read_data``       out    32      read data, zero for a write
 =========================  =====  ======  =============================================
+
+``ingress_ready`` and ``egress_valid`` come from registers gated with
+``rst_n``, and ``ingress_reset`` and ``egress_reset`` are the inverse of
+``rst_n``. These four are the tile outputs that do not come straight from a
+register, and each has a path from the ``rst_n`` pin.
+
+Cell streams
+============
+
+Both streams move 64-bit beats, four to a cell. A beat is taken in a cycle in
+which ``valid`` and ``ready`` are both high. The source may raise and lower
+``valid`` in any cycle, and gaps may fall between the beats of one cell on
+either stream. Neither stream carries a first-beat mark. The first beat taken
+after a tile leaves reset, and every fourth beat after it, starts a cell, so
+both neighbours count beats from the end of the tile's reset.
+
+Ingress
+-------
+
+``ingress<p>_group`` is sampled with a cell's first beat and ignored with the
+other three. The tile holds ``ingress<p>_ready`` low while no input queue entry
+is free for a new cell and in up to four cycles per slot in which the next beat
+would meet a payload read of its bank, so it keeps at least 14 of every 18
+cycles while it has room. The cell is counted as accepted when its fourth beat
+is taken.
+
+Egress
+------
+
+A cell leaves as four beats with its label on every beat. The label is the one
+in the group entry that the cell took at the head of its input. Once
+``egress<p>_valid`` is high, the beat and label stay unchanged until the beat
+is taken, unless the tile enters reset. The plane may hold ``egress<p>_valid``
+low between the beats of one cell. The cell is counted as sent when its fourth
+beat is taken.
+
+Cells from one input to one port leave in the order in which they entered.
+Cells that arrive at a port in the same slot leave in lane order, and the order
+between cells of different inputs is otherwise free.
+
+Stream reset
+------------
+
+``ingress<p>_reset`` and ``egress<p>_reset`` are high exactly while tile ``p``
+is in reset, and ``ingress<p>_ready`` and ``egress<p>_valid`` are low in the
+same cycles. Tile reset follows ``rst_n`` by the synchronizer and the reset
+pipeline, a few cycles, so the neighbours must use these outputs and not count
+from ``rst_n``. While ``ingress<p>_reset`` is high the source clears its beat
+count and drops what it has sent of a partial cell. It may keep ``valid`` high,
+since no beat is taken. While ``egress<p>_reset`` is high the sink clears its
+beat count and discards any partial cell that it holds. After the reset ends
+both neighbours start at a cell's first beat.
+
+A tile in reset drops every cell that it holds, whole or partial. Its group
+table keeps its contents.
+
+AHB-Lite slave
+==============
+
+The plane is an AHB-Lite slave on ``clk`` with one access in progress at a
+time. ``ahb_hsel`` is decoded outside the plane. An address phase is taken when
+``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high.
+
+Address map
+-----------
+
+Address bits 12:10 select the port and bits 9:2 the word in that port, so the
+byte address of word ``w`` of port ``p`` is ``0x400*p + 4*w``. For example,
+group 5 of port 6 is at 0x1814 and the accepted-cells counter of port 3 is at
+0x0D00.
+
+=============  ===========  ==========  ==========  =====================================
+Word           Byte offset  Access      Reset       Contents
+=============  ===========  ==========  ==========  =====================================
+0x00 - 0x3F    0x000-0x0FC  read/write  not reset   group entry: 7:0 mask, 10:8 priority,
+                                                    20:11 label, 31:21 zero
+0x40           0x100        read/clear  0           cells accepted at ingress
+0x41           0x104        read/clear  0           cells sent at egress
+0x42           0x108        read/clear  0           cells dropped at the head for an
+                                                    empty mask
+0x43           0x10C        read/clear  0           slots in which the head cell's tag
+                                                    was sent and wholly blocked
+0x44 - 0xFF    0x110-0x3FC  none        \-          ERROR response
+=============  ===========  ==========  ==========  =====================================
+
+A write to a group entry ignores bits 31:21 and a read returns them as zero. A
+write to a counter clears it whatever the data. Counters are 32 bits and wrap.
+
+A group entry is an SRAM word and holds whatever the SRAM came up with until it
+is written, so software must write every group of every port before any cell
+uses it. An entry with an empty mask makes its cells drop at the head, where
+they are counted in word 0x42.
+
+Responses
+---------
+
+==========================================  ========================================
+Access                                      Response
+==========================================  ========================================
+IDLE or BUSY                                OKAY with no wait state
+word access to a group or counter           OKAY after wait states, read data in the
+                                            last cycle
+``hsize`` other than 2, ``haddr[1:0]``      ERROR
+not zero, ``haddr[15:13]`` not zero, or
+word 0x44 to 0xFF
+access cut by a reset of the front end      ERROR after the reset
+after its request went to the tile
+==========================================  ========================================
+
+An ERROR takes two cycles, ``hreadyout`` low and then high, with ``hresp``
+high in both. A good access is sent to its tile and completes only when the
+tile answers, a write too, so an OKAY for a write means that the write has been
+done. Without contention an access takes about ten cycles. A group access can
+wait for the table port in addition (see below), so the master must accept any
+number of wait states.
+
+Reset of the front end
+----------------------
+
+The AHB front end takes its reset straight from the synchronizer, so it enters
+and leaves reset ``RESET_PIPE_DEPTH`` (3) cycles before the tiles. Its address
+capture keeps working in reset:
+
+- While nothing is pending, ``hreadyout`` is high and ``hresp`` low in reset.
+- An address phase taken while the front end is in reset is kept, and its data
+  phase has wait states. It is performed once the tiles have left reset and
+  then completes as usual, with OKAY or ERROR.
+- The front end sends nothing to the tiles from the cycle in which it enters
+  reset until the tiles leave reset.
+- An access whose request had gone to a tile when the front end entered reset
+  ends with ERROR after the reset. A write may or may not have been done, so
+  software reads the entry back.
+
+An access in the first cycle after the front end leaves reset is kept with wait
+states until the tiles leave reset three cycles later, and is then performed.
+
+Collisions
+==========
+
+Wherever two requests can meet on one address or resource, the outcome is
+fixed as below, or the order is stated to be free.
+
+======================================  ====================================================
+Case                                    Outcome
+======================================  ====================================================
+AHB write to a group entry and the      The head of line reads first and the write takes
+head of line reading that entry in the  the next free cycle. A cell takes the entry as it
+same cycle                              stands in the cycle in which the cell reaches the
+                                        head. A write that lands in that very cycle may or
+                                        may not apply to it.
+AHB write to the group of the           The prefetched entry is replaced in the cycle of the
+prefetched entry, or of a prefetch      write, and a prefetch read in flight takes the
+read in flight                          written value. The cell sees the table as it stands
+                                        when it reaches the head.
+AHB write to the group of the head      The head cell keeps the entry that it took (mask,
+cell                                    priority and label) until its mask is empty. Cells
+                                        behind it take the new entry.
+Cell reaching the head while an AHB     At the top pins the order is free: the cell may take
+write to its group is outstanding       either entry.
+AHB read of a group entry               The read returns the table in the cycle of the read,
+                                        after any head read in that cycle.
+Copies of two inputs wanting one link   Higher priority first. At equal priority, inputs in
+or lane                                 the order ``r, r+1, r+2, r+3`` (mod 4) from the
+                                        stage's rotation digit ``r``. The loser is blocked
+                                        this slot and its tile offers it again next slot.
+Two cells reaching one port in a slot   Written to the banks in lane order, and leave in
+                                        that order.
+AHB access to a tile in reset           Held with wait states until the tiles leave reset,
+                                        then performed.
+Reset in mid-cell on ingress            The tile drops the partial cell. The source drops
+                                        its remainder and restarts at a first beat when
+                                        ``ingress<p>_reset`` falls.
+Reset in mid-cell on egress             The plane drops the rest of the cell. The sink
+                                        discards what it holds and restarts at a first beat
+                                        when ``egress<p>_reset`` falls.
+Counter clear and counter event in the  Both take effect: the counter becomes 1, so no event
+same cycle                              is lost.
+Counter read and counter event in the   The read returns the value before the event.
+same cycle
+Egress backpressure while four lanes    Lane writes go on at their fixed phases. When a bank
+deliver                                 that a lane writes next has fewer than two free
+                                        cells, ``lane_ready`` falls and S4 treats the lane
+                                        as taken, so copies for the port are blocked and
+                                        offered again. No cell is lost and order is kept.
+                                        A multicast head cell delivers its other copies and
+                                        stays at the head until this port takes its copy,
+                                        and the cells behind it wait.
+======================================  ====================================================

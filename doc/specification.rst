@@ -48,6 +48,12 @@ cell to the network once per slot, so a port takes at most one cell per slot
 in, which is 256 bits in 15.984 ns or 16.016 Gb/s. Each port can receive up to
 ``ACCEPT_LANES`` cells per slot out.
 
+The slot length comes from the 16-bit links. A cell crosses a link as one
+header flit and 16 payload flits, and every element needs one cycle without a
+flit to take on new settings, so a link is busy for 17 cycles of every 18. A
+17-cycle slot would have to change settings under a live flit, and a wider link
+would double the spine's payload registers and crossbars.
+
 A cell crosses the network in three phases, as in the reference (section
 II.D). Phases of successive cells overlap, so each network element holds two
 sets of settings: the ones being reserved and the ones carrying payload.
@@ -123,6 +129,11 @@ on the acknowledgment, so the loop is what binds: 13 cycles, one cycle to form
 the new remaining mask (phase 16) and the tag's output register leave 3 cycles
 to spare. S4 reads ``lane_ready`` in its assignment cycle (9) from a register
 fed through the station, so the pin value at cycle 6 (phase 8) counts.
+
+Each bus has one station each way, in the spine band right below the tile's
+network pins. The long hop, at most about 330 um for the end tiles, is then
+always between that station and a register at mid-strip, and the hops at both
+ends stay short. The bus plan gives every route.
 
 Payload path
 ------------
@@ -260,6 +271,104 @@ A third property is checked by simulation in the reference model: when every
 input holds cells of equal priority for one port, every input is served within
 64 slots.
 
+Both of the first two are also proved below, with every ``lane_ready`` bit
+high. The sweeps check the proofs and the wiring tables against each other.
+
+What a link can carry
+~~~~~~~~~~~~~~~~~~~~~
+
+We write a source port as ``a b c`` and a destination as ``d2 d1 d0``. A split
+hands each side only the destinations whose split bit matches that side, so
+every link can only ever carry a fixed set of destinations:
+
+======================================  ===========================================
+Link                                    Destinations it can carry
+======================================  ===========================================
+S0 input                                all eight
+S1 input 0, input 1                     d2 = 0, d2 = 1
+S2 ``a b c`` inputs 0 and 1, 2 and 3    d1 = 0, d1 = 1, and one d2 per tag
+S3 ``x b c`` inputs                     d2 = x, and one d1 per tag
+S4 ``x y z`` inputs                     ports ``x y 0`` and ``x y 1``
+S4 ``x y z`` outputs 0 and 1, 2 and 3   port ``x y 0``, port ``x y 1``
+======================================  ===========================================
+
+Each row follows from the row above, the split bit between them and the
+wiring. For example, the up side of S2 carries d2 = 0 and leads to S3
+``0 b c`` and ``0 !b c``, which take d2 = 0 only. The up side of S3 ``x b c``
+carries d1 = 0 and leads to S4 ``x 0 c`` and ``x 0 !c``. A tag on an S2 input
+has a single d2 because the S1 input that owns the link carries a single d2,
+so S2 sends a whole tag up or down, and for the same reason S3 does too.
+Copies are made only at S0, S1 and S4.
+
+Two facts follow for any traffic. A copy never holds a destination that its
+link cannot reach, and each split puts every destination of a mask into
+exactly one part. So every copy that leaves S4 carries one port, no port
+receives a cell twice in one slot, and no port outside the mask receives it.
+
+Reach
+~~~~~
+
+Take a tag from ``a b c`` that meets no other tag. After S1 we name each copy
+by the pair ``(d2, d1)`` that it carries. On regular links only, its path is:
+
+- S0 ``a b c``
+- S1 ``(a^d2) b c``, input d2
+- S2 ``(a^d2^d1) b c``, input ``2*d1``
+- S3 ``d2 b c``, input ``a^d2^d1``
+- S4 ``d2 d1 c``, input b
+- port ``d2 d1 d0``, lane c
+
+Two copies never want the same side of one element. At S1 they sit in
+different elements because their d2 differ. Two copies meet at one S2 element
+only when ``d2^d1`` is equal, so their d2 differ and they leave on opposite
+sides. At S3 ``d2 b c`` the copies share d2 and differ in d1, so they also
+leave on opposite sides. Each S4 element holds one copy, which splits on d0
+towards two different ports. Every copy therefore finds its regular link free.
+The regular lanes are 0 and 1, which exist at every ``ACCEPT_LANES`` from 2 to
+4, so the tag is delivered to exactly the ports in ``m`` in one slot.
+
+For example, port 5 (``1 0 1``) with mask 0x93 (ports 0, 1, 4 and 7) has three
+copies after S1. Copy (0, 0) runs through S1 5, S2 5, S3 1 and S4 1 to ports 0
+and 1. Copy (1, 0) runs through S1 1, S2 1, S3 5 and S4 5 to port 4. Copy
+(1, 1) runs through S1 1, S2 5, S3 5 and S4 7 to port 7. Copies (0, 0) and
+(1, 1) meet at S2 5 on opposite sides, copies (1, 0) and (1, 1) meet at S3 5 on
+opposite sides, and all four deliveries use lane 1.
+
+Permutations
+~~~~~~~~~~~~
+
+S0, S1 and S2 never block, whatever the traffic. S0 has one input, and S1 has
+two inputs and two links on each side. The inputs 0 and 1 of an S2 element come
+from the up side of one S1 element, whose two links hold at most one tag from
+its input 0 (d2 = 0) and at most one from its input 1 (d2 = 1). Inputs 2 and 3
+come from the down side of another S1 element in the same way. A tag at S2
+wants one side only, so each side is wanted by at most one tag of each pair,
+which is two tags for two links.
+
+At S3 and S4 we count the tags that want each side. The up side of S3
+``x b c`` leads only to ports ``x 0 0`` and ``x 0 1``, and its down side only
+to ``x 1 0`` and ``x 1 1``. When the unicast destinations form a permutation,
+at most two tags in the whole plane want any such pair of ports, so no side of
+any S3 element is wanted by more than two tags. Each side of an S4 element
+leads to one port, which exactly one tag wants, and that tag takes the regular
+lane (0 or 1). Priority and rotation only choose which tag takes which link, so
+every tag is delivered in one slot at every rotation value and at every
+``ACCEPT_LANES`` from 2 to 4.
+
+Fairness and the rotation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third property is not proved, and the sweep is what chose one digit per
+stage. With one rotation value ``r`` for all stages, ``ACCEPT_LANES`` 2 and all
+eight ports sending equal-priority cells to port 0, S4 ``0 0 0`` and
+``0 0 1`` each hold four tags for one lane, and every S3 element ``0 b c``
+holds two tags for its up pair. S4 takes input ``r``, and the S3 element behind
+that input ranks its two tags by the same ``r``. Over ``r`` from 0 to 3, S4
+``0 0 0`` serves ports 0, 6, 5 and 7 and S4 ``0 0 1`` serves ports 1, 7, 4 and
+6, so ports 2 and 3 are never served. With a separate digit for each stage,
+every combination of S3 and S4 orders occurs in 64 slots and every port is
+served. The reference model sweeps this case at 2, 3 and 4 lanes.
+
 Port tile
 =========
 
@@ -270,8 +379,11 @@ Ingress and input queue
 both high. The first beat after reset, and every fourth beat after it, is a
 cell's first beat, and ``ingress_group`` is sampled with it. A cell takes a
 free input queue entry at its first beat. The tile lowers ``ingress_ready``
-while no entry is free for a new cell, and in any cycle in which the input
-queue bank that the next beat would use is being read for payload.
+while no entry is free for a new cell, and in any cycle whose beat would be
+written (one cycle later) while its bank is read for payload. The read at
+phase 16 is known only at phase 15, after that cycle's ``ingress_ready`` is
+set, so ``ingress_ready`` is low at phase 15 for a beat to bank 0 whenever a
+tag was sent in the slot.
 
 The input queue holds 128 cells in two 256x64 SRAMs. Beat ``b`` of the cell in
 entry ``e`` is in bank ``b[0]`` at address ``{e, b[1]}``. Each cell's group
@@ -287,6 +399,13 @@ Phase       Input queue bank access
 10          payload read, beat 3 (bank 1)
 other       ingress writes
 ==========  ================================================
+
+The banks see four payload reads per slot, two in each. Beats alternate banks,
+so a source that offers a beat in every cycle loses one cycle at each read
+whose bank its next beat needs, four per slot at most. Ingress therefore keeps
+at least 14 of every 18 cycles, three and a half times the four beats per slot
+that the network drains, and the queue fills only when the network holds cells
+back.
 
 Head of line
 ------------
@@ -339,7 +458,21 @@ filled in order from that bank in cycles in which the bank is not written. The
 egress port takes words from the buffer of the bank at the head of the order
 queue, so a write cycle never stalls egress while the buffer holds words. The
 egress port sends 16 words per slot when four lanes deliver every slot, as
-long as ``egress_ready`` is high.
+long as ``egress_ready`` is high. The buffer reads a word only after its lane
+has written it.
+
+With four lanes delivering every slot, each bank takes one cell per slot in
+its four write cycles and is free for reads in the other 14. Egress then needs
+16 words per slot, one cell from each bank in turn. Reading the head bank
+directly, egress would lose the four write cycles and send only 14 words per
+slot. With the buffers, egress takes a word in every cycle, write cycles
+included. Each bank's buffer is used once every four cells, that is once every
+16 egress cycles, and any 16 consecutive cycles contain at most four write
+cycles, so the bank has at least 12 cycles to read its next four words ahead.
+Egress sends 16 words per slot and has 2 cycles to spare. A run of cells in one
+bank, left by slots in which only one lane delivered, is read at up to 14
+words per slot, more than the four words per slot that one bank can receive,
+so such a run always drains.
 
 A bank's cell is taken when its header arrives and freed when its last word
 has been read into the egress buffer. ``lane_ready[L]`` is high when the bank
@@ -349,12 +482,28 @@ at phase 8 of the next slot, after the next phase-8 sample. So at most one
 earlier grant is not yet counted at any sample, and a granted copy always
 finds room. With fewer than four lanes, every bank must have two free cells.
 
+For example, a bank with two free cells at a sample may still receive the cell
+granted at the sample before, and then the cell granted now, and be full. One
+free cell would not do, because the first of these two would take it. A full
+bank therefore holds all 64 of its cells, and no granted copy is ever refused.
+
 Group table and config target
 -----------------------------
 
 The group table is a 64x21 SRAM: bits 7:0 mask, 10:8 priority and 20:11
 label. It is read for the head of line and read or written over the config
 bus. Head reads have priority, and a config access waits for a free cycle.
+
+The table has one port. The head of line reads it once for every cell that
+moves up behind the head, which is at most once per slot while cells complete
+normally, and once per dropped cell during a run of cells with an empty mask.
+Since ingress brings at most 3.5 cells per slot, head reads take fewer than 4
+of every 18 cycles over any long stretch. The AHB slave has one access
+outstanding, and an access spends about ten cycles on the config bus, so the
+table sees at most one config access in that time. A config access therefore
+waits at most one cycle in normal flow, and during a run of drops it waits for
+as many reads as there are cells dropped back to back. Counter accesses do not
+use the table port and are answered at once.
 
 Per-port counters (32 bits, wrapping):
 
@@ -446,8 +595,16 @@ captured and marked pending, ``hreadyout`` is held low for it, and it is
 performed after the front end leaves reset. An access whose request had
 already been sent to a tile when the front end entered reset is answered with
 an ERROR response after release, because the tile's answer was lost in the
-tile's own reset. While any tile is in reset, the slave holds a pending access
-with wait states and sends nothing to the tiles.
+tile's own reset. The slave holds a pending access with wait states and sends
+nothing to the tiles from the cycle in which the front end enters reset until
+the tiles leave reset, ``RESET_PIPE_DEPTH`` cycles after the front end does.
+Counting those cycles matters for a short reset: a front end reset of two
+cycles ends before the tiles enter theirs, and a request sent in between would
+be cleared in a station and never answered.
+
+The address capture and the pending flag are the only front end flops that
+ignore the reset. While no access is pending, ``hreadyout`` is high and
+``hresp`` low in reset, as a master that shares the reset expects.
 
 Modes and clocks
 ================
@@ -464,3 +621,173 @@ signed off at SS and hold at SS and FF. Each tile has two scan chains. The top
 has 16 chains, each a spine segment followed by one tile chain. Clock gates
 take ``scan_en`` as their test enable. Every SRAM's clock is gated off in
 cycles in which it is not accessed.
+
+Area and power
+==============
+
+Cells and area
+--------------
+
+The estimates below count scan flops at 0.36 um2 and other cells at 0.11 um2
+on average. Most of the tile is storage held in flops, and most of the spine is
+the network's pipeline. The first synthesis reports cells and area per unit,
+and those figures replace this table.
+
+=========================================  =====  ======  ==========
+Tile unit                                  Flops  Cells   Area (um2)
+=========================================  =====  ======  ==========
+``ingress_port``                           75     230     40
+``input_queue`` (groups in registers)      810    2,500   480
+``group_table``, ``head_of_line``          110    560     90
+``uplink_serializer``                      90     250     50
+``lane_receiver``, four                    640    1,300   300
+``output_queue`` labels                    2,560  7,700   1,490
+``output_queue`` order queue               530    2,600   420
+``output_queue`` egress buffers            1,024  3,000   590
+``output_queue`` banks and ``lane_ready``  100    600     90
+``egress_port``                            80     380     60
+``port_counters``, ``config_target``       210    760     140
+buffers, clock tree and hold               0      1,800   200
+total                                      6,230  21,700  3,970
+=========================================  =====  ======  ==========
+
+=========================================  =====  ======  ==========
+Spine unit                                 Flops  Cells   Area (um2)
+=========================================  =====  ======  ==========
+network payload registers and crossbars    2,200  7,000   1,330
+network reservation and acknowledgment     3,000  9,000   1,750
+stations                                   1,050  1,250   410
+``ahb_slave`` and config bus               130    430     80
+``slot_timer`` and reset pipelines         60     120     30
+buffers, clock tree and hold               0      1,000   110
+total                                      6,440  18,800  3,710
+=========================================  =====  ======  ==========
+
+The spine count is a little above the 18,000 that the plane's size of about
+194,000 cells assumes. The tags and acknowledgments narrow per stage (four mask
+bits at S2, three at S3 and two at S4), which keeps the reservation logic at
+this size. The top's cell ceiling is 36,000.
+
+Tile outline
+------------
+
+Each tile holds six 256x64 macros (16.72 x 42.0 um) and one 64x21 macro
+(5.51 x 11.2 um), 4,275 um2 in all. An outline of 235 x 67 um is 15,745 um2,
+and at 53% utilization it holds 8,345 um2 of macros and cells, which leaves
+4,070 um2 for the 3,970 um2 of cells above. The 67 um height takes the 42 um
+macros along the outer edge with 25 um of rows between them and the network
+pins, and 3.5:1 keeps the long side on the spine. The first synthesis sets the
+final outline at 53%.
+
+Static IR drop
+--------------
+
+The 3% limit on each rail is split as 0.75% in the tile and 2.25% at the
+top, because the two drops add on the way from the bumps to a tile's cells. The
+top carries the current of all eight tiles and the spine through M8, M9 and
+the via stacks down to the tiles' M5 straps. A tile carries only its own
+current, over M5 and the M1 rails. SRAM power is taken as 1.6 mW per 256x64
+and 0.4 mW per 64x21, which is 10.0 mW per tile before its logic.
+
+Floorplan
+=========
+
+The die is about 990 x 165 um. The tiles stand in two rows of four along a
+spine band in the middle, with thin bands at the edges.
+
+==============  ===========================================================
+Item            Plan
+==============  ===========================================================
+Die             about 990 x 165 um
+West band       12 um: clock and reset entry, reset synchronizer, AHB front
+                end, scan ports
+Tile columns    at x = 12, 257, 502 and 747 um, 235 um wide, 10 um channels
+East band       8 um
+North row       ports 0 to 3, west to east, in R0, R0, MY, MY
+Spine band      about 26 um between the rows
+South row       ports 4 to 7, west to east, in MX, MX, R180, R180
+Edge bands      about 3 um at the north and south edges, port buffers only
+==============  ===========================================================
+
+Across the die, the west band, four tiles, three channels and the east band
+add up to 12 + 4 x 235 + 3 x 10 + 8 = 990 um. Up the die, two tile rows, the
+spine band and the two edge bands come to about 165 um.
+
+In its own frame a tile has its stream pins on the top edge, ingress over the
+input queue and egress over the output queue, and its network pins on the
+bottom edge, clustered at the east end. The clock pin is at the middle of the
+bottom edge. The SRAMs sit along the top edge with their pins facing the logic
+below them. With the orientations above, the bottom edge faces the spine in
+both rows and the network pins face mid-strip in every copy. R0 leaves them at
+the east end, MY moves them to the west end for the east half, and MX and R180
+turn the bottom edge north for the south row. The stream pins always face the
+die edge, and the clock pin stays at the middle of the spine side.
+
+The spine band holds the network at mid-strip, about 200 um of it at 60%
+density, with the slot timer and the common config and reset stations beside
+it. Each tile's stations sit in the band right below its network pins. The
+band is grown if the placement density at mid-strip passes 60%. Channels
+between tiles are at most 10 um wide and hold no logic.
+
+Tiles route on M1 to M5. The top routes signals up to M7, with M6 and M7 over
+the tiles, and uses M8 and M9 for power. Long buses run east and west on M6
+over their own row and drop on M7 into the network. Top pins sit on the edges:
+``ingress<p>_*`` and ``egress<p>_*`` on the north edge for ports 0 to 3 and on
+the south edge for ports 4 to 7, each right over its tile's stream pins, and
+``clk``, ``rst_n``, ``ahb_*`` and ``scan_*`` on the west edge.
+
+Clocking
+========
+
+``clk`` enters at the west edge. A trunk runs east along the spine band to
+mid-strip, where a balanced tree splits to the eight tile clock pins and to the
+network, the stations and every other top register. The branches to tiles 0,
+3, 4 and 7 are about 370 um long and those to tiles 1, 2, 5 and 6 about
+125 um, and the tree pads the short ones to match.
+
+Every port budget counts from one arrival, the mean clock arrival at the tile
+registers, which is the arrival at the tile clock pin plus the tile's own
+insertion delay. That delay is the same in every copy because the tile is
+hardened once, and the top tree counts it. Every register of the top (the
+network, stations, slot timer, reset pipelines, synchronizer and AHB front end
+included) is clocked within 30 ps of the tile registers' mean arrival at SS and
+at FF. Sign-off holds the registers on port paths to the same 30 ps. So the top
+branches end later than the tile clock pins by the tile's insertion delay. The
+AHB registers stand at the west end next to their pins but hang on a branch
+from the mid-strip split, because a tap on the trunk near the pin would arrive
+several hundred picoseconds early and the AHB paths would lose that much.
+
+The 30 ps must hold at both corners, so the top branches are built from the
+same buffer family as the tile's tree, with a similar share of wire delay.
+Clock pin slew stays within 60 ps at the typical corner. Scan shift uses the
+same tree at 10 ns.
+
+Verification models
+===================
+
+The reference model is a slot-level model of the network and the head-of-line
+rules. At ``ACCEPT_LANES`` 2, 3 and 4 it checks:
+
+- reach, for all 255 masks from every input at all 64 rotation values;
+- permutations, for all 40,320 permutations at all 64 rotation values;
+- fairness, with all eight inputs holding equal-priority cells for one port,
+  every input served within 64 slots.
+
+Two protocol models are checked exhaustively at the smallest sizes at which
+requests collide (two inputs, two ports, two cells per queue and per bank):
+
+- The reservation model runs tags, retries, acknowledgments and payload slot by
+  slot, with the network's grants left free. It checks that every destination
+  of a queued cell is in exactly one place (still to reserve, reserved, or
+  delivered), so no copy is lost or delivered twice, that a granted copy always
+  finds room, and that the plane can always drain.
+- The tile pipeline model runs one tile cycle by cycle, with the group table
+  port, the prefetch, config writes, the input queue, the lane receivers, the
+  output queue banks and the egress buffers. It checks that a cell reaches the
+  head with the table's entry, that a tag never carries an acknowledged
+  destination, that a granted copy always finds room, that the egress buffer
+  never reads a word before its lane has written it, and that every queue can
+  drain.
+
+Each model has switches that put back one known fault at a time (for example a
+prefetch that ignores config writes) to show that its checks catch it.

@@ -1,0 +1,134 @@
+=======================
+Port tile: port budgets
+=======================
+
+The port tile is hardened once and placed eight times, so every copy must meet
+one set of port budgets wherever it sits. This document derives those budgets
+from the top's own budgets and from where the tile's pins meet the spine. The
+constraints of the tile (``constraints/port_tile*.sdc``) and its sign-off
+configuration use exactly these numbers.
+
+Every budget is a delay outside the tile, counted from the mean clock arrival
+at the tile's registers, as ``at_mean_arrival`` gives it. The top clocks all of
+its registers within 30 ps of the tiles' registers, so the tile and the spine
+count from the same edge. A port's input delay is the time that the logic
+outside the tile uses before the pin, and its output delay is the time that
+the logic outside needs after the pin.
+
+Functional mode
+===============
+
+The clock period is 888 ps with 27 ps of setup uncertainty, which leaves
+861 ps for each register-to-register path across a tile pin.
+
+=======================================================  =====  ========  ========  =========
+Ports                                                    Dir    Max (ps)  Min (ps)  Load (fF)
+=======================================================  =====  ========  ========  =========
+``ingress_valid``, ``ingress_data``, ``ingress_group``    in     385       0
+``egress_ready``                                         in     385       0
+``ingress_ready``, ``ingress_reset``                     out    385       0         4
+``egress_valid``, ``egress_data``, ``egress_label``,     out    385       0         4
+``egress_reset``
+``slot_start``, ``acknowledge_*``, ``lane_data``         in     430       0
+``reserve_*``, ``uplink_data``, ``lane_ready``           out    430       0         6
+``config_valid``, ``config_write``, ``config_address``,  in     430       0
+``config_write_data``
+``config_read_valid``, ``config_read_data``              out    430       0         6
+``rst_n``                                                in     300       0
+``scan_en``, ``scan_in``                                 in     430       0
+``scan_out``                                             out    430       0         4
+=======================================================  =====  ========  ========  =========
+
+Every input is driven by ``BUFx2_ASAP7_75t_L``, the top's own port driver.
+Every minimum delay is 0, so each input register must hold against the mean
+clock arrival with the 8 ps of hold uncertainty alone.
+
+Stream ports
+------------
+
+The top gives its stream neighbours 355 ps at the die pins, in and out. A tile
+in the north or south row has its stream pins 3 um inside the die edge, and
+the top puts a buffer between each die pin and the tile pin. That buffer
+costs about 20 ps at SS under the late derate, and 3 um of wire costs well
+under 1 ps, so we allow 30 ps:
+
+* input: 355 ps outside the die, then 30 ps to the tile pin, gives 385 ps;
+* output: 355 ps outside the die, plus 30 ps from the tile pin to the die pin,
+  gives 385 ps.
+
+The tile then has 861 - 385 = 476 ps from an ingress pin to its first
+register, and from its last register to an egress pin. The load is the edge
+buffer's input pin and 3 um of wire, which is well under the 4 fF that the top
+allows at its own pins, so we keep 4 fF.
+
+Network and config ports
+------------------------
+
+Each network bus has a station in the spine band right below the tile's
+network pins, and that station drives the long wire to mid-strip. The wire
+between a tile pin and its station is therefore short, at most the depth of
+the band plus the spread of the pins (about 30 um). Both ends of such a path
+are registers (the tile registers every network output and every network
+input), so a path needs only a clock-to-output, about 30 um of wire and a
+setup time, about 100 ps in all. Neither side needs more than the other, so
+we split the period evenly: 861 / 2 is 430 ps for the spine and 431 ps for the
+tile.
+
+The config bus reaches the tile through its last config station, which the
+bus plan also puts in the spine band below the tile, so the config ports get
+the same split. The load of a network or config output is the station's data
+pin and up to 30 um of wire at about 0.17 fF/um, so 6 fF.
+
+Reset
+-----
+
+``rst_n`` comes from the last register of the reset pipeline, which sits in
+the spine band beside the tile's pin. The tile needs time on two kinds of
+path behind it:
+
+* the synchronous reset of every register, through a buffer tree of about
+  6,000 loads;
+* the combinational paths to ``ingress_ready``, ``egress_valid``,
+  ``ingress_reset`` and ``egress_reset``, which the specification asks to
+  change in the very cycle in which ``rst_n`` falls.
+
+The second kind crosses the tile from its bottom edge to the stream pins on
+its top edge, and must fit between the reset budget and the stream output
+budget. With 300 ps for the spine, the tile has 861 - 300 - 385 = 176 ps for a
+gate and about 70 um of wire, and the tree to the registers has 561 ps.
+
+Scan ports
+----------
+
+In functional mode ``scan_en`` is held at 0 by case analysis. The flow's own
+constraints leave it free and time the scan ports at the network budget, so
+that placement and repair treat the shift paths at speed.
+
+Scan shift mode
+===============
+
+The shift clock is 10 ns with the same uncertainties. The top gives the
+tester 2 ns at its west-edge scan pins. A tile's ``scan_en`` comes from there
+across up to 1 mm of die, its ``scan_in`` from the end of a spine segment
+that can lie anywhere along the spine, and its ``scan_out`` goes back to the
+west edge. We allow 1 ns for that crossing with repeaters:
+
+=============================  =====  ========  ========  =========
+Ports                          Dir    Max (ps)  Min (ps)  Load (fF)
+=============================  =====  ========  ========  =========
+``scan_en``, ``scan_in``       in     3000      0
+``scan_out``                   out    3000      0         4
+all other ports                both   as in functional mode
+=============================  =====  ========  ========  =========
+
+The tile keeps about 7 ns for its own ``scan_en`` tree and for the first and
+last links of each chain. The other ports keep their functional budgets,
+which the slow clock covers many times over.
+
+Checking the budgets
+====================
+
+The early sign-off run holds the tile's constraints to these budgets at every
+landing, and the whole run times them against the placed and routed tile. The
+top's flat timing is what shows whether the two levels agree, since neither
+level's own sign-off compares its budgets with the other's.

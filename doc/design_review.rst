@@ -1,0 +1,254 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it, recomputed its budgets and reported each fault with the case that
+shows it. The plan was then fixed, and the specification holds the result.
+Rows 1 to 14 are from that review. Rows S1 to S5 are from a second review of
+the revised plan, done the same way. Rows C1 to C6 are faults found in the
+specification while it was completed.
+
+Severity is serious when the case loses or corrupts cells, hangs a port or
+misses a target, and minor otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 42 8 30 16
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or decision
+     - Covered by
+   * - 1
+     - ``ACCEPT_LANES`` 2, input 1 alone sends to port 0. Its only path ends
+       at S4 ``0 0 1``, whose lanes to port 0 were 2 and 3, which do not
+       exist, so the cell is never delivered. Every odd path fails the same
+       way, and at 3 lanes the odd alternates vanish.
+     - serious
+     - S4 ``x y z`` drives lane ``z`` (regular) and ``2+z`` (alternate) of
+       each port. Missing lanes count as taken, so every S4 element keeps a
+       regular lane to both its ports.
+     - reach proof; reference model reach sweep at 2, 3 and 4 lanes
+   * - 2
+     - The round trip was budgeted at 11 cycles plus 7 of stations, 18 in
+       all. The next tag leaves 18 cycles after the last and needs the new
+       mask, formed a cycle after the acknowledgment is registered, so the
+       tile resends delivered copies or skips a slot (8 Gb/s).
+     - serious
+     - The whole loop, tile turnaround included, fits in the slot. One
+       station each way gives a round trip of 13 cycles and 3 to spare, and
+       the next group entry is read ahead.
+     - latency bench (round trip and tag interval at every port); bench
+       ``workload`` run
+   * - 3
+     - Permutation 0→2, 1→1, 2→0, 3→3, 4→5, 5→4, 6→6, 7→7 with S1 output
+       ``m`` wired to S2 ``(k+m) mod 8``. S2 element 2 gets three tags that
+       all want up and blocks one every other slot, so two inputs fall to
+       about 12 Gb/s with no output contention.
+     - serious
+     - S1's up pair goes to S2 ``k`` inputs 0 and 1 and its down pair to S2
+       ``(k+4) mod 8`` inputs 2 and 3. S2 then never blocks, and no
+       permutation blocks anywhere.
+     - permutation proof; reference model sweep of 40,320 permutations at
+       64 rotations; bench ``workload`` run
+   * - 4
+     - Inputs 0 to 3 each send one cell per slot to port 0. All four lanes
+       write in the same four cycles, so egress reads 14 words per slot
+       against 16 needed, the queue grows, ``lane_ready`` falls and the
+       inputs drop to about 14 Gb/s.
+     - serious
+     - Egress reads ahead into a one-cell buffer per bank and takes a word
+       in every cycle, write cycles included (row S5, which replaced the
+       plan's held beats).
+     - bench ``hotspot`` run with egress always ready
+   * - 5
+     - The plane is reset while an AHB write to a group table is in its data
+       phase, or an access comes while a tile is still in reset. With one
+       reset for the front end and the tiles, the slave answers OKAY and
+       drops the write, and a posted write in a station is lost.
+     - serious
+     - The front end takes its reset from the synchronizer, three cycles
+       ahead of the tiles, holds an access with wait states while the tiles
+       are in reset, and completes a write only when the tile confirms it.
+     - bench ``reset`` run (write in flight, access in the first cycle after
+       reset)
+   * - 6
+     - ``scan_en`` held at 0 in ``func`` and at 1 in ``shift``. Sign-off
+       fails an inserted enable that keeps one value in every mode, and the
+       enable network across the die is timed nowhere.
+     - serious
+     - In ``shift``, ``scan_en`` is left free and timed from its port with
+       the 2 ns budget.
+     - early sign-off run at both levels; shift timing at SS and FF
+   * - 7
+     - Reset comes after beats 0 and 1 of a cell. The registered
+       ``ingress_ready`` is still high in the reset cycle and takes a beat
+       that the reset throws away. After release, beat 2 is taken as a first
+       beat and every later cell is shifted by two beats. Egress cuts a cell
+       the same way.
+     - serious
+     - ``ingress_ready`` and ``egress_valid`` are low from the cycle in
+       which the tile's reset asserts, partial cells are dropped on both
+       streams, and the neighbours restart at a first beat (completed by row
+       S1).
+     - bench ``reset`` run (mid-cell on both streams, ingress beat in the
+       first cycle after reset)
+   * - 8
+     - The AHB slave beside the west clock pin is clocked about 50 ps after
+       the edge while tile registers see about 400 ps. Port registers must be
+       within 30 ps of the mean arrival, so the AHB registers miss by about
+       330 ps and config paths to the far tiles lose as much.
+     - serious
+     - Every top register is clocked within 30 ps of the tile registers'
+       mean arrival at SS and FF. The AHB registers hang on a branch from the
+       mid-strip split.
+     - sign-off clock check at the top; flat timing; the skew script
+   * - 9
+     - 22,000 tile cells were allowed 3,500 um2, but the input queue's
+       per-cell registers (2,688 bits) and the output queue's labels (2,560
+       bits) alone are about 2,500 um2 of scan flops. At 227 x 65 um the
+       utilization comes to 55 to 57%.
+     - serious
+     - The input queue keeps only each cell's 6-bit group, and the table is
+       read at the head. The tile is about 235 x 67 um at 53% and the die
+       about 990 x 165 um. The first synthesis sets the outline.
+     - first synthesis: cells and area per unit; the utilization check
+   * - 10
+     - Counting the spine's own pipeline gives about 23,000 cells before
+       repeaters, stations and the AHB slave, against 18,000.
+     - minor
+     - Tags and acknowledgments narrow per stage (four mask bits at S2,
+       three at S3, two at S4). The count per unit is now about 18,800,
+       under the top's ceiling of 36,000.
+     - first synthesis cell count per unit
+   * - 11
+     - A throughput window of 1,000 cycles holds 55 cells and reads
+       15.86 Gb/s, so one lost slot in 1,000 fails the goal of 16.
+     - minor
+     - The workload measures at least 1,000 whole slots aligned to
+       ``slot_start``, with permutations that never block (16.016 Gb/s).
+     - bench ``workload`` run, ``FIGURE ingress_gbps``
+   * - 12
+     - The SRAM Liberty charges 1.345 pJ on both clock edges in every cycle
+       and sign-off adds the stated macro power, so each SRAM may count near
+       4.7 mW in the IR run instead of 1.6.
+     - minor
+     - SRAM clocks are gated off in cycles without an access, and the power
+       report shows how SRAM power was counted.
+     - tile power and IR runs
+   * - 13
+     - With fewer than four lanes and one bank per lane, one or two banks are
+       never written and the queue holds 128 or 192 cells, not 256.
+     - minor
+     - The cells of a slot go to consecutive banks, starting after the last
+       bank used.
+     - reference model and bench at the chosen ``ACCEPT_LANES``
+   * - 14
+     - A group written with mask 0 gives a head cell with nothing to
+       reserve, and the port stalls for good.
+     - minor
+     - A cell whose group has an empty mask is dropped at the head and
+       counted (word 0x42).
+     - bench ``zero_mask`` run
+   * - S1
+     - A reset of the plane alone. The streams carry no first-beat mark, and
+       the tile enters and leaves reset several cycles after ``rst_n``,
+       behind the synchronizer and the reset pipeline. A neighbour that
+       counts beats from ``rst_n`` is off by the beats taken in between, and
+       the framing stays shifted for good.
+     - serious
+     - ``ingress<p>_reset`` and ``egress<p>_reset`` are high exactly while
+       the tile is in reset. Both neighbours clear their beat counts and drop
+       partial cells while they are high.
+     - bench ``reset`` run
+   * - S2
+     - A cell waits behind a blocked head with its group entry prefetched. A
+       write to that group completes, and the cell still reaches the head
+       with the old mask, priority and label.
+     - serious
+     - A write to the prefetched group replaces the prefetched fields, and a
+       prefetch read in flight takes the written value.
+     - bench ``table_write`` run; tile pipeline model
+   * - S3
+     - One rotation for all stages, ``ACCEPT_LANES`` 2, all eight ports with
+       equal-priority cells for port 0. The two S4 elements serve ports 0, 6,
+       5, 7 and 1, 7, 4, 6, and ports 2 and 3 are never served.
+     - serious
+     - Each stage takes its rotation from its own digit of one 6-bit slot
+       counter (S2 bits 1:0, S3 bits 3:2, S4 bits 5:4).
+     - reference model fairness sweep at 2, 3 and 4 lanes
+   * - S4
+     - An AHB write arrives while the front end is in reset. The reset
+       clears the captured address, the slave shows OKAY and the write is
+       lost.
+     - serious
+     - The address capture and pending flag follow ``hready`` through reset.
+       An access taken in reset is done after release. One whose request
+       had gone to a tile when reset came gets ERROR.
+     - bench ``reset`` run
+   * - S5
+     - The plan's lane receivers held beats while their bank was busy, so a
+       cell's write time depended on egress and the payload latency was no
+       longer equal for all port pairs.
+     - serious
+     - Every word is written at a fixed phase (14, 0, 4, 8) with priority
+       over egress reads, and egress reads ahead into a one-cell buffer per
+       bank.
+     - latency bench under full load; bench ``hotspot`` run
+   * - C1
+     - ``rst_n`` pulses low for less than a cycle, between two clock edges,
+       while an AHB write is pending. The front end is in reset for two
+       cycles, and the tiles for two cycles that begin one cycle after the
+       front end leaves. In the cycle between, no tile is in reset, so the write is sent, the station
+       holding it is reset, no answer ever comes and ``hreadyout`` stays low.
+     - serious
+     - The front end sends nothing from the cycle in which it enters reset
+       until the tiles leave reset, ``RESET_PIPE_DEPTH`` cycles after it
+       does.
+     - AHB slave unit test with a two-cycle front end reset; bench
+       ``reset`` run with a pulse shorter than a cycle
+   * - C2
+     - The specification said that the synchronizer resets the AHB address
+       capture, and also that the capture follows ``hready`` through reset.
+       Read the first way, an access taken in reset is lost, which is row S4
+       again.
+     - minor
+     - The capture and pending flag are the front end's only flops that
+       ignore reset. ``hreadyout`` is high in reset while nothing is pending.
+     - bench ``reset`` run
+   * - C3
+     - A header reaches a bank at phase 8, and the bank is free at phase 9.
+       The egress buffer reads word 0 then, five cycles before the lane
+       writes it at phase 14, and sends stale data.
+     - serious
+     - The egress buffer reads a word only after its lane has written it.
+     - tile pipeline model; bench ``hotspot`` run
+   * - C4
+     - The specification lowered ``ingress_ready`` in the cycle of a payload
+       read. A beat is written the cycle after it is taken, so a beat for
+       bank 0 taken at phase 15 is written at phase 16, into the payload read
+       of beat 0.
+     - serious
+     - ``ingress_ready`` is low in any cycle whose beat would be written
+       while its bank is read, and at phase 15 for bank 0 whenever a tag was
+       sent in the slot.
+     - bench ``hotspot`` and ``workload`` runs (data compared at egress)
+   * - C5
+     - Row 14's fix assumes that an unwritten group reads as an empty mask,
+       but an SRAM comes up with any contents. Software writes groups 0 to 9
+       and a source sends a cell for group 12, whose entry holds a mask such
+       as 0x5A, so the cell goes to four ports with an arbitrary label.
+     - minor
+     - The interface requires software to write every group of every port
+       before any cell uses it. The plane does not clear its tables.
+     - bench setup writes all entries; the SRAM models start unknown, so a
+       missed write shows in four-state simulation
+   * - C6
+     - A counter clear lands in the cycle of a counter event, and the result
+       was not stated, so the bench could not check the totals.
+     - minor
+     - Both take effect and the counter becomes 1, so no event is lost.
+     - tile unit test (counter clear in an event cycle)
