@@ -1,0 +1,151 @@
+# Cowberry-SF fabric plane: builds by level and stage
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place-port_tile
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD := build
+export FLOW_HOME ?= /opt/orfs/flow
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
+KIT_VTS      := LVT RVT SLVT
+kit_libs      = $(foreach vt,$(KIT_VTS),\
+                  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+KIT_SLOW_LIBS  := $(call kit_libs,SS)
+KIT_FAST_LIBS  := $(call kit_libs,FF)
+KIT_TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_CELL_LEFS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_RC         := $(PLATFORM_DIR)/setRC.tcl
+SRAM_MACROS    := fakeram_256x64 fakeram7_64x21
+SRAM_LIBS      := $(foreach macro,$(SRAM_MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+SRAM_LEFS      := $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Weak cells, flops without a scan twin, scan flops and clock gates stay out
+# of synthesis and repair; scan flops come in by the scan step, clock gates
+# only where the RTL instantiates them.
+KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+
+export PLATFORM_DIR KIT_TECH_LEF KIT_CELL_LEFS KIT_RC
+export KIT_SLOW_LIBS KIT_FAST_LIBS SRAM_LIBS SRAM_LEFS KIT_DONT_USE
+
+# Each stage writes its database in build/LEVEL/ and runs again only when
+# the content of its inputs changes. A stamp's date moves only then.
+define stamp
+	@mkdir -p $(@D)
+	@{ for file in $(filter-out FORCE,$^); do printf '%s ' "$$file"; sha256sum < "$$file"; done; \
+	   printf '%s\n' '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------- port tile
+
+PORT_TILE_DIR := $(BUILD)/port_tile
+PORT_TILE_UNITS := port_tile ingress_port input_queue group_table head_of_line \
+                   uplink_serializer lane_receiver output_queue egress_port \
+                   port_counters config_target sram_256x64 sram_64x21 clock_gate
+PORT_TILE_RTL ?= rtl/fabric_pkg.sv $(wildcard $(foreach unit,$(PORT_TILE_UNITS),rtl/$(unit).sv))
+PORT_TILE_SDC := constraints/port_tile.sdc
+PORT_TILE_FLOW := $(wildcard flow/common/*.tcl) flow/port_tile/setup.tcl
+
+port_tile_synth_env = \
+	SYNTH_TOP=port_tile SYNTH_OUT=$(PORT_TILE_DIR)/synth SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_RTL="$(PORT_TILE_RTL)" SYNTH_INCLUDE=rtl SYNTH_SDC=$(PORT_TILE_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBS="$(KIT_SLOW_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)" SYNTH_DONT_USE="$(KIT_DONT_USE)" \
+	SYNTH_UNITS="u_ingress_port u_input_queue u_group_table u_head_of_line u_uplink_serializer g_lane u_output_queue u_egress_port u_port_counters u_config_target"
+
+$(PORT_TILE_DIR)/synth.stamp: $(PORT_TILE_RTL) $(PORT_TILE_SDC) tools/synthesis.tcl tools/tools.mk FORCE
+	$(call stamp,$(port_tile_synth_env))
+
+$(PORT_TILE_DIR)/synth/synth.v: $(PORT_TILE_DIR)/synth.stamp
+	@mkdir -p $(@D)
+	$(port_tile_synth_env) $(SYNTH_RUN) > $(PORT_TILE_DIR)/synth/synth.log 2>&1 || { tail -30 $(PORT_TILE_DIR)/synth/synth.log; exit 1; }
+	@grep -E "FLOW-040|FLOW-042" $(PORT_TILE_DIR)/synth/synth.log || true
+	@cat $(PORT_TILE_DIR)/synth/cells_by_unit.txt
+
+$(PORT_TILE_DIR)/floorplan.stamp: $(PORT_TILE_DIR)/synth/synth.v $(PORT_TILE_SDC) $(PORT_TILE_FLOW) \
+		flow/port_tile/floorplan.tcl flow/port_tile/pins.tcl flow/port_tile/macros.tcl \
+		flow/port_tile/power.tcl flow/port_tile/scan.tcl FORCE
+	$(call stamp,$(KIT_SLOW_LIBS) $(KIT_DONT_USE))
+
+$(PORT_TILE_DIR)/floorplan.odb: $(PORT_TILE_DIR)/floorplan.stamp
+	$(PNR_RUN) -log $(PORT_TILE_DIR)/floorplan.log flow/port_tile/floorplan.tcl > /dev/null \
+		|| { tail -20 $(PORT_TILE_DIR)/floorplan.log; exit 1; }
+
+$(PORT_TILE_DIR)/place.stamp: $(PORT_TILE_DIR)/floorplan.odb $(PORT_TILE_FLOW) flow/port_tile/place.tcl \
+		flow/port_tile/scan.tcl FORCE
+	$(call stamp,$(FLOW_THREADS))
+
+$(PORT_TILE_DIR)/place.odb: $(PORT_TILE_DIR)/place.stamp
+	$(PNR_RUN) -log $(PORT_TILE_DIR)/place.log flow/port_tile/place.tcl > /dev/null \
+		|| { tail -20 $(PORT_TILE_DIR)/place.log; exit 1; }
+	@cat $(PORT_TILE_DIR)/reports/place_summary.txt
+
+$(PORT_TILE_DIR)/place.def $(PORT_TILE_DIR)/place.v: $(PORT_TILE_DIR)/place.odb ;
+
+.PHONY: synth-port_tile floorplan-port_tile place-port_tile early-port_tile check-port_tile eqcheck-port_tile
+synth-port_tile: $(PORT_TILE_DIR)/synth/synth.v
+floorplan-port_tile: $(PORT_TILE_DIR)/floorplan.odb
+place-port_tile: $(PORT_TILE_DIR)/place.odb
+
+early-port_tile: $(PORT_TILE_DIR)/place.odb
+	$(SIGNOFF) run signoff/port_tile.toml --early $(PORT_TILE_DIR)/place.def
+
+# The floorplan check must also be seen to fail on a known bad layout
+PORT_TILE_CHECK = python3 scripts/check_floorplan.py --settings flow/port_tile/setup.tcl --lef $(KIT_CELL_LEFS) $(SRAM_LEFS)
+
+check-port_tile: $(PORT_TILE_DIR)/place.odb
+	$(PORT_TILE_CHECK) --def $(PORT_TILE_DIR)/place.def
+	! $(PORT_TILE_CHECK) --def tests/cases/floorplan_bad.def > $(PORT_TILE_DIR)/check_bad_case.log
+	@echo "the bad case fails as it should: $$(tail -1 $(PORT_TILE_DIR)/check_bad_case.log)"
+
+# Equivalence of the last netlist of the flow with the RTL
+PORT_TILE_EQ_NETLIST ?= $(PORT_TILE_DIR)/place.v
+
+$(PORT_TILE_DIR)/equivalence.stamp: $(PORT_TILE_EQ_NETLIST) $(PORT_TILE_RTL) tools/tools.mk FORCE
+	$(call stamp,$(KIT_SLOW_LIBS) $(SRAM_LIBS))
+
+$(PORT_TILE_DIR)/equivalence.pass: $(PORT_TILE_DIR)/equivalence.stamp
+	$(call equiv_check,port_tile,$(PORT_TILE_RTL),$(PORT_TILE_EQ_NETLIST),$(realpath $(PORT_TILE_DIR))/equivalence,\
+		$(KIT_SLOW_LIBS) $(SRAM_LIBS),$(PORT_TILE_DIR)/synth/stages)
+	touch $@
+
+eqcheck-port_tile: $(PORT_TILE_DIR)/equivalence.pass
+
+# ---------------------------------------------------------------- sign-off
+
+SIGNOFF_LEVELS := port_tile fabric_plane
+CI_STEPS := bench place-port_tile eqcheck-port_tile early-port_tile early-fabric_plane check-port_tile
+
+.PHONY: bench ci
+# One level at a time: each run writes its own folder under build/signoff,
+# and a whole run takes most of the machine
+bench:
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+		$(SIGNOFF) run signoff/$$level.toml --only lock,design,bench || status=1; \
+	done; \
+	exit $$status
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+-include flow/*/*.mk

@@ -1,0 +1,93 @@
+{
+  "top": "port_tile",
+  "files": [
+    "rtl/fabric_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_64x21.sv",
+    "rtl/ingress_port.sv",
+    "rtl/input_queue.sv",
+    "rtl/group_table.sv",
+    "rtl/head_of_line.sv",
+    "rtl/uplink_serializer.sv",
+    "rtl/lane_receiver.sv",
+    "rtl/output_queue.sv",
+    "rtl/egress_port.sv",
+    "rtl/port_counters.sv",
+    "rtl/config_target.sv",
+    "rtl/port_tile.sv"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "fabric_plane_tb",
+    "files": [
+      "rtl/reset_synchronizer.sv",
+      "rtl/bus_station.sv",
+      "rtl/slot_timer.sv",
+      "rtl/expansion_element.sv",
+      "rtl/switch_element.sv",
+      "rtl/switch_network.sv",
+      "rtl/ahb_slave.sv",
+      "rtl/fabric_plane.sv",
+      "tb/fabric_plane_tb.sv"
+    ],
+    "inc": [
+      "rtl",
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.g_port[0].u_tile",
+    "plusargs": [
+      "+test=workload",
+      "+test=multicast",
+      "+test=priorities",
+      "+test=hotspot",
+      "+test=backpressure",
+      "+test=ahb",
+      "+test=zero_mask",
+      "+test=reset",
+      "+test=table_write"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    {
+      "name": "fakeram_256x64",
+      "model": "models/fakeram_256x64.v"
+    },
+    {
+      "name": "fakeram7_64x21",
+      "model": "models/fakeram7_64x21.v"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/port_tile.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Architecture and Performance Analysis of the Multicast Balanced Gamma Switch for Broadband Communications"
+    ]
+  }
+}

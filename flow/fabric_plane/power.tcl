@@ -1,0 +1,56 @@
+# Power grid: M1 and M2 rails, M5 straps in the bands, an M8 and M9 mesh over the die,
+# and via stacks from M8 down to the tiles' own M5 straps
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# M8 pairs, one centred in each edge band and the rest evenly between them
+set m8_width 1.0
+set m8_spacing 1.0
+set south_centre [expr {$south_y / 2.0}]
+set north_centre [expr {($north_y + $tile_height + $die_height) / 2.0}]
+set m8_pairs [expr {round(($north_centre - $south_centre) / 10.8)}]
+set m8_pitch [expr {round(($north_centre - $south_centre) / $m8_pairs / 0.004) * 0.004}]
+set m8_offset [expr {$south_centre - $m8_width - $m8_spacing / 2.0}]
+
+# M9 straps alternate every 5.4 um, so that a bump of either net lands on its own strap
+set m9_width 1.6
+set m9_pitch 10.8
+set m9_offset 1.0
+set m9_spacing [expr {$m9_pitch / 2.0 - $m9_width}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# The default via arrays through V6 and V8 break the cut spacing rules, so their pitch is set.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Tiles: stacks from the M8 mesh onto their M5 straps
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells port_tile -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.34 0.08}
+
+pdngen
+
+# Bumps: each net's bumps 43.2 um apart along the rows, rows about 41 um apart and staggered,
+# each on one of its own M9 straps. The sign-off configuration feeds the grid at these points.
+set sources [open $build/power_sources.txt w]
+foreach net {VDD VSS} first {0 1} {
+  set points {}
+  for {set row 0} {$row < 4} {incr row} {
+    set y [expr {round($die_height * (2 * $row + 1) / 8.0 / 0.1) * 0.1}]
+    set strap [expr {$first + 2 * ($row % 2)}]
+    for {set x [expr {$m9_offset + $m9_width / 2.0 + $strap * $m9_pitch / 2.0}]} {$x < $die_width - 1.0} {set x [expr {$x + 4 * $m9_pitch}]} {
+      lappend points [format {["M9", %.1f, %.1f]} $x $y]
+    }
+  }
+  puts $sources "sources.$net = \[[join $points {, }]\]"
+}
+close $sources

@@ -1,0 +1,77 @@
+# Port tile: settings and design load for every layout step
+
+set design port_tile
+set build_dir build/port_tile
+set flow_sdc constraints/port_tile.sdc
+
+# Outline (um), from the first synthesis at 53% utilization
+set die_width 233.586
+set die_height 68.04
+set core_margin 1.08
+set utilization_target 53
+set utilization_tolerance 3
+
+# Macros, each found by instance pattern and placed flush with the core top.
+# Each entry is: pattern, west edge of the macro (um from the core's west
+# edge, "east" for flush east), orientation. SRAM pins sit on the macro's
+# west edge in R0, so MY turns them east.
+set macro_halo 1.0
+set macros {
+  {*input_queue*bank*0* 0.0 MY}
+  {*input_queue*bank*1* 36.72 R0}
+  {*group_table* 53.44 MY}
+  {*output_queue*bank*0* 96.55 MY}
+  {*output_queue*bank*1* 147.27 R0}
+  {*output_queue*bank*2* 163.99 MY}
+  {*output_queue*bank*3* east R0}
+}
+set macro_orientations {R0 MY}
+set macro_min_channel 14.0
+
+# Pins: stream ports on the top edge, network, config, reset and scan on the bottom
+set pin_layer M3
+set ingress_pins {ingress_*}
+set egress_pins {egress_*}
+set network_pins {slot_start reserve_* acknowledge_* uplink_data* lane_data* lane_ready*}
+set config_pins {config_*}
+set control_pins {rst_n scan_*}
+set ingress_span {0.0 55.0}
+set egress_span {97.0 233.586}
+set network_span {150.0 232.0}
+set control_span {120.0 140.0}
+
+# Layers and power
+set min_routing_layer M2
+set max_routing_layer M5
+set supply_pin_layer M5
+set strap_width 0.12
+set strap_pitch 5.4
+set tap_distance 20
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# Scan
+set scan_chains 2
+set scan_enable scan_en
+
+# Placement
+set place_density 0.60
+set hold_room_per_input 5
+
+# Kit and design load, used by every step
+source flow/common/checks.tcl
+
+proc load_kit {} {
+  read_lef $::env(KIT_TECH_LEF)
+  foreach lef [concat $::env(KIT_CELL_LEFS) $::env(SRAM_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib [concat $::env(KIT_SLOW_LIBS) $::env(SRAM_LIBS)] {
+    read_liberty $lib
+  }
+}
+
+proc load_constraints {} {
+  read_sdc_checked $::flow_sdc
+  source $::env(KIT_RC)
+  set_dont_use $::env(KIT_DONT_USE)
+}

@@ -1,0 +1,3 @@
+run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,note
+port_tile_place_1a,2026-12-21,port_tile,detailed placement,0.0429,0.0,-0.0087,0.0985,not routed,3985.1,RTL of 23800 cells; ideal clocks at SS; hold not repaired
+port_tile_place_1b,2026-12-21,port_tile,detailed placement,0.0462,0.0,-0.0057,0.0990,not routed,4015.8,RTL of 23860 cells; ideal clocks at SS; hold not repaired
