@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include model/model.mk
 
 BUILD := build
 export FLOW_HOME ?= /opt/orfs/flow
