@@ -432,7 +432,15 @@ that is in flight during such a write is taken from the written value. The
 cell at the head keeps the entry that it took.
 
 An input queue entry is freed after the last payload beat of its cell is read
-for the last time, which may be a slot after its mask became empty.
+for the last time, which may be a slot after its mask became empty. The
+payload keeps its own entry and label registers from phase 16, so a new head
+cell never changes a payload that is still being read. A dropped cell's entry
+is freed in order, once every older entry is free.
+
+A tile that sent a tag treats a missing acknowledgment (``acknowledge_valid``
+low at phase 14) as a wholly blocked slot, and ignores acknowledgment bits
+outside the remaining mask. A config write in the very cycle in which a cell
+takes the head applies to that cell.
 
 Output queue
 ------------
@@ -450,16 +458,22 @@ over reads and all lanes write in the same cycles, so a bank is written in at
 most four cycles of a slot and read in the other fourteen.
 
 The queue's order is slot order, and lane order within a slot. A small order
-queue of bank numbers (256 entries) records it, taking up to four entries in
-one cycle. Labels are kept in registers beside each bank.
+queue of bank numbers records it, taking up to four entries in one cycle. It
+holds 260 entries (256 in an array and four in registers), because a cell
+stays in the order queue until egress takes it, after its bank has freed it,
+so each bank can add one freed cell whose words wait in its buffer. Labels
+are kept in registers beside each bank and move into two label registers per
+bank when a cell's first word is read, so a freed label slot can be reused at
+once.
 
 Egress reads ahead. Each bank has an egress buffer of four words (one cell),
 filled in order from that bank in cycles in which the bank is not written. The
 egress port takes words from the buffer of the bank at the head of the order
 queue, so a write cycle never stalls egress while the buffer holds words. The
 egress port sends 16 words per slot when four lanes deliver every slot, as
-long as ``egress_ready`` is high. The buffer reads a word only after its lane
-has written it.
+long as ``egress_ready`` is high. The buffer reads a cell only after its lane
+has written all four of its words, which is stricter than needed and costs
+nothing, because the cell cannot leave before its last word anyway.
 
 With four lanes delivering every slot, each bank takes one cell per slot in
 its four write cycles and is free for reads in the other 14. Egress then needs
