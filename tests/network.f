@@ -1,0 +1,2 @@
+model/fabric_model_pkg.sv
+model/network_check.sv
