@@ -51,11 +51,21 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=multicast +seed=2",
+      "+test=multicast +seed=12",
+      "+test=priorities +seed=3",
+      "+test=hotspot +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=ahb +seed=6",
+      "+test=zero_mask +seed=7",
+      "+test=reset +seed=8",
+      "+test=reset +seed=18",
+      "+test=table_write +seed=9"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/fabric_model_pkg.sv",
   "macros": [
     {
       "name": "port_tile"

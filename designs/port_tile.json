@@ -53,19 +53,21 @@
     "seconds": 40,
     "instance": "dut.g_port[0].u_tile",
     "plusargs": [
-      "+test=workload",
-      "+test=multicast",
-      "+test=priorities",
-      "+test=hotspot",
-      "+test=backpressure",
-      "+test=ahb",
-      "+test=zero_mask",
-      "+test=reset",
-      "+test=table_write"
+      "+test=workload +seed=1",
+      "+test=multicast +seed=2",
+      "+test=multicast +seed=12",
+      "+test=priorities +seed=3",
+      "+test=hotspot +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=ahb +seed=6",
+      "+test=zero_mask +seed=7",
+      "+test=reset +seed=8",
+      "+test=reset +seed=18",
+      "+test=table_write +seed=9"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/fabric_model_pkg.sv",
   "macros": [
     {
       "name": "fakeram_256x64",

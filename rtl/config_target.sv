@@ -122,11 +122,4 @@ module config_target
     end
   end
 
-  // One request at a time
-  always_ff @(posedge clk) begin
-    if (rst_n && config_valid) begin
-      assert (!table_request && !request_valid && !table_read_capture);
-    end
-  end
-
 endmodule

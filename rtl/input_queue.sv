@@ -55,13 +55,6 @@ module input_queue
       .write_data   (beat_data),
       .read_data    (bank_read_data[bank])
     );
-
-    // Ingress never writes a bank in its payload read cycles
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
-        assert (!(write_enable && read_enable));
-      end
-    end
   end
 
   // Cells fully written

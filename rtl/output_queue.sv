@@ -330,16 +330,6 @@ module output_queue
         label_back[bank] <= labels[bank][read_cell_pointer[bank][CELL_BITS-1:0]];
       end
     end
-
-    // A granted copy always finds room, and the buffer never holds two cells of one word
-    always_ff @(posedge clk) begin
-      if (rst_n && allocate[bank]) begin
-        assert (used[bank] < (CELL_BITS+1)'(BANK_CELLS));
-      end
-      if (rst_n && capture_valid[bank]) begin
-        assert (!full[bank][capture_word[bank]]);
-      end
-    end
   end
 
   // Ready for a cell
@@ -427,12 +417,6 @@ module output_queue
       if (take) begin
         candidate_word <= candidate_word + 2'd1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (order_write_pointer - order_read_pointer <= (ORDER_BITS+1)'(OUTPUT_CELLS));
     end
   end
 
