@@ -688,6 +688,21 @@ module tb;
         check(pin_phase == 14 || pin_phase == 0 || pin_phase == 4 || pin_phase == 8,
               "output queue write out of phase");
       end
+      for (int bank = 0; bank < 4; bank++) begin
+        if (dut.u_output_queue.allocate[bank]) begin
+          check(dut.u_output_queue.used[bank] < 64, "granted copy found its bank full");
+        end
+        if (dut.u_output_queue.capture_valid[bank]) begin
+          check(!dut.u_output_queue.full[bank][dut.u_output_queue.capture_word[bank]],
+                "egress buffer word taken twice");
+        end
+      end
+      check(9'(dut.u_output_queue.order_write_pointer - dut.u_output_queue.order_read_pointer) <= 9'd256,
+            "order queue overflow");
+      check(!(dut.u_input_queue.g_bank[0].write_enable && dut.u_input_queue.g_bank[0].read_enable),
+            "ingress write in a payload read cycle of bank 0");
+      check(!(dut.u_input_queue.g_bank[1].write_enable && dut.u_input_queue.g_bank[1].read_enable),
+            "ingress write in a payload read cycle of bank 1");
       if (dut.u_head_of_line.table_valid && dut.u_head_of_line.table_write_valid
           && dut.u_head_of_line.table_write_group == dut.u_head_of_line.table_group) begin
         capture_bypass++;
