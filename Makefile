@@ -150,3 +150,4 @@ ci:
 	test $$failed -eq 0
 
 -include flow/*/*.mk
+include scripts/checks.mk

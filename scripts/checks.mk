@@ -1,0 +1,141 @@
+# ---------------------------------------------------------------- own design checks
+
+include tools/check_tools.mk
+
+CHECKS_DIR := build/checks
+CHECK_TILE_DIR := build/port_tile
+CHECK_TOP_DIR := build/fabric_plane
+CHECK_TILES := $(foreach port,0 1 2 3 4 5 6 7,g_port[$(port)].u_tile)
+
+# The top's most advanced layout netlist, as it appears
+CHECK_TOP_LAYOUT = $(firstword $(wildcard $(CHECK_TOP_DIR)/final.v $(CHECK_TOP_DIR)/route.v \
+                     $(CHECK_TOP_DIR)/cts.v $(CHECK_TOP_DIR)/place.v))
+
+export CHECK_SIM_LIST
+export CHECK_SIM_CACHE := $(CHECKS_DIR)/sim_cache
+export CELL_MODELS = $(CHECKS_DIR)/models/cells.v $(CHECKS_DIR)/models/physical.v
+
+.PHONY: own-checks own-checks-faults flat-timing scan-shift reset-x design-targets latency-netlist
+
+# Kit cell models, and empty ones for the physical cells
+$(CHECKS_DIR)/models/cells.v: tools/check_tools.mk
+	@mkdir -p $(@D)
+	$(call check_cell_models,$(KIT_SLOW_LIBS),$@,$(@D)/models.log)
+	awk '/^MACRO (TAPCELL|FILLER|DECAP)/ {print "module " $$2 "; endmodule"}' $(KIT_CELL_LEFS) \
+		| sort -u > $(@D)/physical.v
+
+# Flat timing, each mode at SS, and hold at FF too
+FLAT_TOP_NETLIST ?= $(CHECK_TOP_DIR)/final.v
+FLAT_TOP_SPEF ?= $(CHECK_TOP_DIR)/final.spef
+FLAT_TILE_NETLIST ?= $(CHECK_TILE_DIR)/final.v
+FLAT_TILE_SPEF ?= $(CHECK_TILE_DIR)/final.spef
+FLAT_DIR ?= $(CHECKS_DIR)/flat
+FLAT_TOP ?= fabric_plane
+FLAT_SESSIONS := func/slow func/fast shift/slow shift/fast
+
+flat_libs = $(if $(filter slow,$(1)),$(KIT_SLOW_LIBS),$(KIT_FAST_LIBS)) $(SRAM_LIBS)
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for session in $(FLAT_SESSIONS); do \
+		mode=$${session%/*}; corner=$${session#*/}; folder=$(FLAT_DIR)/$$mode/$$corner; \
+		rm -rf $$folder; mkdir -p $$folder; \
+		if [ $$corner = slow ]; then libs="$(call flat_libs,slow)"; else libs="$(call flat_libs,fast)"; fi; \
+		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$folder FLAT_TILES="$(CHECK_TILES)" \
+		FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+		FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+		FLAT_TOP=$(FLAT_TOP) FLAT_SDC=constraints/$(FLAT_TOP)_$$mode.sdc FLAT_LIBS="$$libs" FLAT_THREADS=$(TOOL_THREADS) \
+		FLAT_ARRIVALS=$$([ $$mode = func ] && echo 1 || echo 0) FLAT_PERIOD_PS=$(FLAT_PERIOD_PS) \
+		$(call check_timing_run,$$folder/session.log,scripts/flat_timing.tcl) > $$folder/session.out 2>&1 \
+			|| status=1; \
+		grep -q '^PASS' $$folder/summary.txt 2>/dev/null || status=1; \
+		{ cat $$folder/summary.txt 2>/dev/null || grep -h 'FLAT FAIL' $$folder/session.out \
+			|| { echo "mode $$mode corner $$corner: the session ended without a summary"; tail -3 $$folder/session.out; }; \
+		  echo; } ; \
+	done > $(FLAT_DIR)/summary.txt; \
+	cat $(FLAT_DIR)/summary.txt; \
+	exit $$status
+
+# Scan shift through every chain, the tile alone and the top as laid out
+SCAN_MODELS = $(CELL_MODELS) tb/models/icg_model.sv models/fakeram_256x64.v models/fakeram7_64x21.v
+SCAN_TOP_NETLIST ?= $(CHECK_TOP_LAYOUT)
+scan_shift = python3 scripts/scan_shift.py --models $(SCAN_MODELS) --simulate $(CHECK_SIM_LIST)
+
+scan-shift: $(CHECKS_DIR)/models/cells.v
+	@status=0; \
+	$(scan_shift) --netlist $(CHECK_TILE_DIR)/final.v --top port_tile --chains 2 \
+		--out $(CHECKS_DIR)/scan/port_tile || status=1; \
+	$(scan_shift) --netlist $(SCAN_TOP_NETLIST) $(CHECK_TILE_DIR)/final.v --top fabric_plane --chains 16 \
+		--out $(CHECKS_DIR)/scan/fabric_plane || status=1; \
+	exit $$status
+
+# No control output unknown after reset, in the RTL and the synthesized netlists
+reset-x: $(CHECKS_DIR)/models/cells.v
+	@status=0; \
+	scripts/four_state_reset.sh $(CHECKS_DIR)/reset rtl || status=1; \
+	scripts/four_state_reset.sh $(CHECKS_DIR)/reset netlist \
+		$(CHECK_TOP_DIR)/synth/synth.v $(CHECK_TILE_DIR)/synth/synth.v || status=1; \
+	exit $$status
+
+# Targets that sign-off does not measure
+design_targets = python3 scripts/design_targets.py --tile-settings flow/port_tile/setup.tcl \
+	--lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SRAM_LEFS) --bus-plan doc/bus_plan.rst
+
+design-targets:
+	$(design_targets) --tile-def $(CHECK_TILE_DIR)/final.def --tile-netlist $(CHECK_TILE_DIR)/final.v \
+		--tile-synth $(CHECK_TILE_DIR)/synth/synth.v --top-netlist $(CHECK_TOP_LAYOUT) \
+		--arrivals slow=$(FLAT_DIR)/func/slow/arrivals.txt fast=$(FLAT_DIR)/func/fast/arrivals.txt \
+		--stations tests/cases/bus_plan_stations.csv \
+		--station-netlist synthesized=$(CHECK_TOP_DIR)/synth/synth.v layout=$(CHECK_TOP_LAYOUT) \
+		--out $(CHECKS_DIR)/targets/summary.txt
+
+# Latency bench on the routed netlists; the RTL top stands in until the top is routed
+LATENCY_TOP_NETLIST ?= $(or $(wildcard $(CHECK_TOP_DIR)/final.v),rtl)
+
+latency-netlist: $(CHECKS_DIR)/models/cells.v
+	scripts/latency_netlist.sh $(CHECKS_DIR)/latency $(LATENCY_TOP_NETLIST) $(CHECK_TILE_DIR)/final.v
+
+# Every check runs, so a failure early leaves the later figures in place
+OWN_CHECKS := flat-timing scan-shift reset-x design-targets latency-netlist
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+		echo "== $$check"; \
+		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$check failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Each check must fail on its own bad input from tests/cases
+FAULTS_DIR := $(CHECKS_DIR)/faults
+
+own-checks-faults: $(CHECKS_DIR)/models/cells.v
+	@rm -rf $(FAULTS_DIR); mkdir -p $(FAULTS_DIR); caught=0; missed=0; \
+	expect_failure() { \
+		name=$$1; sign=$$2; shift 2; \
+		if "$$@" > $(FAULTS_DIR)/$$name.log 2>&1; then \
+			missed=$$((missed + 1)); echo "$$name: the check passed on a bad input"; \
+		elif ! grep -m1 -E "$$sign" $(FAULTS_DIR)/$$name.log > $(FAULTS_DIR)/$$name.sign; then \
+			missed=$$((missed + 1)); echo "$$name: the check failed, but not on the fault, see $(FAULTS_DIR)/$$name.log"; \
+		else \
+			caught=$$((caught + 1)); echo "$$name: fails as it should: $$(cat $(FAULTS_DIR)/$$name.sign)"; \
+		fi; \
+	}; \
+	expect_failure flat_period '^setup worst -' $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FAULTS_DIR)/flat \
+		FLAT_TOP_NETLIST=$(CHECK_TILE_DIR)/final.v FLAT_TOP_SPEF=$(CHECK_TILE_DIR)/final.spef \
+		FLAT_PERIOD_PS=$$(cat tests/cases/flat_period_ps.txt) FLAT_SESSIONS=func/slow CHECK_TILES=none \
+		FLAT_TOP=port_tile; \
+	for fault in enable link; do \
+		expect_failure scan_$$fault '[1-9][0-9]* mismatches|ends at .*, not at' $(scan_shift) --netlist $(CHECK_TILE_DIR)/final.v --top port_tile --chains 2 \
+			--out $(FAULTS_DIR)/scan_$$fault --fault tests/cases/scan_fault_$$fault.json; \
+	done; \
+	expect_failure reset_x 'unknown: ' scripts/four_state_reset.sh $(FAULTS_DIR)/reset rtl -- $$(cat tests/cases/reset_x_hready.args); \
+	expect_failure stations 'disagrees with the bus plan' $(design_targets) --only stations --stations tests/cases/bus_plan_stations_bad.csv \
+		--station-netlist synthesized=$(CHECK_TOP_DIR)/synth/synth.v --out $(FAULTS_DIR)/stations.txt; \
+	expect_failure latency 'LATENCY FAIL' scripts/latency_netlist.sh $(FAULTS_DIR)/latency rtl $(CHECK_TILE_DIR)/final.v \
+		tests/cases/latency_extra_stations.sed; \
+	echo "$$caught faults caught, $$missed missed"; \
+	test $$missed -eq 0

@@ -1,0 +1,322 @@
+#!/usr/bin/env python3
+"""Design targets that sign-off does not measure: utilization, Vt mix, clock arrival of the top registers and bus stations."""
+
+import argparse
+import csv
+import gzip
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_shift import read_netlist  # noqa: E402
+
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+FILL = re.compile(r"^(FILLER|DECAP)")
+FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
+REGISTER = re.compile(r"^(SDF|DFF|ASYNC)")
+
+
+class Results:
+    def __init__(self):
+        self.rows = []
+
+    def add(self, target, limit, figure, passed, note=""):
+        self.rows.append((target, limit, figure, "PASS" if passed else "FAIL", note))
+
+    def fail(self, target, limit, reason):
+        self.rows.append((target, limit, "not measured", "FAIL", reason))
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            macro = None
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] in ("MACRO", "SITE") and not line.startswith(" "):
+                    macro = words[1] + (":site" if words[0] == "SITE" else "")
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    size = (float(words[1]), float(words[3]))
+                    sizes[macro] = size if macro.endswith(":site") else size[0] * size[1]
+    return sizes
+
+
+def def_components(path, sizes):
+    """(core area in um2, {master: count}) of a DEF, the core being the box of its rows."""
+    box = None
+    masters = Counter()
+    units = 1000.0
+    with open(path) as handle:
+        inside = False
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("ROW "):
+                words = line.split()
+                if words[2] + ":site" not in sizes:
+                    raise ValueError(f"{path}: no LEF site {words[2]}")
+                width, height = (value * units for value in sizes[words[2] + ":site"])
+                x, y, count = float(words[3]), float(words[4]), int(words[7])
+                corners = (x, y, x + count * width, y + height)
+                box = corners if box is None else (min(box[0], corners[0]), min(box[1], corners[1]),
+                                                   max(box[2], corners[2]), max(box[3], corners[3]))
+            elif line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                masters[line.split()[2]] += 1
+    if box is None:
+        raise ValueError(f"{path}: no rows")
+    return (box[2] - box[0]) * (box[3] - box[1]) / units / units, masters
+
+
+def netlist_cells(path, skip_modules=()):
+    """{master: count} of the leaf cells of one module file, physical cells and the named modules left out."""
+    masters = Counter()
+    for module in read_netlist([path]).values():
+        if module.name in skip_modules:
+            continue
+        for cell, _ in module.instances.values():
+            masters[cell] += 1
+    return masters
+
+
+def logic_cells(masters):
+    return Counter({cell: count for cell, count in masters.items() if FLAVOUR.search(cell) and not PHYSICAL.match(cell)})
+
+
+def vt_mix(masters):
+    counts = Counter()
+    for cell, count in logic_cells(masters).items():
+        counts[FLAVOUR.search(cell).group(1)] += count
+    return counts
+
+
+def flow_setting(path, name):
+    with open(path) as handle:
+        found = re.search(rf"^set {name} ([0-9.]+)", handle.read(), re.M)
+    if not found:
+        raise ValueError(f"{path}: no setting {name}")
+    return float(found.group(1))
+
+
+def utilization(results, args, sizes):
+    """Cells, taps and macros over the core, as the floorplan check counts them."""
+    target = flow_setting(args.tile_settings, "utilization_target")
+    tolerance = flow_setting(args.tile_settings, "utilization_tolerance")
+    limit = f"{target:.0f}% +/- {tolerance:.0f}"
+    if not (args.tile_def and os.path.isfile(args.tile_def)):
+        results.fail("tile utilization", limit, f"missing DEF {args.tile_def}")
+        return
+    core, masters = def_components(args.tile_def, sizes)
+    missing = [cell for cell in masters if not isinstance(sizes.get(cell), float)]
+    if missing:
+        results.fail("tile utilization", limit, f"no LEF size for {missing[0]}")
+        return
+    placed = sum(sizes[cell] * count for cell, count in masters.items() if not FILL.match(cell))
+    taps = sum(sizes[cell] * count for cell, count in masters.items() if cell.startswith("TAPCELL"))
+    if not (args.tile_synth and os.path.isfile(args.tile_synth)):
+        results.fail("tile utilization at RTL freeze", limit, f"missing netlist {args.tile_synth}")
+        return
+    synthesized = netlist_cells(args.tile_synth)
+    missing = [cell for cell in synthesized if cell not in sizes]
+    if missing:
+        results.fail("tile utilization at RTL freeze", limit, f"no LEF size for {missing[0]}")
+        return
+    frozen = 100 * (sum(sizes[cell] * count for cell, count in synthesized.items()) + taps) / core
+    final = 100 * placed / core
+    results.add("tile utilization at RTL freeze", limit, f"{frozen:.1f}% of {core:,.0f} um2",
+                abs(frozen - target) <= tolerance, "synthesized netlist and the taps, over the core")
+    results.add("tile utilization, routed", "reported", f"{final:.1f}%", True,
+                f"{placed:,.0f} um2 of cells, taps and macros, growth {final - frozen:+.1f} points")
+
+
+def vt_targets(results, args):
+    levels = {}
+    if args.tile_netlist and os.path.isfile(args.tile_netlist):
+        levels["port_tile"] = logic_cells(netlist_cells(args.tile_netlist))
+    else:
+        results.fail("SLVT share, port_tile", f"at most {args.slvt}%", f"missing netlist {args.tile_netlist}")
+    if args.top_netlist and os.path.isfile(args.top_netlist):
+        levels["fabric_plane"] = logic_cells(netlist_cells(args.top_netlist, skip_modules=("port_tile",)))
+    else:
+        results.fail("SLVT share, fabric_plane", f"at most {args.slvt}%", f"missing netlist {args.top_netlist}")
+    if len(levels) == 2:
+        flat = Counter()
+        for cell, count in levels["port_tile"].items():
+            flat[cell] += args.copies * count
+        for cell, count in levels["fabric_plane"].items():
+            flat[cell] += count
+        levels["flat"] = flat
+    for level, cells in levels.items():
+        mix = vt_mix(cells)
+        total = sum(mix.values())
+        if total == 0:
+            results.fail(f"SLVT share, {level}", f"at most {args.slvt}%", "no cells counted")
+            continue
+        share = 100 * mix["SL"] / total
+        results.add(f"SLVT share, {level}", f"at most {args.slvt}%", f"{share:.1f}% of {total:,} cells",
+                    share <= args.slvt, f"LVT {100 * mix['L'] / total:.1f}%, RVT {100 * mix['R'] / total:.1f}%")
+
+
+def clock_targets(results, args):
+    limit = f"within {args.skew_ps:.0f} ps of the tile mean"
+    for entry in args.arrivals:
+        corner, _, path = entry.partition("=")
+        if not os.path.isfile(path):
+            results.fail(f"top register arrival, {corner}", limit, f"missing arrival report {path}")
+            continue
+        tile, top = [], []
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split()
+                if len(words) != 3:
+                    results.fail(f"top register arrival, {corner}", limit, f"{path}:{number}: unparsed line")
+                    return
+                arrival = (float(words[1]) + float(words[2])) / 2
+                (tile if re.match(args.tile_pattern, words[0]) else top).append((arrival, words[0]))
+        if not tile or not top:
+            results.fail(f"top register arrival, {corner}", limit, f"{len(tile)} tile and {len(top)} top registers in {path}")
+            continue
+        scale = 1000.0 if args.arrival_unit == "ns" else 1.0
+        mean = sum(arrival for arrival, _ in tile) / len(tile) * scale
+        worst_value, worst_pin = max((abs(arrival * scale - mean), pin) for arrival, pin in top)
+        top_mean = sum(arrival for arrival, _ in top) / len(top) * scale
+        spread = (max(arrival for arrival, _ in top) - min(arrival for arrival, _ in top)) * scale
+        results.add(f"top register arrival, {corner}", limit,
+                    f"worst {worst_value:.1f} ps off", worst_value <= args.skew_ps,
+                    f"tile mean insertion {mean:.1f} ps over {len(tile):,} registers, top mean {top_mean:.1f} ps, "
+                    f"top skew {spread:.1f} ps over {len(top):,}, worst at {worst_pin}")
+
+
+def plan_counts(path):
+    """Station counts of the buses table in the bus plan, by the first name in each row."""
+    counts = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    header = next((number for number, line in enumerate(lines) if re.match(r"^Bus\s+Bits\s+Direction\s+Stations", line)), None)
+    if header is None:
+        raise ValueError(f"{path}: no table with a Stations column")
+    columns = [match.start() for match in re.finditer(r"=+", lines[header - 1])]
+    for line in lines[header + 2:]:
+        if re.match(r"^=+\s", line):
+            break
+        if not line[columns[0]:columns[1]].strip():
+            continue
+        name = re.sub(r"\(.*?\)", "", line[columns[0]:columns[1]]).replace("`", "").strip()
+        stations = line[columns[3]:columns[4]].strip()
+        if not stations.isdigit():
+            raise ValueError(f"{path}: unparsed station count in: {line}")
+        counts[name] = int(stations)
+    return counts
+
+
+def station_targets(results, args):
+    if not os.path.isfile(args.stations):
+        results.fail("bus stations", "as the bus plan", f"missing table {args.stations}")
+        return
+    with open(args.stations) as handle:
+        table = list(csv.DictReader(handle))
+    try:
+        plan = plan_counts(args.bus_plan)
+    except (OSError, ValueError) as error:
+        results.fail("bus stations", "as the bus plan", str(error))
+        return
+    covered = set()
+    for row in table:
+        for name in row["plan_rows"].split(";"):
+            covered.add(name)
+            if name not in plan:
+                results.fail(f"stations, {row['bus']}", "as the bus plan", f"no row {name} in {args.bus_plan}")
+            elif plan[name] != int(row["stations"]):
+                results.add(f"stations, {row['bus']}", f"bus plan: {plan[name]}", f"table: {row['stations']}", False,
+                            f"{args.stations} disagrees with the bus plan's row {name}")
+    for name in plan:
+        if name not in covered:
+            results.fail("bus stations", "as the bus plan", f"the bus plan's row {name} is not in {args.stations}")
+
+    for label, path in args.station_netlists:
+        if not os.path.isfile(path):
+            results.fail(f"stations in the {label} netlist", "as the bus plan", f"missing netlist {path}")
+            continue
+        registers = [name for module in read_netlist([path]).values() if module.name == "fabric_plane"
+                     for name, (cell, _) in module.instances.items() if REGISTER.match(cell)]
+        for row in table:
+            if not row["pattern"]:
+                continue
+            pattern = re.compile(row["pattern"])
+            bits = defaultdict(Counter)
+            for name in registers:
+                found = pattern.match(name)
+                if found:
+                    copy = found.groupdict().get("copy") or "0"
+                    bits[copy][found.group("station")] += 1
+            stations = {copy: len(indices) for copy, indices in bits.items()}
+            widths = sorted({width for indices in bits.values() for width in indices.values()})
+            expected = int(row["stations"])
+            copies = int(row["copies"])
+            passed = (len(stations) == copies and all(count == expected for count in stations.values())
+                      and widths == [int(row["bits"])]) if expected else not stations
+            counts = sorted(set(stations.values())) or [0]
+            results.add(f"stations, {row['bus']}, {label}", f"{expected} x {copies} copies",
+                        f"{'/'.join(map(str, counts))} in {len(stations)} copies", passed,
+                        f"{'/'.join(map(str, widths)) or 0} registers a station, {row['bits']} planned")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--tile-def")
+    parser.add_argument("--tile-netlist")
+    parser.add_argument("--tile-synth")
+    parser.add_argument("--top-netlist")
+    parser.add_argument("--lef", nargs="+", default=[])
+    parser.add_argument("--arrivals", nargs="*", default=[], help="CORNER=FILE from the flat timing")
+    parser.add_argument("--arrival-unit", default="ps")
+    parser.add_argument("--tile-pattern", default=r"g_port\[\d\]\.u_tile/")
+    parser.add_argument("--bus-plan", default="doc/bus_plan.rst")
+    parser.add_argument("--stations", default="tests/cases/bus_plan_stations.csv")
+    parser.add_argument("--station-netlist", nargs="*", default=[], dest="station_netlists_raw",
+                        help="LABEL=NETLIST of the top")
+    parser.add_argument("--tile-settings", default="flow/port_tile/setup.tcl")
+    parser.add_argument("--slvt", type=float, default=28.0)
+    parser.add_argument("--skew-ps", type=float, default=30.0)
+    parser.add_argument("--copies", type=int, default=8)
+    parser.add_argument("--only", choices=["utilization", "vt", "clock", "stations"], nargs="*")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    args.station_netlists = [entry.partition("=")[::2] for entry in args.station_netlists_raw]
+
+    results = Results()
+    only = set(args.only or ["utilization", "vt", "clock", "stations"])
+    if "utilization" in only:
+        utilization(results, args, lef_sizes(args.lef))
+    if "vt" in only:
+        vt_targets(results, args)
+    if "clock" in only:
+        if not args.arrivals:
+            results.fail("top register arrival", f"within {args.skew_ps:.0f} ps", "no arrival report given")
+        clock_targets(results, args)
+    if "stations" in only:
+        station_targets(results, args)
+
+    widths = [max(len(str(row[column])) for row in results.rows + [("Target", "Limit", "Figure", "Result", "")])
+              for column in range(4)]
+    lines = []
+    for row in [("Target", "Limit", "Figure", "Result", "Note")] + results.rows:
+        lines.append("  ".join(str(value).ljust(width) for value, width in zip(row[:4], widths)) + "  " + row[4])
+    failed = sum(1 for row in results.rows if row[3] == "FAIL")
+    lines.append(f"{len(results.rows) - failed} passed, {failed} failed")
+    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

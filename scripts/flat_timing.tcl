@@ -1,0 +1,164 @@
+# Flat timing of the plane: the top's netlist with every tile copy linked in, one mode and corner a session
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "flat timing: $name is not set"
+  }
+  return $default
+}
+
+proc need_file {path} {
+  if {![file isfile $path]} {
+    puts "FLAT FAIL mode $::mode corner $::corner: missing file $path"
+    exit 1
+  }
+}
+
+set mode [setting FLAT_MODE]
+set corner [setting FLAT_CORNER]
+set out [setting FLAT_OUT]
+set top [setting FLAT_TOP fabric_plane]
+set tiles [setting FLAT_TILES none]
+if {$tiles eq "none"} {
+  set tiles {}
+}
+set unannotated_limit [setting FLAT_UNANNOTATED_LIMIT 20]
+set path_count [setting FLAT_PATHS 20]
+file mkdir $out
+
+# Inputs
+set top_netlist [setting FLAT_TOP_NETLIST]
+set tile_netlist [setting FLAT_TILE_NETLIST none]
+set top_spef [setting FLAT_TOP_SPEF]
+set tile_spef [setting FLAT_TILE_SPEF none]
+set sdc [setting FLAT_SDC]
+set libraries [setting FLAT_LIBS]
+if {![llength $tiles]} {
+  set tile_netlist {}
+  set tile_spef {}
+}
+foreach path [concat $top_netlist $tile_netlist $tile_spef $sdc $libraries] {
+  need_file $path
+}
+if {$top_spef ne "none"} {
+  need_file $top_spef
+}
+set summary [open $out/summary.txt w]
+puts $summary "mode $mode corner $corner"
+set_thread_count [setting FLAT_THREADS 2]
+
+foreach library $libraries {
+  read_liberty $library
+}
+foreach netlist [concat $tile_netlist $top_netlist] {
+  read_verilog $netlist
+}
+link_design $top
+
+# Parasitics
+if {$top_spef ne "none"} {
+  read_spef $top_spef
+}
+foreach tile $tiles {
+  read_spef -path $tile $tile_spef
+}
+puts $summary "top netlist $top_netlist"
+puts $summary "top parasitics $top_spef"
+puts $summary "tile netlist $tile_netlist"
+puts $summary "tile parasitics $tile_spef, read into [llength $tiles] copies"
+
+# Constraints, with the clock period replaced when FLAT_PERIOD_PS is set
+set ::clock_tree_built 1
+read_sdc $sdc
+set period [setting FLAT_PERIOD_PS none]
+if {$period ne "none"} {
+  create_clock -name clk -period $period [get_ports clk]
+  puts $summary "clock period replaced by $period ps"
+}
+set_propagated_clock [all_clocks]
+
+# The SDC's set_load comes after the first SPEF read, so the parasitics are read again.
+if {$top_spef ne "none"} {
+  read_spef $top_spef
+}
+foreach tile $tiles {
+  read_spef -path $tile $tile_spef
+}
+
+# Annotation
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set handle [open $out/annotation.rpt w]
+puts $handle $annotation
+close $handle
+set unannotated 0
+if {[regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
+  set unannotated $count
+} elseif {![regexp {Found \d+ partially unannotated} $annotation] && ![regexp -nocase {annotated} $annotation]} {
+  puts "FLAT FAIL the annotation report could not be read"
+  exit 1
+}
+puts $summary "unannotated drivers $unannotated (limit $unannotated_limit)"
+
+# Slack, whole design and across the tile boundary
+set checks {max setup}
+if {$corner eq "slow"} {
+  lappend checks min hold
+} else {
+  set checks {min hold}
+}
+set failed 0
+foreach {delay check} $checks {
+  set worst [sta::worst_slack_cmd $delay]
+  set tns [sta::total_negative_slack_cmd $delay]
+  report_checks -path_delay $delay -group_path_count $path_count -fields {slew cap fanout} -digits 1 \
+    > $out/${check}_paths.rpt
+  set boundary_worst "none"
+  if {[llength $tiles]} {
+    report_checks -path_delay $delay -through [get_pins [lmap tile $tiles {string cat $tile/*}]] \
+      -group_path_count $path_count -digits 1 > $out/${check}_boundary.rpt
+    set handle [open $out/${check}_boundary.rpt]
+    set text [read $handle]
+    close $handle
+    if {![regexp {(-?[0-9.]+)\s+slack} $text -> boundary_worst]} {
+      puts "FLAT FAIL no path across a tile boundary in $out/${check}_boundary.rpt"
+      exit 1
+    }
+  }
+  set handle [open $out/${check}_paths.rpt]
+  set text [read $handle]
+  close $handle
+  set start ""
+  set end ""
+  regexp {Startpoint:\s+(\S+)} $text -> start
+  regexp {Endpoint:\s+(\S+)} $text -> end
+  puts $summary [format "%s worst %.1f ps, total negative %.1f ps, across a tile boundary %s ps, from %s to %s" \
+    $check [expr {$worst * 1e12}] [expr {$tns * 1e12}] $boundary_worst $start $end]
+  if {$worst < 0} {
+    set failed 1
+  }
+}
+if {$unannotated > $unannotated_limit} {
+  set failed 1
+}
+
+# Clock arrival at every register, for the skew and insertion delay figures
+if {[setting FLAT_ARRIVALS 0]} {
+  set handle [open $out/arrivals.txt w]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    with_output_to_variable text {report_arrival -digits 4 $pin}
+    if {[regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+      puts $handle "[get_full_name $pin] $early $late"
+    }
+  }
+  close $handle
+}
+
+puts $summary [expr {$failed ? "FAIL" : "PASS"}]
+close $summary
+set handle [open $out/summary.txt]
+puts -nonewline [read $handle]
+close $handle
+exit $failed

@@ -1,0 +1,5 @@
+rtl/fabric_pkg.sv
+rtl/reset_synchronizer.sv
+rtl/bus_station.sv
+rtl/ahb_slave.sv
+tests/unit/spine/ahb_slave_tb.sv

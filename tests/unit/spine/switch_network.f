@@ -1,0 +1,7 @@
+rtl/fabric_pkg.sv
+rtl/bus_station.sv
+rtl/slot_timer.sv
+rtl/expansion_element.sv
+rtl/switch_element.sv
+rtl/switch_network.sv
+tests/unit/spine/switch_network_tb.sv
