@@ -101,7 +101,7 @@ floorplan-port_tile: $(PORT_TILE_DIR)/floorplan.odb
 place-port_tile: $(PORT_TILE_DIR)/place.odb
 
 early-port_tile: $(PORT_TILE_DIR)/place.odb
-	$(SIGNOFF) run signoff/port_tile.toml --early $(PORT_TILE_DIR)/place.def
+	$(SIGNOFF) run signoff/port_tile.toml --early $(PORT_TILE_DIR)/place.def --out $(BUILD)/signoff/early-port_tile
 
 # The floorplan check must also be seen to fail on a known bad layout
 PORT_TILE_CHECK = python3 scripts/check_floorplan.py --settings flow/port_tile/setup.tcl --lef $(KIT_CELL_LEFS) $(SRAM_LEFS)
@@ -130,12 +130,14 @@ SIGNOFF_LEVELS := port_tile fabric_plane
 CI_STEPS := bench place-port_tile eqcheck-port_tile early-port_tile early-fabric_plane check-port_tile
 
 .PHONY: bench ci
+# Mutants run from the first landing whose bench passed
+BENCH_CHECKS := lock,design,bench,mutants
 # One level at a time: each run writes its own folder under build/signoff,
 # and a whole run takes most of the machine
 bench:
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml --only lock,design,bench || status=1; \
+		$(SIGNOFF) run signoff/$$level.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench-$$level || status=1; \
 	done; \
 	exit $$status
 
