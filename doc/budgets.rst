@@ -118,7 +118,7 @@ Ports                          Dir    Max (ps)  Min (ps)  Load (fF)
 =============================  =====  ========  ========  =========
 ``scan_en``, ``scan_in``       in     3000      0
 ``scan_out``                   out    3000      0         4
-all other ports                both   as in functional mode
+all other ports                both   as func   as func
 =============================  =====  ========  ========  =========
 
 The tile keeps about 7 ns for its own ``scan_en`` tree and for the first and

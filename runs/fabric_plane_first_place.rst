@@ -1,6 +1,6 @@
-===================================
+====================================
 Fabric plane: first placed top level
-===================================
+====================================
 
 The top was synthesized, floorplanned with the eight tiles and placed for the
 first time. The tile's LEF and slow Liberty view were written in the build

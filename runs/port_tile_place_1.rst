@@ -41,20 +41,20 @@ under the 28% ceiling.
 
 Worst setup paths after repair:
 
-=======  =====  =======================================  ===========================================
-Slack    Depth  Startpoint                               Endpoint
-=======  =====  =======================================  ===========================================
-46.2     6      ``rst_n``                                ``ingress_reset``
-47.9     6      ``rst_n``                                ``ingress_ready``
-57.1     4      ``rst_n``                                ``egress_valid``
-73.7     10     ``egress_ready``                         ``u_output_queue.label_front[38]``
-73.9     10     ``egress_ready``                         ``u_output_queue.label_front[30]``
-74.6     10     ``egress_ready``                         ``u_output_queue.label_front[32]``
-75.8     10     ``egress_ready``                         ``u_output_queue.label_front[35]``
-76.0     10     ``egress_ready``                         ``u_output_queue.label_front[31]``
+=======  =====  ========================================  ============================================
+Slack    Depth  Startpoint                                Endpoint
+=======  =====  ========================================  ============================================
+46.2     6      ``rst_n``                                 ``ingress_reset``
+47.9     6      ``rst_n``                                 ``ingress_ready``
+57.1     4      ``rst_n``                                 ``egress_valid``
+73.7     10     ``egress_ready``                          ``u_output_queue.label_front[38]``
+73.9     10     ``egress_ready``                          ``u_output_queue.label_front[30]``
+74.6     10     ``egress_ready``                          ``u_output_queue.label_front[32]``
+75.8     10     ``egress_ready``                          ``u_output_queue.label_front[35]``
+76.0     10     ``egress_ready``                          ``u_output_queue.label_front[31]``
 76.1     12     ``u_output_queue.order_read_pointer[3]``  ``u_output_queue.prefetch_bank[5]``
-76.4     10     ``egress_ready``                         ``u_output_queue.label_front[36]``
-=======  =====  =======================================  ===========================================
+76.4     10     ``egress_ready``                          ``u_output_queue.label_front[36]``
+=======  =====  ========================================  ============================================
 
 The three reset paths are the combinational feeds that the specification asks
 for (the stream outputs fall in the cycle in which ``rst_n`` falls). They

@@ -1,6 +1,6 @@
-=====================================
+======================================
 Port tile: first synthesis and outline
-=====================================
+======================================
 
 The first synthesis of the tile RTL sets the outline. We synthesize flat at the
 slow corner against the flow constraints, with registers kept by name and

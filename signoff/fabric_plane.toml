@@ -92,38 +92,38 @@ reason = "asynchronous reset pin, taken in by the two-flop synchronizer at the w
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 1.8, 20.9], ["M9", 45.0, 20.9], ["M9", 88.2, 20.9], ["M9", 131.4, 20.9], ["M9", 174.6, 20.9], ["M9", 217.8, 20.9],
-  ["M9", 261.0, 20.9], ["M9", 304.2, 20.9], ["M9", 347.4, 20.9], ["M9", 390.6, 20.9], ["M9", 433.8, 20.9], ["M9", 477.0, 20.9],
-  ["M9", 520.2, 20.9], ["M9", 563.4, 20.9], ["M9", 606.6, 20.9], ["M9", 649.8, 20.9], ["M9", 693.0, 20.9], ["M9", 736.2, 20.9],
-  ["M9", 779.4, 20.9], ["M9", 822.6, 20.9], ["M9", 865.8, 20.9], ["M9", 909.0, 20.9], ["M9", 952.2, 20.9], ["M9", 12.6, 62.7],
-  ["M9", 55.8, 62.7], ["M9", 99.0, 62.7], ["M9", 142.2, 62.7], ["M9", 185.4, 62.7], ["M9", 228.6, 62.7], ["M9", 271.8, 62.7],
-  ["M9", 315.0, 62.7], ["M9", 358.2, 62.7], ["M9", 401.4, 62.7], ["M9", 444.6, 62.7], ["M9", 487.8, 62.7], ["M9", 531.0, 62.7],
-  ["M9", 574.2, 62.7], ["M9", 617.4, 62.7], ["M9", 660.6, 62.7], ["M9", 703.8, 62.7], ["M9", 747.0, 62.7], ["M9", 790.2, 62.7],
-  ["M9", 833.4, 62.7], ["M9", 876.6, 62.7], ["M9", 919.8, 62.7], ["M9", 963.0, 62.7], ["M9", 1.8, 104.5], ["M9", 45.0, 104.5],
-  ["M9", 88.2, 104.5], ["M9", 131.4, 104.5], ["M9", 174.6, 104.5], ["M9", 217.8, 104.5], ["M9", 261.0, 104.5], ["M9", 304.2, 104.5],
-  ["M9", 347.4, 104.5], ["M9", 390.6, 104.5], ["M9", 433.8, 104.5], ["M9", 477.0, 104.5], ["M9", 520.2, 104.5], ["M9", 563.4, 104.5],
-  ["M9", 606.6, 104.5], ["M9", 649.8, 104.5], ["M9", 693.0, 104.5], ["M9", 736.2, 104.5], ["M9", 779.4, 104.5], ["M9", 822.6, 104.5],
-  ["M9", 865.8, 104.5], ["M9", 909.0, 104.5], ["M9", 952.2, 104.5], ["M9", 12.6, 146.2], ["M9", 55.8, 146.2], ["M9", 99.0, 146.2],
-  ["M9", 142.2, 146.2], ["M9", 185.4, 146.2], ["M9", 228.6, 146.2], ["M9", 271.8, 146.2], ["M9", 315.0, 146.2], ["M9", 358.2, 146.2],
-  ["M9", 401.4, 146.2], ["M9", 444.6, 146.2], ["M9", 487.8, 146.2], ["M9", 531.0, 146.2], ["M9", 574.2, 146.2], ["M9", 617.4, 146.2],
-  ["M9", 660.6, 146.2], ["M9", 703.8, 146.2], ["M9", 747.0, 146.2], ["M9", 790.2, 146.2], ["M9", 833.4, 146.2], ["M9", 876.6, 146.2],
-  ["M9", 919.8, 146.2], ["M9", 963.0, 146.2],
+  ["M9", 1.8, 21.1], ["M9", 45.0, 21.1], ["M9", 88.2, 21.1], ["M9", 131.4, 21.1], ["M9", 174.6, 21.1], ["M9", 217.8, 21.1],
+  ["M9", 261.0, 21.1], ["M9", 304.2, 21.1], ["M9", 347.4, 21.1], ["M9", 390.6, 21.1], ["M9", 433.8, 21.1], ["M9", 477.0, 21.1],
+  ["M9", 520.2, 21.1], ["M9", 563.4, 21.1], ["M9", 606.6, 21.1], ["M9", 649.8, 21.1], ["M9", 693.0, 21.1], ["M9", 736.2, 21.1],
+  ["M9", 779.4, 21.1], ["M9", 822.6, 21.1], ["M9", 865.8, 21.1], ["M9", 909.0, 21.1], ["M9", 952.2, 21.1], ["M9", 12.6, 63.3],
+  ["M9", 55.8, 63.3], ["M9", 99.0, 63.3], ["M9", 142.2, 63.3], ["M9", 185.4, 63.3], ["M9", 228.6, 63.3], ["M9", 271.8, 63.3],
+  ["M9", 315.0, 63.3], ["M9", 358.2, 63.3], ["M9", 401.4, 63.3], ["M9", 444.6, 63.3], ["M9", 487.8, 63.3], ["M9", 531.0, 63.3],
+  ["M9", 574.2, 63.3], ["M9", 617.4, 63.3], ["M9", 660.6, 63.3], ["M9", 703.8, 63.3], ["M9", 747.0, 63.3], ["M9", 790.2, 63.3],
+  ["M9", 833.4, 63.3], ["M9", 876.6, 63.3], ["M9", 919.8, 63.3], ["M9", 963.0, 63.3], ["M9", 1.8, 105.5], ["M9", 45.0, 105.5],
+  ["M9", 88.2, 105.5], ["M9", 131.4, 105.5], ["M9", 174.6, 105.5], ["M9", 217.8, 105.5], ["M9", 261.0, 105.5], ["M9", 304.2, 105.5],
+  ["M9", 347.4, 105.5], ["M9", 390.6, 105.5], ["M9", 433.8, 105.5], ["M9", 477.0, 105.5], ["M9", 520.2, 105.5], ["M9", 563.4, 105.5],
+  ["M9", 606.6, 105.5], ["M9", 649.8, 105.5], ["M9", 693.0, 105.5], ["M9", 736.2, 105.5], ["M9", 779.4, 105.5], ["M9", 822.6, 105.5],
+  ["M9", 865.8, 105.5], ["M9", 909.0, 105.5], ["M9", 952.2, 105.5], ["M9", 12.6, 147.7], ["M9", 55.8, 147.7], ["M9", 99.0, 147.7],
+  ["M9", 142.2, 147.7], ["M9", 185.4, 147.7], ["M9", 228.6, 147.7], ["M9", 271.8, 147.7], ["M9", 315.0, 147.7], ["M9", 358.2, 147.7],
+  ["M9", 401.4, 147.7], ["M9", 444.6, 147.7], ["M9", 487.8, 147.7], ["M9", 531.0, 147.7], ["M9", 574.2, 147.7], ["M9", 617.4, 147.7],
+  ["M9", 660.6, 147.7], ["M9", 703.8, 147.7], ["M9", 747.0, 147.7], ["M9", 790.2, 147.7], ["M9", 833.4, 147.7], ["M9", 876.6, 147.7],
+  ["M9", 919.8, 147.7], ["M9", 963.0, 147.7],
 ]
 sources.VSS = [
-  ["M9", 7.2, 20.9], ["M9", 50.4, 20.9], ["M9", 93.6, 20.9], ["M9", 136.8, 20.9], ["M9", 180.0, 20.9], ["M9", 223.2, 20.9],
-  ["M9", 266.4, 20.9], ["M9", 309.6, 20.9], ["M9", 352.8, 20.9], ["M9", 396.0, 20.9], ["M9", 439.2, 20.9], ["M9", 482.4, 20.9],
-  ["M9", 525.6, 20.9], ["M9", 568.8, 20.9], ["M9", 612.0, 20.9], ["M9", 655.2, 20.9], ["M9", 698.4, 20.9], ["M9", 741.6, 20.9],
-  ["M9", 784.8, 20.9], ["M9", 828.0, 20.9], ["M9", 871.2, 20.9], ["M9", 914.4, 20.9], ["M9", 957.6, 20.9], ["M9", 18.0, 62.7],
-  ["M9", 61.2, 62.7], ["M9", 104.4, 62.7], ["M9", 147.6, 62.7], ["M9", 190.8, 62.7], ["M9", 234.0, 62.7], ["M9", 277.2, 62.7],
-  ["M9", 320.4, 62.7], ["M9", 363.6, 62.7], ["M9", 406.8, 62.7], ["M9", 450.0, 62.7], ["M9", 493.2, 62.7], ["M9", 536.4, 62.7],
-  ["M9", 579.6, 62.7], ["M9", 622.8, 62.7], ["M9", 666.0, 62.7], ["M9", 709.2, 62.7], ["M9", 752.4, 62.7], ["M9", 795.6, 62.7],
-  ["M9", 838.8, 62.7], ["M9", 882.0, 62.7], ["M9", 925.2, 62.7], ["M9", 968.4, 62.7], ["M9", 7.2, 104.5], ["M9", 50.4, 104.5],
-  ["M9", 93.6, 104.5], ["M9", 136.8, 104.5], ["M9", 180.0, 104.5], ["M9", 223.2, 104.5], ["M9", 266.4, 104.5], ["M9", 309.6, 104.5],
-  ["M9", 352.8, 104.5], ["M9", 396.0, 104.5], ["M9", 439.2, 104.5], ["M9", 482.4, 104.5], ["M9", 525.6, 104.5], ["M9", 568.8, 104.5],
-  ["M9", 612.0, 104.5], ["M9", 655.2, 104.5], ["M9", 698.4, 104.5], ["M9", 741.6, 104.5], ["M9", 784.8, 104.5], ["M9", 828.0, 104.5],
-  ["M9", 871.2, 104.5], ["M9", 914.4, 104.5], ["M9", 957.6, 104.5], ["M9", 18.0, 146.2], ["M9", 61.2, 146.2], ["M9", 104.4, 146.2],
-  ["M9", 147.6, 146.2], ["M9", 190.8, 146.2], ["M9", 234.0, 146.2], ["M9", 277.2, 146.2], ["M9", 320.4, 146.2], ["M9", 363.6, 146.2],
-  ["M9", 406.8, 146.2], ["M9", 450.0, 146.2], ["M9", 493.2, 146.2], ["M9", 536.4, 146.2], ["M9", 579.6, 146.2], ["M9", 622.8, 146.2],
-  ["M9", 666.0, 146.2], ["M9", 709.2, 146.2], ["M9", 752.4, 146.2], ["M9", 795.6, 146.2], ["M9", 838.8, 146.2], ["M9", 882.0, 146.2],
-  ["M9", 925.2, 146.2], ["M9", 968.4, 146.2],
+  ["M9", 7.2, 21.1], ["M9", 50.4, 21.1], ["M9", 93.6, 21.1], ["M9", 136.8, 21.1], ["M9", 180.0, 21.1], ["M9", 223.2, 21.1],
+  ["M9", 266.4, 21.1], ["M9", 309.6, 21.1], ["M9", 352.8, 21.1], ["M9", 396.0, 21.1], ["M9", 439.2, 21.1], ["M9", 482.4, 21.1],
+  ["M9", 525.6, 21.1], ["M9", 568.8, 21.1], ["M9", 612.0, 21.1], ["M9", 655.2, 21.1], ["M9", 698.4, 21.1], ["M9", 741.6, 21.1],
+  ["M9", 784.8, 21.1], ["M9", 828.0, 21.1], ["M9", 871.2, 21.1], ["M9", 914.4, 21.1], ["M9", 957.6, 21.1], ["M9", 18.0, 63.3],
+  ["M9", 61.2, 63.3], ["M9", 104.4, 63.3], ["M9", 147.6, 63.3], ["M9", 190.8, 63.3], ["M9", 234.0, 63.3], ["M9", 277.2, 63.3],
+  ["M9", 320.4, 63.3], ["M9", 363.6, 63.3], ["M9", 406.8, 63.3], ["M9", 450.0, 63.3], ["M9", 493.2, 63.3], ["M9", 536.4, 63.3],
+  ["M9", 579.6, 63.3], ["M9", 622.8, 63.3], ["M9", 666.0, 63.3], ["M9", 709.2, 63.3], ["M9", 752.4, 63.3], ["M9", 795.6, 63.3],
+  ["M9", 838.8, 63.3], ["M9", 882.0, 63.3], ["M9", 925.2, 63.3], ["M9", 968.4, 63.3], ["M9", 7.2, 105.5], ["M9", 50.4, 105.5],
+  ["M9", 93.6, 105.5], ["M9", 136.8, 105.5], ["M9", 180.0, 105.5], ["M9", 223.2, 105.5], ["M9", 266.4, 105.5], ["M9", 309.6, 105.5],
+  ["M9", 352.8, 105.5], ["M9", 396.0, 105.5], ["M9", 439.2, 105.5], ["M9", 482.4, 105.5], ["M9", 525.6, 105.5], ["M9", 568.8, 105.5],
+  ["M9", 612.0, 105.5], ["M9", 655.2, 105.5], ["M9", 698.4, 105.5], ["M9", 741.6, 105.5], ["M9", 784.8, 105.5], ["M9", 828.0, 105.5],
+  ["M9", 871.2, 105.5], ["M9", 914.4, 105.5], ["M9", 957.6, 105.5], ["M9", 18.0, 147.7], ["M9", 61.2, 147.7], ["M9", 104.4, 147.7],
+  ["M9", 147.6, 147.7], ["M9", 190.8, 147.7], ["M9", 234.0, 147.7], ["M9", 277.2, 147.7], ["M9", 320.4, 147.7], ["M9", 363.6, 147.7],
+  ["M9", 406.8, 147.7], ["M9", 450.0, 147.7], ["M9", 493.2, 147.7], ["M9", 536.4, 147.7], ["M9", 579.6, 147.7], ["M9", 622.8, 147.7],
+  ["M9", 666.0, 147.7], ["M9", 709.2, 147.7], ["M9", 752.4, 147.7], ["M9", 795.6, 147.7], ["M9", 838.8, 147.7], ["M9", 882.0, 147.7],
+  ["M9", 925.2, 147.7], ["M9", 968.4, 147.7],
 ]

@@ -23,6 +23,15 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeram7_64x21"
 model = ["models/fakeram7_64x21.v"]
 
+# The config bus is 32 bits wide for every target, but the only word that a
+# tile takes in is a group table entry of 21 bits (mask, priority, label).
+[[allow]]
+what = "unread_input"
+names = ["config_write_data[21]", "config_write_data[22]", "config_write_data[23]", "config_write_data[24]",
+         "config_write_data[25]", "config_write_data[26]", "config_write_data[27]", "config_write_data[28]",
+         "config_write_data[29]", "config_write_data[30]", "config_write_data[31]"]
+reason = "group table entries, the only words that a tile writes, hold 21 bits, so the upper 11 bits of the 32-bit config write data are unused in the tile"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -11,6 +11,8 @@ FABRIC_PLANE_FLOW := $(wildcard flow/common/*.tcl) flow/fabric_plane/setup.tcl
 # top runs on a stand-in of the same outline and pin sides, made in the build folder.
 PORT_TILE_LEF ?= $(PORT_TILE_DIR)/views/port_tile.lef
 PORT_TILE_SLOW_LIB ?= $(PORT_TILE_DIR)/views/port_tile_slow.lib
+PORT_TILE_TYPICAL_LIB ?= $(PORT_TILE_DIR)/views/port_tile_typical.lib
+PORT_TILE_FAST_LIB ?= $(PORT_TILE_DIR)/views/port_tile_fast.lib
 FABRIC_PLANE_STANDIN := $(BUILD)/fabric_plane/standin
 ifeq ($(wildcard $(PORT_TILE_LEF)),)
   FABRIC_PLANE_TILE_LEF := $(FABRIC_PLANE_STANDIN)/port_tile.lef
@@ -23,7 +25,13 @@ endif
 # The reset synchronizer at the west edge is the top's only flop with an asynchronous clear
 FABRIC_PLANE_DONT_USE := $(filter-out DFFASRHQN*,$(KIT_DONT_USE))
 
+# Every corner of the tile, from the clock tree on
+FABRIC_PLANE_TILE_TYPICAL_LIB := $(PORT_TILE_TYPICAL_LIB)
+FABRIC_PLANE_TILE_FAST_LIB := $(PORT_TILE_FAST_LIB)
+FABRIC_PLANE_TYPICAL_LIBS := $(call kit_libs,TT)
+
 export FABRIC_PLANE_DIR FABRIC_PLANE_SDC FABRIC_PLANE_TILE_LEF FABRIC_PLANE_TILE_LIB FABRIC_PLANE_DONT_USE
+export FABRIC_PLANE_TILE_TYPICAL_LIB FABRIC_PLANE_TILE_FAST_LIB FABRIC_PLANE_TYPICAL_LIBS
 
 fabric_plane_synth_env = \
 	SYNTH_TOP=fabric_plane SYNTH_OUT=$(FABRIC_PLANE_DIR)/synth SYNTH_THREADS=$(FLOW_THREADS) \
@@ -54,7 +62,7 @@ $(FABRIC_PLANE_DIR)/floorplan.odb: $(FABRIC_PLANE_DIR)/floorplan.stamp
 		|| { grep -E "ERROR|Error" $(FABRIC_PLANE_DIR)/floorplan.log | head; exit 1; }
 
 $(FABRIC_PLANE_DIR)/place.stamp: $(FABRIC_PLANE_DIR)/floorplan.odb $(FABRIC_PLANE_FLOW) \
-		flow/fabric_plane/place.tcl FORCE
+		flow/fabric_plane/place.tcl flow/fabric_plane/tiles.tcl flow/fabric_plane/scan.tcl FORCE
 	$(call stamp,$(FLOW_THREADS))
 
 $(FABRIC_PLANE_DIR)/place.odb: $(FABRIC_PLANE_DIR)/place.stamp
@@ -75,3 +83,63 @@ early-fabric_plane: $(FABRIC_PLANE_DIR)/synth/synth.v
 
 early-place-fabric_plane: $(FABRIC_PLANE_DIR)/place.odb
 	$(SIGNOFF) run signoff/fabric_plane.toml --early $(FABRIC_PLANE_DIR)/place.def
+
+# ---------------------------------------------------------------- fabric plane: clock tree to sign-off
+
+FABRIC_PLANE_BACKEND := flow/common/checks.tcl flow/common/reports.tcl flow/fabric_plane/tiles.tcl \
+                        $(FABRIC_PLANE_SDC) $(FABRIC_PLANE_TILE_LIB) $(FABRIC_PLANE_TILE_FAST_LIB)
+
+$(FABRIC_PLANE_DIR)/cts.stamp: $(FABRIC_PLANE_DIR)/place.odb $(FABRIC_PLANE_BACKEND) flow/fabric_plane/clock.tcl FORCE
+	$(call stamp,$(FLOW_THREADS) $(KIT_FAST_LIBS))
+
+$(FABRIC_PLANE_DIR)/cts.odb: $(FABRIC_PLANE_DIR)/cts.stamp
+	$(PNR_RUN) -log $(FABRIC_PLANE_DIR)/cts.log flow/fabric_plane/clock.tcl > /dev/null \
+		|| { grep -E "ERROR|Error" $(FABRIC_PLANE_DIR)/cts.log | head; exit 1; }
+	@cat $(FABRIC_PLANE_DIR)/reports/cts_summary.txt $(FABRIC_PLANE_DIR)/reports/cts_balance.rpt
+
+$(FABRIC_PLANE_DIR)/route.stamp: $(FABRIC_PLANE_DIR)/cts.odb $(FABRIC_PLANE_BACKEND) flow/fabric_plane/route.tcl FORCE
+	$(call stamp,$(FLOW_THREADS) $(KIT_FAST_LIBS))
+
+$(FABRIC_PLANE_DIR)/route.odb: $(FABRIC_PLANE_DIR)/route.stamp
+	$(PNR_RUN) -log $(FABRIC_PLANE_DIR)/route.log flow/fabric_plane/route.tcl > /dev/null \
+		|| { grep -E "ERROR|Error" $(FABRIC_PLANE_DIR)/route.log | head; exit 1; }
+	@cat $(FABRIC_PLANE_DIR)/reports/route_summary.txt $(FABRIC_PLANE_DIR)/reports/route_balance.rpt
+
+# The ECO stage repairs what extraction shows on the routed top, and passes the database on
+# unchanged when nothing fails
+$(FABRIC_PLANE_DIR)/eco.stamp: $(FABRIC_PLANE_DIR)/route.odb $(FABRIC_PLANE_BACKEND) flow/fabric_plane/eco.tcl FORCE
+	$(call stamp,$(FLOW_THREADS) $(KIT_FAST_LIBS))
+
+$(FABRIC_PLANE_DIR)/eco.odb: $(FABRIC_PLANE_DIR)/eco.stamp
+	$(PNR_RUN) -log $(FABRIC_PLANE_DIR)/eco.log flow/fabric_plane/eco.tcl > /dev/null \
+		|| { grep -E "ERROR|Error" $(FABRIC_PLANE_DIR)/eco.log | head; exit 1; }
+	@cat $(FABRIC_PLANE_DIR)/reports/eco_corners.rpt
+
+# The tile's GDS is merged into the top's stream
+FABRIC_PLANE_TILE_GDS := $(PORT_TILE_DIR)/final.gds
+export FABRIC_PLANE_TILE_GDS
+
+$(FABRIC_PLANE_DIR)/final.stamp: $(FABRIC_PLANE_DIR)/eco.odb $(FABRIC_PLANE_BACKEND) $(FABRIC_PLANE_TILE_GDS) \
+		flow/fabric_plane/finish.tcl FORCE
+	$(call stamp,$(FLOW_THREADS) $(KIT_FAST_LIBS))
+
+$(FABRIC_PLANE_DIR)/final.odb: $(FABRIC_PLANE_DIR)/final.stamp
+	$(PNR_RUN) -log $(FABRIC_PLANE_DIR)/final.log flow/fabric_plane/finish.tcl > /dev/null \
+		|| { grep -E "ERROR|Error" $(FABRIC_PLANE_DIR)/final.log | head; exit 1; }
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FABRIC_PLANE_DIR)/picture.tcl \
+		> $(FABRIC_PLANE_DIR)/picture.log 2>&1
+	@cat $(FABRIC_PLANE_DIR)/reports/final_summary.txt $(FABRIC_PLANE_DIR)/reports/final_balance.rpt
+
+$(FABRIC_PLANE_DIR)/final.def $(FABRIC_PLANE_DIR)/final.gds $(FABRIC_PLANE_DIR)/final.v \
+	$(FABRIC_PLANE_DIR)/final.png: $(FABRIC_PLANE_DIR)/final.odb ;
+
+.PHONY: cts-fabric_plane route-fabric_plane eco-fabric_plane final-fabric_plane signoff-fabric_plane
+cts-fabric_plane: $(FABRIC_PLANE_DIR)/cts.odb
+route-fabric_plane: $(FABRIC_PLANE_DIR)/route.odb
+eco-fabric_plane: $(FABRIC_PLANE_DIR)/eco.odb
+final-fabric_plane: $(FABRIC_PLANE_DIR)/final.odb
+
+# A whole run takes most of the machine, and the top's levels check reads the tile's own run:
+# start it alone, after the tile's
+signoff-fabric_plane: $(FABRIC_PLANE_DIR)/final.odb $(PORT_TILE_VIEWS)/READY
+	$(SIGNOFF) run signoff/fabric_plane.toml

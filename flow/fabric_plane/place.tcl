@@ -9,8 +9,18 @@ source $build/floorplan_geometry.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 check_endpoints
 
-# Global placement, then port buffers and electrical repair
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+# Scan flops
+source flow/fabric_plane/tiles.tcl
+source flow/fabric_plane/scan.tcl
+swap_scan_flops
+
+# First placement, to find where the flops sit, then the chains by location
+global_placement -density 0.6 -pad_left 1 -pad_right 1
+stitch_scan_chains $tiles $tile_slots
+check_endpoints
+
+# Placement again with the chains and timing, then port buffers and electrical repair
+global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1 -incremental
 estimate_parasitics -placement
 buffer_ports
 repair_design

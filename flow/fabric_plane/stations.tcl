@@ -24,10 +24,15 @@ proc cells_matching {pattern} {
   return $found
 }
 
+# Flops are counted at the size of their scan twins, which replace them before placement
 proc cell_area {insts} {
+  set db [ord::get_db]
   set area 0.0
   foreach inst $insts {
     set master [$inst getMaster]
+    if {[regexp {^DFFHQN(x[123]_ASAP7_75t_\w+)$} [$master getName] -> suffix]} {
+      set master [$db findMaster SDFH$suffix]
+    }
     set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
   return $area

@@ -27,12 +27,171 @@ if {[dict size $tiles] != 8} {
   error "tiles: found [dict size $tiles] port tiles, expected 8"
 }
 
+# Later stages source this file for the tiles and their slots alone
 foreach port [lsort -integer [dict keys $tiles]] {
   set inst [dict get $tiles $port]
+  if {[$inst getPlacementStatus] eq "FIRM"} continue
   lassign [dict get $tile_slots $port] column row orientation
   set x [expr {$tile_x0 + $column * $tile_step}]
   set y [expr {$row eq "north" ? $north_y : $south_y}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   puts [format "tile %d  %-22s %-5s at (%.3f, %.3f)" $port [$inst getName] $orientation $x $y]
+}
+
+# Tile clock insertion
+# The tile's timing view gives the earliest and the latest arrival at its registers behind the
+# clock pin (min_ and max_clock_tree_path, by the slew at the pin). Their midpoint is taken as
+# the tile registers' mean arrival behind the pin.
+proc tile_insertion {lib_file slew} {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  set times {}
+  foreach kind {min max} {
+    set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\((\\w+)\\) .\\s*values\\(\"(\[^\"\]*)\""
+    if {![regexp $pattern $text -> template values]} {
+      error "tile_insertion: no ${kind}_clock_tree_path in $lib_file"
+    }
+    set at [string first "lu_table_template($template)" $text]
+    regexp {index_1\("([^"]*)"} [string range $text $at [expr {$at + 400}]] -> index
+    set index [split $index ,]
+    set values [split $values ,]
+    set time [lindex $values end]
+    for {set point 1} {$point < [llength $index]} {incr point} {
+      if {$slew <= [lindex $index $point]} {
+        set x0 [lindex $index $point-1]
+        set x1 [lindex $index $point]
+        set share [expr {max(0.0, ($slew - $x0) / ($x1 - $x0))}]
+        set time [expr {[lindex $values $point-1] + $share * ([lindex $values $point] - [lindex $values $point-1])}]
+        break
+      }
+    }
+    lappend times $time
+  }
+  expr {([lindex $times 0] + [lindex $times 1]) / 2.0}
+}
+
+# Clock balance against the tiles
+# Every top register is held against the tile registers' mean arrival: the arrival at each
+# tile's clock pin plus its insertion, averaged over the eight tiles. The slow corner's pin
+# slew is the latest one, and the fast corner's the earliest.
+proc clock_arrival_at {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no clock arrival at [get_full_name $pin] in $scene"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc clock_unit {name} {
+  set name [string map {\\ ""} $name]
+  foreach {pattern unit} {
+    u_ahb_slave* ahb u_reset_synchronizer* reset_sync *reset* reset_pipes u_network* network
+    g_port*station* port_stations g_request_station* config_request g_answer_station* config_answer
+    u_slot_timer* slot_timer
+  } {
+    if {[string match $pattern $name]} {
+      return $unit
+    }
+  }
+  return other
+}
+
+proc report_clock_balance {file} {
+  global tiles
+  set libs [dict create slow $::env(FABRIC_PLANE_TILE_LIB) fast $::env(FABRIC_PLANE_TILE_FAST_LIB) \
+    typical $::env(FABRIC_PLANE_TILE_TYPICAL_LIB)]
+  set slew_side [dict create slow slew_max_rise fast slew_min_rise typical slew_max_rise]
+  set registers [::clock_arrival::sinks clk]
+  set report [open $file w]
+  set worst {}
+  dict for {scene pins} $registers {
+    set tile_sum 0.0
+    set tile_lines {}
+    foreach port [lsort -integer [dict keys $tiles]] {
+      set pin [get_pins -of_objects [get_cells [[dict get $tiles $port] getName]] -filter "name == clk"]
+      set arrival [clock_arrival_at $pin $scene]
+      set slew [get_property $pin [dict get $slew_side $scene]]
+      set insertion [tile_insertion [dict get $libs $scene] $slew]
+      set tile_sum [expr {$tile_sum + $arrival + $insertion}]
+      lappend tile_lines [format "  tile %d  pin %7.1f  slew %5.1f  insertion %6.1f  registers %7.1f" \
+        $port $arrival $slew $insertion [expr {$arrival + $insertion}]]
+    }
+    set tile_mean [expr {$tile_sum / [dict size $tiles]}]
+
+    set units {}
+    dict for {pin latency} $pins {
+      dict lappend units [clock_unit [get_full_name $pin]] [expr {$latency - $tile_mean}]
+    }
+    set all [concat {*}[dict values $units]]
+    set offset [tcl::mathfunc::max [expr {abs([tcl::mathfunc::min {*}$all])}] [tcl::mathfunc::max {*}$all]]
+    dict set worst $scene $offset
+    puts $report [format "%s: tile registers' mean arrival %.1f ps, top registers %.1f ps on average, worst offset %.1f ps" \
+      $scene $tile_mean [expr {$tile_mean + [tcl::mathop::+ {*}$all] / [llength $all]}] $offset]
+    puts $report [join $tile_lines "\n"]
+    puts $report [format "  %-16s %6s %8s %8s %8s" unit registers min_ps mean_ps max_ps]
+    foreach unit [lsort [dict keys $units]] {
+      set offsets [dict get $units $unit]
+      puts $report [format "  %-16s %6d %8.1f %8.1f %8.1f" $unit [llength $offsets] [tcl::mathfunc::min {*}$offsets] \
+        [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] [tcl::mathfunc::max {*}$offsets]]
+    }
+  }
+  close $report
+  return $worst
+}
+
+# Offsets at one corner against the latest tile's registers: one for each tile, and one for
+# each cluster of top registers, named by the cluster's driver
+proc clock_offsets {scene} {
+  global tiles
+  set lib [dict get [dict create slow $::env(FABRIC_PLANE_TILE_LIB) fast $::env(FABRIC_PLANE_TILE_FAST_LIB)] $scene]
+  set tile_arrivals {}
+  foreach port [lsort -integer [dict keys $tiles]] {
+    set name [[dict get $tiles $port] getName]
+    set pin [get_pins -of_objects [get_cells $name] -filter "name == clk"]
+    set slew [get_property $pin [expr {$scene eq "fast" ? "slew_min_rise" : "slew_max_rise"}]]
+    dict set tile_arrivals $name [expr {[clock_arrival_at $pin $scene] + [tile_insertion $lib $slew]}]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $tile_arrivals]]
+  set offsets [dict map {name arrival} $tile_arrivals { expr {$arrival - $target} }]
+
+  set clusters {}
+  dict for {pin latency} [dict get [::clock_arrival::sinks clk] $scene] {
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict lappend clusters [[$iterm getInst] getName] $latency
+      }
+    }
+  }
+  dict for {driver latencies} $clusters {
+    dict set offsets $driver [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $target}]
+  }
+  return $offsets
+}
+
+# Endpoint check once the tree is built
+# An input that the RTL leaves unread (ahb_htrans[0]) counts as an unconstrained endpoint
+# once its input delay names a reference pin. Such a port is passed over, anything else
+# stops the step.
+proc check_built_endpoints {} {
+  with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks }
+  set block [ord::get_db_block]
+  set lines {}
+  foreach line [split [string trim $text] "\n"] {
+    set name [string trim $line]
+    if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $name]} continue
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+      puts "unread input $name passed over"
+      continue
+    }
+    lappend lines $line
+  }
+  if {[llength $lines]} {
+    puts [join $lines "\n"]
+    error "timing setup is not clean"
+  }
 }

@@ -6,12 +6,77 @@ read_db $build_dir/floorplan.odb
 load_constraints
 file mkdir $build_dir/reports
 
+# SRAM pins on M4 tracks
+# With their bottom edges on a row boundary, the 256x64 macros have their
+# pins half a pitch off the kit's M4 tracks, and the router finds no way
+# into them. The M4 tracks move by that half pitch, and a macro whose pins
+# still miss them is lowered onto them. That moves its supply bars by a few
+# nanometres under the grid's vias, which the 96 nm bars still enclose.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m4 [[ord::get_db_tech] findLayer M4]
+set m4_pitch [expr {round(0.048 * $dbu)}]
+set m4_offset [expr {round(0.036 * $dbu)}]
+odb::dbTrackGrid_destroy [$block findTrackGrid $m4]
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset [expr {$m4_offset / double($dbu)}] -y_pitch 0.048
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set miss 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      set miss [expr {(([$box yMin] + [$box yMax]) / 2 - $m4_offset) % $m4_pitch}]
+      break
+    }
+  }
+  if {$miss != 0} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y - $miss}]
+    $inst setPlacementStatus FIRM
+    puts "[$inst getName] lowered by [expr {$miss / double($dbu)}] um onto the M4 tracks"
+  }
+}
+
+# End caps on the grid's V1 cuts
+# The V1 cuts where the M1 rails meet the M5 straps had only 5 nm of M2
+# beyond them, which the rule deck does not count as an end cap. It then
+# asks 30 nm to every cell or signal V1 nearby instead of 27. Widening the
+# M2 of those vias to 6 nm past the cuts gives them their end caps.
+foreach via [$block getVias] {
+  if {![$via hasParams] || [[[$via getViaParams] getTopLayer] getName] ne "M2"} continue
+  set params [$via getViaParams]
+  $params setXTopEnclosure [expr {round(0.006 * $dbu)}]
+  $via setViaParams $params
+}
+
+# SRAMs meant to abut
+# Snapping to the site grid left 20 nm between some neighbours, which the
+# router counts as M4 spacing faults between their obstructions. The
+# eastern one of such a pair moves west to close the gap.
+set sliver [expr {round(0.1 * $dbu)}]
+set sram_insts [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+  [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]]
+foreach west [lrange $sram_insts 0 end-1] east [lrange $sram_insts 1 end] {
+  set gap [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]
+  if {$gap > 0 && $gap < $sliver} {
+    lassign [$east getLocation] x y
+    $east setPlacementStatus PLACED
+    $east setLocation [expr {$x - $gap}] $y
+    $east setPlacementStatus FIRM
+    puts "[$east getName] moved west by [expr {$gap / double($dbu)}] um to abut [$west getName]"
+  }
+}
+
 # First placement, to find where the flops sit
 global_placement -density $place_density -skip_io
 
 source flow/port_tile/scan.tcl
 stitch_scan_chains
 check_endpoints
+
+# Every port that switches gets its own buffer, which later repairs keep
+buffer_ports
 
 # Placement again with the chains and timing
 global_placement -density $place_density -skip_io -timing_driven -incremental
@@ -20,7 +85,7 @@ write_db $build_dir/global_place.odb
 # Repair against the slow corner with ideal clocks
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
 detailed_placement
 improve_placement
 check_placement -verbose

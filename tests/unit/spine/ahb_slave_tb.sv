@@ -47,10 +47,21 @@ module ahb_slave_tb;
   logic ahb_hresp;
   logic [31:0] ahb_hrdata;
 
-  // Another slave on the bus can hold hready low in its own data phase
+  // Interconnect: hready comes from the slave of the data phase, and is high while
+  // the bus itself is in reset. Another slave can hold it low in its own data phase.
+  logic bus_rst_n = 1'b0;
   logic other_wait = 1'b0;
+  logic data_phase_here;
 
-  assign ahb_hready = ahb_hreadyout && !other_wait;
+  always @(posedge clk) begin
+    if (!bus_rst_n) begin
+      data_phase_here <= 1'b0;
+    end else if (ahb_hready) begin
+      data_phase_here <= ahb_hsel && ahb_htrans[1];
+    end
+  end
+
+  assign ahb_hready = data_phase_here ? ahb_hreadyout : !other_wait;
 
   logic request_valid;
   logic [PORT_BITS-1:0] request_port;
@@ -187,6 +198,21 @@ module ahb_slave_tb;
     last_hreadyout <= ahb_hreadyout;
   end
 
+  // Known response once the bus is out of reset
+  always @(posedge clk) begin
+    if (bus_rst_n && $isunknown({ahb_hreadyout, ahb_hresp})) begin
+      $error("unknown hreadyout or hresp");
+      errors++;
+    end
+  end
+
+  // A run that hangs fails
+  initial begin
+    #100000;
+    $error("ahb_slave_tb timed out");
+    $finish;
+  end
+
   // Nothing goes to the tiles from the cycle in which the front end enters reset
   // until the tiles leave reset
   logic front_ready_before = 1'b0;
@@ -302,6 +328,7 @@ module ahb_slave_tb;
     end
 
     repeat (4) @(posedge clk);
+    bus_rst_n = 1'b1;
     rst_n = 1'b1;
     wait (tile_rst_n);
     repeat (2) @(posedge clk);

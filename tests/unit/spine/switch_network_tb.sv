@@ -493,6 +493,13 @@ module switch_network_tb;
     end
   endtask
 
+  // A run that hangs fails
+  initial begin
+    #((SLOTS + 20) * SLOT_CYCLES * 10);
+    $error("switch_network_tb timed out");
+    $finish;
+  end
+
   // Reset, run, report
   initial begin
     pin_reserve_valid = '0;
