@@ -199,12 +199,15 @@ Stage  Split bit  Destinations a tag can still carry      Mask bits
 =====  =========  ======================================  ============
 S0     d2         all ports                               8
 S1     d1         ports with the d2 of the input          4
-S2     d2         ports with the d1 of the input          4
+S2     d2         one d2 and one d1                       2 (and d2)
 S3     d1         one d2 and one d1                       2 (and d1)
 S4     d0         one d2 and one d1                       2
 =====  =========  ======================================  ============
 
-Each element carries only the mask bits that its stage can still split, and
+A copy leaves S1 with its d2 fixed by S0 and its d1 fixed by S1, so S2 and S3
+steer it without copying and only S4 can copy again, between the two ports
+that differ in d0. Each element carries only the mask bits that its stage can
+still split, and
 the acknowledgment narrows in the same way on its way back. A tag also carries
 its 3-bit priority through every stage.
 

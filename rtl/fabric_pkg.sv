@@ -52,7 +52,7 @@ package fabric_pkg;
   // Config bus
   localparam int CONFIG_ADDRESS_BITS = 8;
   localparam int CONFIG_DATA_BITS = 32;
-  localparam int COUNTER_BASE = 8'h40;
+  localparam int COUNTER_BASE = 'h40;
 
   // Reset pipeline from the synchronizer to the spine and the tiles
   localparam int RESET_PIPE_DEPTH = 3;

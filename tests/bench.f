@@ -26,6 +26,7 @@ rtl/fabric_plane.sv
 models/fakeram_256x64.v
 models/fakeram7_64x21.v
 tb/models/icg_model.sv
+tb/models/reset_flop_model.sv
 model/fabric_model_pkg.sv
 tb/fabric_bench_pkg.sv
 tb/fabric_plane_tb.sv

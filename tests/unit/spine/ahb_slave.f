@@ -1,5 +1,5 @@
 rtl/fabric_pkg.sv
-tests/unit/spine/reset_flop_model.sv
+tb/models/reset_flop_model.sv
 rtl/reset_synchronizer.sv
 rtl/bus_station.sv
 rtl/ahb_slave.sv
