@@ -270,6 +270,10 @@ module fabric_plane
 
   assign spine_rst_n = spine_reset_pipe[RESET_PIPE_DEPTH];
 
+  // Every tile pipeline has the same depth and input as this one
+  logic targets_rst_n;
+  assign targets_rst_n = &spine_reset_pipe;
+
   // Slot timer
   logic [PHASE_BITS-1:0] phase;
   logic [ROTATION_BITS-1:0] rotation;
@@ -321,6 +325,7 @@ module fabric_plane
     .clk(clk),
     .front_rst_n(front_rst_n),
     .rst_n(spine_rst_n),
+    .targets_rst_n(targets_rst_n),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),

@@ -75,6 +75,7 @@ module ahb_slave_tb;
     .clk(clk),
     .front_rst_n(front_rst_n),
     .rst_n(tile_rst_n),
+    .targets_rst_n(&reset_pipe),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),
@@ -511,6 +512,23 @@ module ahb_slave_tb;
       errors++;
     end
     read_word(0, 6, 32'h0000_0666);
+
+    // A reset pulse between two clock edges, with an access captured while the front end is
+    // in reset: the front end is out again before the pulse reaches the tiles, so the request
+    // must wait for the whole reset pipeline or its answer is lost in the tiles' reset
+    @(negedge clk);
+    #1 rst_n = 1'b0;
+    #2 rst_n = 1'b1;
+    start_address(1'b1, 16'h0C24, 3'd2);
+    take_address();
+    end_address();
+    ahb_hwdata = 32'h0000_5151;
+    finish_data(response, read_data);
+    if (response !== 1'b0) begin
+      $error("access across a short reset ended with ERROR");
+      errors++;
+    end
+    read_word(3, 9, 32'h0000_5151);
 
     repeat (10) @(posedge clk);
     $display("ahb_slave_tb: %0d requests reached the tiles, %0d errors", requests_seen, errors);
