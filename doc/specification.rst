@@ -681,9 +681,55 @@ total                                      6,440  18,800  3,710
 =========================================  =====  ======  ==========
 
 The spine count is a little above the 18,000 that the plane's size of about
-194,000 cells assumes. The tags and acknowledgments narrow per stage (four mask
-bits at S2, three at S3 and two at S4), which keeps the reservation logic at
-this size. The top's cell ceiling is 36,000.
+194,000 cells assumes. The tags and acknowledgments narrow per stage (two mask
+bits and a steering bit at S2 and S3, two mask bits at S4), which keeps the
+reservation logic at this size. The top's cell ceiling is 36,000.
+
+First synthesis
+---------------
+
+The first synthesis of the full-size RTL (SS, LVT first with RVT and SLVT
+allowed, registers kept, scan flops not yet swapped in) gave these counts:
+
+=========================  ======  ==========
+Tile unit                  Cells   Area (um2)
+=========================  ======  ==========
+``output_queue``           16,548  5,103
+``input_queue``            2,880   1,787
+``lane_receiver``, four    1,045   194
+``head_of_line``           1,016   140
+``egress_port``            685     105
+``port_counters``          490     71
+``config_target``          189     34
+``ingress_port``           143     30
+``uplink_serializer``      78      12
+``group_table``            9       57
+other                      777     45
+total                      23,860  7,578
+=========================  ======  ==========
+
+Areas include the SRAMs (4,275 um2 per tile). The tile has 6,278 registers.
+
+=========================  ======
+Spine unit                 Cells
+=========================  ======
+``switch_network``         16,794
+stations on tile buses     1,472
+config bus stations        406
+``ahb_slave``              214
+``slot_timer``             39
+reset pipelines and other  782
+total                      19,707
+=========================  ======
+
+The plane therefore has 210,587 synthesized cells and 56 SRAMs, 8.5% above the
+planned 194,000. The output queue is most of the tile, and its labels, order
+queue and egress buffers do not depend on ``ACCEPT_LANES``. Synthesized at the
+other legal values, the tile has 23,455 cells at two lanes and 23,978 at three,
+and the spine loses about 1,000 cells per lane it drops (the S4 alternates, the
+lane stations and their registers). No value comes within 5% of 194,000, and
+fewer lanes halve what one port can take in a slot, so ``ACCEPT_LANES`` stays
+at the planned 4.
 
 Tile outline
 ------------
