@@ -725,9 +725,10 @@ total                      19,707
 The plane therefore has 210,587 synthesized cells and 56 SRAMs, 8.5% above the
 planned 194,000. The output queue is most of the tile, and its labels, order
 queue and egress buffers do not depend on ``ACCEPT_LANES``. Synthesized at the
-other legal values, the tile has 23,455 cells at two lanes and 23,978 at three,
-and the spine loses about 1,000 cells per lane it drops (the S4 alternates, the
-lane stations and their registers). No value comes within 5% of 194,000, and
+other legal values, the tile has 23,455 cells at two lanes and 23,978 at three.
+The spine was not synthesized at other values. Counting its registers, two
+lanes would save about 512 flops (half the S4 output registers and lane
+stations), roughly 1,500 cells. No value comes within 5% of 194,000, and
 fewer lanes halve what one port can take in a slot, so ``ACCEPT_LANES`` stays
 at the planned 4.
 
