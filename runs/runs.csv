@@ -3,3 +3,8 @@ port_tile_place_1a,2026-12-21,port_tile,detailed placement,0.0429,0.0,-0.0087,0.
 port_tile_place_1b,2026-12-21,port_tile,detailed placement,0.0462,0.0,-0.0057,0.0990,not routed,4015.8,RTL of 23860 cells; ideal clocks at SS; hold not repaired
 fabric_plane_first_place/1,2026-12-21,fabric_plane,detailed placement,-0.5094,-7.8624,0.0154,,not routed,4473.0,stand-in tile view; scan ports timed at 888 ps in the flow; config station placed at the west end
 fabric_plane_first_place/2,2026-12-21,fabric_plane,detailed placement,-0.0532,-0.5531,0.0136,,not routed,4518.0,scan multicycle in the flow SDC; config station at mid-strip; the rest is setup behind the stand-in tile pins
+port_tile_route_1a,2026-12-21,port_tile,global route,0.0150,0.0,0.0104,0,not routed,4200.1,detailed route stopped: 885 SRAM pins half an M4 pitch off the tracks; global-route estimates
+port_tile_route_1b,2026-12-21,port_tile,detailed route,0.0201,0.0,0.0098,0,2,4182.3,M4 spacing between SRAMs left 20 nm apart; global-route estimates
+port_tile_route_1c,2026-12-21,port_tile,sign-off,0.0694,0.0,0.0113,0,42,4124.9,SIGNOFF FAIL: V1.S.3 at grid vias; 100 ports without buffer; 11 unread inputs; gatesim from ones
+port_tile_route_1d,2026-12-21,port_tile,sign-off,0.0449,0.0,0.0123,0,0,4141.4,SIGNOFF FAIL: IR drop 0.83% on rails fed from one end beside SRAMs; gatesim from ones
+port_tile_route_1e,2026-12-21,port_tile,sign-off,0.0508,0.0,0.0095,0,0,4143.9,SIGNOFF PASS; IR 0.37%; SLVT 3.4%; utilization 55.7%

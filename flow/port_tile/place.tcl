@@ -50,6 +50,100 @@ foreach via [$block getVias] {
   $via setViaParams $params
 }
 
+# Rails that end beside an SRAM
+# Row pieces stop at the macro halo, and a strap that stands in the halo
+# then gets no via to their rails, which are fed from one end only. The
+# rail is drawn on over such a strap and gets the strap's via stack, copied
+# from a crossing that pdngen made.
+set rail_reach [expr {round(0.7 * $dbu)}]
+set core [$block getCoreArea]
+set m1 [[ord::get_db_tech] findLayer M1]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set rails {}
+  set straps {}
+  set stacks [dict create]
+  set via_places {}
+  set patches {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        lassign [$box getViaXY] via_x via_y
+        dict lappend stacks $via_x [list $via_y [$box getBlockVia] [$box getTechVia]]
+        lappend via_places $via_x $via_y
+      } elseif {[[$box getTechLayer] getName] eq "M1" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+        lappend rails [list $swire $box]
+      } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+        lappend patches [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } elseif {[[$box getTechLayer] getName] eq "M5" && [$box getWireShapeType] eq "STRIPE"} {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set added 0
+  foreach rail $rails {
+    lassign $rail swire box
+    foreach {strap_left strap_right} [concat {*}$straps] {
+      set center [expr {($strap_left + $strap_right) / 2}]
+      if {![dict exists $stacks $center]} continue
+      set toward ""
+      if {$strap_left >= [$box xMax] - ($strap_right - $strap_left) && $strap_right <= [$box xMax] + $rail_reach
+          && $strap_right > [$box xMax] && $strap_right <= [$core xMax]} {
+        set toward east
+      } elseif {$strap_right <= [$box xMin] + ($strap_right - $strap_left) && $strap_left >= [$box xMin] - $rail_reach
+          && $strap_left < [$box xMin] && $strap_left >= [$core xMin]} {
+        set toward west
+      }
+      if {$toward eq ""} continue
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      # pdngen may have joined a rail that only partly meets the strap
+      set joined 0
+      foreach {via_x via_y} $via_places {
+        if {$via_y == $y && $via_x >= $strap_left && $via_x <= $strap_right} {
+          set joined 1
+          break
+        }
+      }
+      if {$joined} continue
+      set by_height [dict create]
+      foreach via [dict get $stacks $center] {
+        dict lappend by_height [lindex $via 0] $via
+      }
+      set template {}
+      dict for {via_y vias} $by_height {
+        if {[llength $vias] > [llength $template]} {
+          set template $vias
+          set template_y $via_y
+        }
+      }
+      if {$toward eq "east"} {
+        odb::dbSBox_create $swire $m1 [$box xMax] [$box yMin] $strap_right [$box yMax] FOLLOWPIN
+      } else {
+        odb::dbSBox_create $swire $m1 $strap_left [$box yMin] [$box xMin] [$box yMax] FOLLOWPIN
+      }
+      foreach via $template {
+        lassign $via via_y block_via tech_via
+        if {$block_via ne "NULL"} {
+          odb::dbSBox_create $swire $block_via $center $y STRIPE
+        } else {
+          odb::dbSBox_create $swire $tech_via $center $y STRIPE
+        }
+      }
+
+      # pdngen squares the stack's M3 with a patch, which is copied too
+      foreach patch $patches {
+        lassign $patch layer x1 y1 x2 y2
+        if {$x1 >= $strap_left - $rail_reach && $x2 <= $strap_right + $rail_reach
+            && ($y1 + $y2) / 2 == $template_y} {
+          odb::dbSBox_create $swire $layer $x1 [expr {$y1 + $y - $template_y}] $x2 [expr {$y2 + $y - $template_y}] DRCFILL
+        }
+      }
+      incr added
+    }
+  }
+  puts "$net_name: $added rail ends drawn on to a strap beside a macro"
+}
+
 # SRAMs meant to abut
 # Snapping to the site grid left 20 nm between some neighbours, which the
 # router counts as M4 spacing faults between their obstructions. The

@@ -1,0 +1,87 @@
+# Port tile: ECO on the routed tile for the misses that extraction shows
+
+source flow/port_tile/setup.tcl
+
+define_corners slow fast
+read_lef $::env(KIT_TECH_LEF)
+foreach lef [concat $::env(KIT_CELL_LEFS) $::env(SRAM_LEFS)] {
+  read_lef $lef
+}
+foreach lib [concat $::env(KIT_SLOW_LIBS) $::env(SRAM_LIBS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(KIT_FAST_LIBS) $::env(SRAM_LIBS)] {
+  read_liberty -corner fast $lib
+}
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+file mkdir $build_dir/reports
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/eco_before.spef
+read_spef $build_dir/eco_before.spef
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set report [open $build_dir/reports/eco_corners.rpt w]
+puts $report [format "before the ECO: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+
+# Repair only what fails or holds by less than sign-off's extraction may
+# take away, so a clean tile passes on unchanged
+set hold_target 5
+if {$setup_slack < 0 || $hold_slack < $hold_target} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  if {$hold_slack < $hold_target} {
+    repair_timing -hold -hold_margin $hold_target
+  }
+  if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin 2 -skip_pin_swap -skip_buffer_removal
+  }
+  detailed_placement
+  check_placement -verbose
+
+  # Rip up every net whose pins were added, moved or resized
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts $report "nets rerouted: [dict size $touched]"
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  global_connect
+
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $build_dir/eco.spef
+  read_spef $build_dir/eco.spef
+  puts $report [format "after the ECO: setup %.1f ps, hold %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+close $report
+
+write_db $build_dir/eco.odb
+write_def $build_dir/eco.def
