@@ -8,3 +8,8 @@ port_tile_route_1b,2026-12-21,port_tile,detailed route,0.0201,0.0,0.0098,0,2,418
 port_tile_route_1c,2026-12-21,port_tile,sign-off,0.0694,0.0,0.0113,0,42,4124.9,SIGNOFF FAIL: V1.S.3 at grid vias; 100 ports without buffer; 11 unread inputs; gatesim from ones
 port_tile_route_1d,2026-12-21,port_tile,sign-off,0.0449,0.0,0.0123,0,0,4141.4,SIGNOFF FAIL: IR drop 0.83% on rails fed from one end beside SRAMs; gatesim from ones
 port_tile_route_1e,2026-12-21,port_tile,sign-off,0.0508,0.0,0.0095,0,0,4143.9,SIGNOFF PASS; IR 0.37%; SLVT 3.4%; utilization 55.7%
+fabric_plane_layout_1/place,2026-12-21,fabric_plane,detailed placement,0.0235,0.0,0.0276,,not routed,4919.6,routed tile views; 16 scan segments stitched; ideal clocks at SS
+fabric_plane_layout_1/cts,2026-12-21,fabric_plane,clock tree,0.0023,0.0,-0.0233,,not routed,5039.6,trunk on M6 at double width; tree padded to the tile registers' mean (13.7 ps SS; 25.7 ps FF); hold left on egress_ready
+fabric_plane_layout_1/groute,2026-12-21,fabric_plane,global route,-0.0094,-0.0798,-0.0325,480,not routed,5261.4,overflow against the 20% reserve with free tracks everywhere; no repair_design on the routes
+fabric_plane_layout_1/route,2026-12-21,fabric_plane,detailed route,-0.0168,-0.2021,-0.0278,,0,,extracted; clusters 20 ps early against the tiles (offset 55 ps)
+fabric_plane_layout_1/final,2026-12-21,fabric_plane,final and sign-off,-0.0079,-0.0268,-0.0199,,1272,5121.1,sign-off figures; FAIL on the egress_ready window; grid stacks break M6.W.2 and V7.M7.EN.1; see runs/fabric_plane_layout_1.rst

@@ -77,53 +77,59 @@ name = "rst_n"
 driver = "BUFx2_ASAP7_75t_L"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_port*.u_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's scan segments are stitched after placement, ahead of each tile's own chain"
+reason = "the top's scan segments are stitched after placement, ahead of each tile's own chain, so each tile's scan_in is driven by the last flop of its segment, and the tile reads it only in shift"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ, and the slave treats both transfers alike"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 reason = "asynchronous reset pin, taken in by the two-flop synchronizer at the west edge"
 
-# Bumps on the M9 straps, each net every 43.2 um along four staggered rows. They follow the
-# floorplan's die and strap pitch and must be written again when the tile outline changes.
+# Bumps on the M9 straps, each net every 43.2 um along four staggered rows, each point on a
+# strap's centre line. They follow the floorplan's die and strap pitch and must be written
+# again when the tile outline changes.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 1.8, 21.1], ["M9", 45.0, 21.1], ["M9", 88.2, 21.1], ["M9", 131.4, 21.1], ["M9", 174.6, 21.1], ["M9", 217.8, 21.1],
-  ["M9", 261.0, 21.1], ["M9", 304.2, 21.1], ["M9", 347.4, 21.1], ["M9", 390.6, 21.1], ["M9", 433.8, 21.1], ["M9", 477.0, 21.1],
-  ["M9", 520.2, 21.1], ["M9", 563.4, 21.1], ["M9", 606.6, 21.1], ["M9", 649.8, 21.1], ["M9", 693.0, 21.1], ["M9", 736.2, 21.1],
-  ["M9", 779.4, 21.1], ["M9", 822.6, 21.1], ["M9", 865.8, 21.1], ["M9", 909.0, 21.1], ["M9", 952.2, 21.1], ["M9", 12.6, 63.3],
-  ["M9", 55.8, 63.3], ["M9", 99.0, 63.3], ["M9", 142.2, 63.3], ["M9", 185.4, 63.3], ["M9", 228.6, 63.3], ["M9", 271.8, 63.3],
-  ["M9", 315.0, 63.3], ["M9", 358.2, 63.3], ["M9", 401.4, 63.3], ["M9", 444.6, 63.3], ["M9", 487.8, 63.3], ["M9", 531.0, 63.3],
-  ["M9", 574.2, 63.3], ["M9", 617.4, 63.3], ["M9", 660.6, 63.3], ["M9", 703.8, 63.3], ["M9", 747.0, 63.3], ["M9", 790.2, 63.3],
-  ["M9", 833.4, 63.3], ["M9", 876.6, 63.3], ["M9", 919.8, 63.3], ["M9", 963.0, 63.3], ["M9", 1.8, 105.5], ["M9", 45.0, 105.5],
-  ["M9", 88.2, 105.5], ["M9", 131.4, 105.5], ["M9", 174.6, 105.5], ["M9", 217.8, 105.5], ["M9", 261.0, 105.5], ["M9", 304.2, 105.5],
-  ["M9", 347.4, 105.5], ["M9", 390.6, 105.5], ["M9", 433.8, 105.5], ["M9", 477.0, 105.5], ["M9", 520.2, 105.5], ["M9", 563.4, 105.5],
-  ["M9", 606.6, 105.5], ["M9", 649.8, 105.5], ["M9", 693.0, 105.5], ["M9", 736.2, 105.5], ["M9", 779.4, 105.5], ["M9", 822.6, 105.5],
-  ["M9", 865.8, 105.5], ["M9", 909.0, 105.5], ["M9", 952.2, 105.5], ["M9", 12.6, 147.7], ["M9", 55.8, 147.7], ["M9", 99.0, 147.7],
-  ["M9", 142.2, 147.7], ["M9", 185.4, 147.7], ["M9", 228.6, 147.7], ["M9", 271.8, 147.7], ["M9", 315.0, 147.7], ["M9", 358.2, 147.7],
-  ["M9", 401.4, 147.7], ["M9", 444.6, 147.7], ["M9", 487.8, 147.7], ["M9", 531.0, 147.7], ["M9", 574.2, 147.7], ["M9", 617.4, 147.7],
-  ["M9", 660.6, 147.7], ["M9", 703.8, 147.7], ["M9", 747.0, 147.7], ["M9", 790.2, 147.7], ["M9", 833.4, 147.7], ["M9", 876.6, 147.7],
-  ["M9", 919.8, 147.7], ["M9", 963.0, 147.7],
+  ["M9", 6.4, 21.1], ["M9", 49.6, 21.1], ["M9", 92.8, 21.1], ["M9", 136.0, 21.1], ["M9", 179.2, 21.1], ["M9", 222.4, 21.1],
+  ["M9", 265.6, 21.1], ["M9", 308.8, 21.1], ["M9", 352.0, 21.1], ["M9", 395.2, 21.1], ["M9", 438.4, 21.1], ["M9", 481.6, 21.1],
+  ["M9", 524.8, 21.1], ["M9", 568.0, 21.1], ["M9", 611.2, 21.1], ["M9", 654.4, 21.1], ["M9", 697.6, 21.1], ["M9", 740.8, 21.1],
+  ["M9", 784.0, 21.1], ["M9", 827.2, 21.1], ["M9", 870.4, 21.1], ["M9", 913.6, 21.1], ["M9", 956.8, 21.1], ["M9", 17.2, 63.3],
+  ["M9", 60.4, 63.3], ["M9", 103.6, 63.3], ["M9", 146.8, 63.3], ["M9", 190.0, 63.3], ["M9", 233.2, 63.3], ["M9", 276.4, 63.3],
+  ["M9", 319.6, 63.3], ["M9", 362.8, 63.3], ["M9", 406.0, 63.3], ["M9", 449.2, 63.3], ["M9", 492.4, 63.3], ["M9", 535.6, 63.3],
+  ["M9", 578.8, 63.3], ["M9", 622.0, 63.3], ["M9", 665.2, 63.3], ["M9", 708.4, 63.3], ["M9", 751.6, 63.3], ["M9", 794.8, 63.3],
+  ["M9", 838.0, 63.3], ["M9", 881.2, 63.3], ["M9", 924.4, 63.3], ["M9", 967.6, 63.3], ["M9", 6.4, 105.5], ["M9", 49.6, 105.5],
+  ["M9", 92.8, 105.5], ["M9", 136.0, 105.5], ["M9", 179.2, 105.5], ["M9", 222.4, 105.5], ["M9", 265.6, 105.5], ["M9", 308.8, 105.5],
+  ["M9", 352.0, 105.5], ["M9", 395.2, 105.5], ["M9", 438.4, 105.5], ["M9", 481.6, 105.5], ["M9", 524.8, 105.5], ["M9", 568.0, 105.5],
+  ["M9", 611.2, 105.5], ["M9", 654.4, 105.5], ["M9", 697.6, 105.5], ["M9", 740.8, 105.5], ["M9", 784.0, 105.5], ["M9", 827.2, 105.5],
+  ["M9", 870.4, 105.5], ["M9", 913.6, 105.5], ["M9", 956.8, 105.5], ["M9", 17.2, 147.7], ["M9", 60.4, 147.7], ["M9", 103.6, 147.7],
+  ["M9", 146.8, 147.7], ["M9", 190.0, 147.7], ["M9", 233.2, 147.7], ["M9", 276.4, 147.7], ["M9", 319.6, 147.7], ["M9", 362.8, 147.7],
+  ["M9", 406.0, 147.7], ["M9", 449.2, 147.7], ["M9", 492.4, 147.7], ["M9", 535.6, 147.7], ["M9", 578.8, 147.7], ["M9", 622.0, 147.7],
+  ["M9", 665.2, 147.7], ["M9", 708.4, 147.7], ["M9", 751.6, 147.7], ["M9", 794.8, 147.7], ["M9", 838.0, 147.7], ["M9", 881.2, 147.7],
+  ["M9", 924.4, 147.7], ["M9", 967.6, 147.7],
 ]
 sources.VSS = [
-  ["M9", 7.2, 21.1], ["M9", 50.4, 21.1], ["M9", 93.6, 21.1], ["M9", 136.8, 21.1], ["M9", 180.0, 21.1], ["M9", 223.2, 21.1],
-  ["M9", 266.4, 21.1], ["M9", 309.6, 21.1], ["M9", 352.8, 21.1], ["M9", 396.0, 21.1], ["M9", 439.2, 21.1], ["M9", 482.4, 21.1],
-  ["M9", 525.6, 21.1], ["M9", 568.8, 21.1], ["M9", 612.0, 21.1], ["M9", 655.2, 21.1], ["M9", 698.4, 21.1], ["M9", 741.6, 21.1],
-  ["M9", 784.8, 21.1], ["M9", 828.0, 21.1], ["M9", 871.2, 21.1], ["M9", 914.4, 21.1], ["M9", 957.6, 21.1], ["M9", 18.0, 63.3],
-  ["M9", 61.2, 63.3], ["M9", 104.4, 63.3], ["M9", 147.6, 63.3], ["M9", 190.8, 63.3], ["M9", 234.0, 63.3], ["M9", 277.2, 63.3],
-  ["M9", 320.4, 63.3], ["M9", 363.6, 63.3], ["M9", 406.8, 63.3], ["M9", 450.0, 63.3], ["M9", 493.2, 63.3], ["M9", 536.4, 63.3],
-  ["M9", 579.6, 63.3], ["M9", 622.8, 63.3], ["M9", 666.0, 63.3], ["M9", 709.2, 63.3], ["M9", 752.4, 63.3], ["M9", 795.6, 63.3],
-  ["M9", 838.8, 63.3], ["M9", 882.0, 63.3], ["M9", 925.2, 63.3], ["M9", 968.4, 63.3], ["M9", 7.2, 105.5], ["M9", 50.4, 105.5],
-  ["M9", 93.6, 105.5], ["M9", 136.8, 105.5], ["M9", 180.0, 105.5], ["M9", 223.2, 105.5], ["M9", 266.4, 105.5], ["M9", 309.6, 105.5],
-  ["M9", 352.8, 105.5], ["M9", 396.0, 105.5], ["M9", 439.2, 105.5], ["M9", 482.4, 105.5], ["M9", 525.6, 105.5], ["M9", 568.8, 105.5],
-  ["M9", 612.0, 105.5], ["M9", 655.2, 105.5], ["M9", 698.4, 105.5], ["M9", 741.6, 105.5], ["M9", 784.8, 105.5], ["M9", 828.0, 105.5],
-  ["M9", 871.2, 105.5], ["M9", 914.4, 105.5], ["M9", 957.6, 105.5], ["M9", 18.0, 147.7], ["M9", 61.2, 147.7], ["M9", 104.4, 147.7],
-  ["M9", 147.6, 147.7], ["M9", 190.8, 147.7], ["M9", 234.0, 147.7], ["M9", 277.2, 147.7], ["M9", 320.4, 147.7], ["M9", 363.6, 147.7],
-  ["M9", 406.8, 147.7], ["M9", 450.0, 147.7], ["M9", 493.2, 147.7], ["M9", 536.4, 147.7], ["M9", 579.6, 147.7], ["M9", 622.8, 147.7],
-  ["M9", 666.0, 147.7], ["M9", 709.2, 147.7], ["M9", 752.4, 147.7], ["M9", 795.6, 147.7], ["M9", 838.8, 147.7], ["M9", 882.0, 147.7],
-  ["M9", 925.2, 147.7], ["M9", 968.4, 147.7],
+  ["M9", 1.0, 21.1], ["M9", 44.2, 21.1], ["M9", 87.4, 21.1], ["M9", 130.6, 21.1], ["M9", 173.8, 21.1], ["M9", 217.0, 21.1],
+  ["M9", 260.2, 21.1], ["M9", 303.4, 21.1], ["M9", 346.6, 21.1], ["M9", 389.8, 21.1], ["M9", 433.0, 21.1], ["M9", 476.2, 21.1],
+  ["M9", 519.4, 21.1], ["M9", 562.6, 21.1], ["M9", 605.8, 21.1], ["M9", 649.0, 21.1], ["M9", 692.2, 21.1], ["M9", 735.4, 21.1],
+  ["M9", 778.6, 21.1], ["M9", 821.8, 21.1], ["M9", 865.0, 21.1], ["M9", 908.2, 21.1], ["M9", 951.4, 21.1], ["M9", 11.8, 63.3],
+  ["M9", 55.0, 63.3], ["M9", 98.2, 63.3], ["M9", 141.4, 63.3], ["M9", 184.6, 63.3], ["M9", 227.8, 63.3], ["M9", 271.0, 63.3],
+  ["M9", 314.2, 63.3], ["M9", 357.4, 63.3], ["M9", 400.6, 63.3], ["M9", 443.8, 63.3], ["M9", 487.0, 63.3], ["M9", 530.2, 63.3],
+  ["M9", 573.4, 63.3], ["M9", 616.6, 63.3], ["M9", 659.8, 63.3], ["M9", 703.0, 63.3], ["M9", 746.2, 63.3], ["M9", 789.4, 63.3],
+  ["M9", 832.6, 63.3], ["M9", 875.8, 63.3], ["M9", 919.0, 63.3], ["M9", 962.2, 63.3], ["M9", 1.0, 105.5], ["M9", 44.2, 105.5],
+  ["M9", 87.4, 105.5], ["M9", 130.6, 105.5], ["M9", 173.8, 105.5], ["M9", 217.0, 105.5], ["M9", 260.2, 105.5], ["M9", 303.4, 105.5],
+  ["M9", 346.6, 105.5], ["M9", 389.8, 105.5], ["M9", 433.0, 105.5], ["M9", 476.2, 105.5], ["M9", 519.4, 105.5], ["M9", 562.6, 105.5],
+  ["M9", 605.8, 105.5], ["M9", 649.0, 105.5], ["M9", 692.2, 105.5], ["M9", 735.4, 105.5], ["M9", 778.6, 105.5], ["M9", 821.8, 105.5],
+  ["M9", 865.0, 105.5], ["M9", 908.2, 105.5], ["M9", 951.4, 105.5], ["M9", 11.8, 147.7], ["M9", 55.0, 147.7], ["M9", 98.2, 147.7],
+  ["M9", 141.4, 147.7], ["M9", 184.6, 147.7], ["M9", 227.8, 147.7], ["M9", 271.0, 147.7], ["M9", 314.2, 147.7], ["M9", 357.4, 147.7],
+  ["M9", 400.6, 147.7], ["M9", 443.8, 147.7], ["M9", 487.0, 147.7], ["M9", 530.2, 147.7], ["M9", 573.4, 147.7], ["M9", 616.6, 147.7],
+  ["M9", 659.8, 147.7], ["M9", 703.0, 147.7], ["M9", 746.2, 147.7], ["M9", 789.4, 147.7], ["M9", 832.6, 147.7], ["M9", 875.8, 147.7],
+  ["M9", 919.0, 147.7], ["M9", 962.2, 147.7],
 ]

@@ -23,12 +23,16 @@ check_endpoints
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1 -incremental
 estimate_parasitics -placement
 buffer_ports
-repair_design
+
+# Slew and load keep a margin here, because repair_design is not run again on the routes
+repair_design -slew_margin 20 -cap_margin 10
 repair_tie_fanout -separation 1 $tie_low
 repair_tie_fanout -separation 1 $tie_high
 
 # Long buses: the tile-to-network wires are the worst, so setup is repaired here already
 repair_timing -setup -setup_margin 0
+release_strays
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

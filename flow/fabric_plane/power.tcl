@@ -13,7 +13,8 @@ set south_centre [expr {$south_y / 2.0}]
 set north_centre [expr {($north_y + $tile_height + $die_height) / 2.0}]
 set m8_pairs [expr {round(($north_centre - $south_centre) / 10.8)}]
 set m8_pitch [expr {round(($north_centre - $south_centre) / $m8_pairs / 0.004) * 0.004}]
-set m8_offset [expr {$south_centre - $m8_width - $m8_spacing / 2.0}]
+# The offset places the first stripe's centre, so that the edge pairs lie wholly in the die
+set m8_offset [expr {$south_centre - ($m8_width + $m8_spacing) / 2.0}]
 
 # M9 straps alternate every 5.4 um, so that a bump of either net lands on its own strap
 set m9_width 1.6
@@ -24,7 +25,9 @@ set m9_spacing [expr {$m9_pitch / 2.0 - $m9_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The first M5 pair stands clear of the west edge, where the AHB pins end on M4 at
+# x = 0.4 um and the stacks under an M5 strap there broke the end-of-line rule.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
@@ -40,14 +43,16 @@ add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.34 0.08}
 pdngen
 
 # Bumps: each net's bumps 43.2 um apart along the rows, rows about 41 um apart and staggered,
-# each on one of its own M9 straps. The sign-off configuration feeds the grid at these points.
+# each on the centre line of one of its own M9 straps (a stripe's offset places its centre).
+# The sign-off configuration feeds the grid at these points.
 set sources [open $build/power_sources.txt w]
-foreach net {VDD VSS} first {0 1} {
+# pdngen lays the ground strap first, so VDD's straps stand at odd half-pitches on M9.
+foreach net {VDD VSS} first {1 0} {
   set points {}
   for {set row 0} {$row < 4} {incr row} {
     set y [expr {round($die_height * (2 * $row + 1) / 8.0 / 0.1) * 0.1}]
     set strap [expr {$first + 2 * ($row % 2)}]
-    for {set x [expr {$m9_offset + $m9_width / 2.0 + $strap * $m9_pitch / 2.0}]} {$x < $die_width - 1.0} {set x [expr {$x + 4 * $m9_pitch}]} {
+    for {set x [expr {$m9_offset + $strap * $m9_pitch / 2.0}]} {$x < $die_width - 1.0} {set x [expr {$x + 4 * $m9_pitch}]} {
       lappend points [format {["M9", %.1f, %.1f]} $x $y]
     }
   }

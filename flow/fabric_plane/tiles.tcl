@@ -195,3 +195,105 @@ proc check_built_endpoints {} {
     error "timing setup is not clean"
   }
 }
+
+# One round of padding
+# Every tile and every register cluster that is early against the latest tile's registers at
+# SS gets delay buffers of the tree's own family in front of its clock pin or its driver, and
+# a cluster that is late gets a stronger driver. The caller legalizes and times again.
+proc pad_clock_round {} {
+  set block [ord::get_db_block]
+  set pad_delay 22.0
+  set stronger {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  set pads_added 0
+  set resized 0
+  dict for {name offset} [clock_offsets slow] {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] isBlock]} {
+      set input_pin [get_pins -of_objects [get_cells $name] -filter "name == clk"]
+    } else {
+      set input_pin [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    }
+    for {set pad 0} {$pad < int(round(-$offset / $pad_delay))} {incr pad} {
+      insert_buffer -load_pins $input_pin -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clock_pad -net_name clock_pad
+      incr pads_added
+    }
+    if {$offset > $pad_delay / 2 && ![[$inst getMaster] isBlock]} {
+      set index [lsearch -exact $stronger [[$inst getMaster] getName]]
+      if {$index >= 0 && $index < [llength $stronger] - 1} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $stronger [expr {$index + 1}]]]
+        incr resized
+      }
+    }
+  }
+  puts "clock: $pads_added delay buffers, $resized drivers made stronger"
+}
+
+# Clock buffers in the guides
+# The guides are fences to the legalizer, so a clock buffer that is no member of its loads'
+# group is pushed out to the guide's edge, up to 50 um from its registers, whose clock then
+# arrives 70 ps late. Each buffer joins the group that all its loads share, leaves first,
+# and goes back to the middle of its loads.
+proc group_clock_buffers {} {
+  set block [ord::get_db_block]
+  set joined 0
+  while 1 {
+    set round 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![regexp {^(clkbuf_|clock_pad)} [$inst getName]]} continue
+      set groups {}
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            dict set groups [[$load getInst] getGroup] 1
+            lassign [[$load getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+      set group [lindex [dict keys $groups] 0]
+      if {[dict size $groups] == 1 && $group ne "NULL"} {
+        $group addInst $inst
+        $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        incr round
+      }
+    }
+    if {$round == 0} break
+    incr joined $round
+  }
+  puts "clock: $joined clock buffers joined their loads' guides"
+}
+
+# Repair cells out of the guides
+# A buffer that repair puts behind a guided driver joins the driver's group, even when all
+# its loads lie elsewhere. One such buffer was held in the west band with its net running
+# 600 um east, and repair_design could not mend the slew there. A cell whose loads all lie
+# outside its group leaves the group.
+proc release_strays {} {
+  set released 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set group [$inst getGroup]
+    if {$group eq "NULL" || [[$inst getMaster] isSequential] || [regexp {^(clkbuf_|clock_pad)} [$inst getName]]} continue
+    set loads 0
+    set inside 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+          if {[[$load getInst] getGroup] eq $group} {
+            incr inside
+          }
+        }
+      }
+    }
+    if {$loads > 0 && $inside == 0} {
+      $group removeInst $inst
+      incr released
+    }
+  }
+  puts "guides: $released repair cells released"
+}

@@ -1,0 +1,165 @@
+# Fabric plane: ECO on the routed top for the misses that extraction shows
+
+source flow/common/checks.tcl
+set build $::env(FABRIC_PLANE_DIR)
+set reports $build/reports
+file mkdir $reports
+
+define_corners slow fast
+foreach lib [concat $::env(KIT_SLOW_LIBS) $::env(SRAM_LIBS) $::env(FABRIC_PLANE_TILE_LIB)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(KIT_FAST_LIBS) $::env(SRAM_LIBS) $::env(FABRIC_PLANE_TILE_FAST_LIB)] {
+  read_liberty -corner fast $lib
+}
+read_db $build/route.odb
+set_dont_use $::env(FABRIC_PLANE_DONT_USE)
+set ::clock_tree_built 1
+read_sdc_checked $::env(FABRIC_PLANE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(KIT_RC)
+source $build/floorplan_geometry.tcl
+source flow/fabric_plane/tiles.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/eco_before.spef
+read_spef $build/eco_before.spef
+read_sdc_checked $::env(FABRIC_PLANE_SDC)
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set report [open $reports/eco_corners.rpt w]
+puts $report [format "before the ECO: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+set worst_offset [tcl::mathfunc::max {*}[dict values [report_clock_balance $reports/eco_balance_before.rpt]]]
+with_output_to_variable slews { report_check_types -max_slew -violators }
+set slew_faults [regexp -all {VIOLATED} $slews]
+puts $report [format "clock offset %.1f ps, %d slew faults" $worst_offset $slew_faults]
+
+# Slew on the routes
+# repair_design is not run on routed wires (it buffers thousands of nets over the tiles), so
+# each net that breaks the slew limit gets one buffer behind its driver.
+proc mend_slews {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin]} {
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+      }
+    }
+  }
+  foreach net [dict keys $nets] {
+    insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_R -buffer_name slew_buffer -net_name slew_net
+  }
+  puts "eco: [dict size $nets] nets buffered for slew"
+}
+
+# Hold behind a common enable
+# repair_timing leaves the AHB registers whose short path comes from ahb_hready, because it
+# buffers where the input's long paths would pay as well. Each such end gets
+# delay buffers in front of its own load pin on the last net that it shares, or in front of
+# the end itself, enough for the fast corner. A buffer takes about 8 ps at FF and 22 ps at
+# SS, and no end gets more than its setup slack pays for.
+proc pad_hold_ends {margin} {
+  set pad_delay 8.0
+  set pad_setup 22.0
+  set padded 0
+  set short {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    set pins [[$path_end path] pins]
+    set target [lindex $pins 0]
+    foreach pin $pins {
+      if {[$pin is_driver] || [$pin is_top_level_port]} continue
+      set net [get_nets -of_objects $pin]
+      if {[llength [get_pins -of_objects $net -filter "direction == input"]] > 1} {
+        set target $pin
+        break
+      }
+    }
+    set pads [expr {int(ceil(($margin - $slack) / $pad_delay))}]
+    set setup_slack [get_property $target slack_max]
+    set affordable [expr {max(0, int(floor(($setup_slack - 2.0) / $pad_setup)))}]
+    if {$affordable < $pads} {
+      lappend short [get_full_name $target]
+      set pads $affordable
+    }
+    for {set pad 0} {$pad < $pads} {incr pad} {
+      insert_buffer -load_pins $target -buffer_cell BUFx2_ASAP7_75t_R -buffer_name hold_pad -net_name hold_pad
+      incr padded
+    }
+  }
+  puts "eco: $padded hold pads, [llength $short] ends without the setup slack for all of them: [join $short {, }]"
+}
+
+# Only what fails, or holds by less than sign-off's own extraction may take away, is
+# repaired, so that a clean top passes on unchanged
+set hold_target 3
+if {$setup_slack < 0 || $hold_slack < $hold_target || $worst_offset > 25.0 || $slew_faults} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+
+  # Extraction moves the top's clusters by up to 15 ps against the tiles' registers, so the
+  # tree is evened out once more on the extracted wires
+  if {$worst_offset > 25.0} {
+    unset_dont_touch [get_cells -quiet {clkbuf_* clock_pad* clock_trunk_*}]
+    pad_clock_round
+    group_clock_buffers
+    set_dont_touch [get_cells -quiet {clkbuf_* clock_pad* clock_trunk_*}]
+  }
+  mend_slews
+  if {$hold_slack < $hold_target} {
+    repair_timing -hold -hold_margin $hold_target
+    pad_hold_ends $hold_target
+  }
+  if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin 2 -skip_pin_swap -skip_last_gasp
+  }
+  release_strays
+  detailed_placement
+  check_placement -verbose
+
+  # Rip up every net whose pins were added, moved or resized
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts $report "nets rerouted: [dict size $touched]"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  global_connect
+
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $build/eco.spef
+  read_spef $build/eco.spef
+  read_sdc_checked $::env(FABRIC_PLANE_SDC)
+  report_clock_balance $reports/eco_balance.rpt
+  puts $report [format "after the ECO: setup %.1f ps, hold %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+close $report
+
+write_db $build/eco.odb
+write_def $build/eco.def

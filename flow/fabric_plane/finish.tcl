@@ -1,0 +1,116 @@
+# Fabric plane: fill, final checks, DEF, GDS with the tiles merged, netlist
+
+source flow/common/checks.tcl
+set build $::env(FABRIC_PLANE_DIR)
+set reports $build/reports
+file mkdir $reports
+
+define_corners slow fast
+foreach lib [concat $::env(KIT_SLOW_LIBS) $::env(SRAM_LIBS) $::env(FABRIC_PLANE_TILE_LIB)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(KIT_FAST_LIBS) $::env(SRAM_LIBS) $::env(FABRIC_PLANE_TILE_FAST_LIB)] {
+  read_liberty -corner fast $lib
+}
+read_db $build/eco.odb
+set_dont_use $::env(FABRIC_PLANE_DONT_USE)
+set ::clock_tree_built 1
+read_sdc_checked $::env(FABRIC_PLANE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(KIT_RC)
+source $build/floorplan_geometry.tcl
+source flow/fabric_plane/tiles.tcl
+
+# Taps
+# The layout checks count a well tap only if its master is placed at this level, so the
+# tiles' own TAPCELL_ASAP7_75t_R would go uncounted beside the top's L taps. The top takes
+# the same R tap, which has the same outline and only supply pins.
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_L"} {
+    $inst swapMaster $tap_master
+  }
+}
+
+# Fill
+# The routed stage has filled the rows already; this closes gaps that an ECO left.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+# Checks
+check_macros
+check_supplies
+check_built_endpoints
+set block [ord::get_db_block]
+set unplaced [llength [lmap inst [$block getInsts] {if {![$inst isPlaced]} {set inst} else continue}]]
+if {$unplaced} {
+  error "$unplaced instances are not placed"
+}
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets]} {
+  error "[llength $open_nets] nets have no wires, such as [lrange $open_nets 0 4]"
+}
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build/final.v
+
+# GDS
+# The platform's technology file finds its LEFs relative to the DEF, so a run-time copy names
+# them in full, or the vias would be lost. The tile's own GDS goes in beside the cells, and
+# its SRAMs stay empty cells as in the tile's stream.
+set gds_dir $build/gds
+file mkdir $gds_dir
+set lef_entries [lmap lef [concat $::env(KIT_TECH_LEF) $::env(KIT_CELL_LEFS) $::env(FABRIC_PLANE_TILE_LEF)] {
+  format "<lef-files>%s</lef-files>" [file normalize $lef]
+}]
+set tech_file [open $::env(PLATFORM_DIR)/KLayout/asap7.lyt]
+set tech_text [read $tech_file]
+close $tech_file
+regsub {<lef-files>[^<]*</lef-files>} $tech_text [join $lef_entries "\n   "] tech_text
+regsub {<base-path>[^<]*</base-path>} $tech_text "<base-path>$::env(PLATFORM_DIR)/KLayout/</base-path>" tech_text
+set tech_file [open $gds_dir/asap7.lyt w]
+puts -nonewline $tech_file $tech_text
+close $tech_file
+
+set in_gds [lmap vt {L R SL} { format %s/gds/asap7sc7p5t_28_%s_220121a.gds $::env(PLATFORM_DIR) $vt }]
+lappend in_gds [file normalize $::env(FABRIC_PLANE_TILE_GDS)]
+set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
+exec klayout -zz -rd design_name=fabric_plane -rd in_def=[file normalize $build/final.def] \
+  -rd in_files=[join $in_gds] -rd seal_file= -rd out_file=[file normalize $build/final.gds] \
+  -rd tech_file=[file normalize $gds_dir/asap7.lyt] -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py > $gds_dir/stream.log 2>@1
+
+# Final timing on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+read_sdc_checked $::env(FABRIC_PLANE_SDC)
+source flow/common/reports.tcl
+report_placed_timing $reports final
+report_clock_balance $reports/final_balance.rpt
+foreach corner {slow fast} {
+  report_checks -path_delay min_max -scenes $corner -format end -digits 1 > $reports/final_$corner.rpt
+}
+report_clock_skew -digits 1 > $reports/final_skew.rpt
+report_clock_latency -digits 1 >> $reports/final_skew.rpt
+
+# Picture script for OpenROAD, which reads the DEF but not this database. The supply mesh
+# covers the whole die on M8 and M9, so it is left out to show the signal routes.
+set picture [open $build/picture.tcl w]
+foreach lef [concat $::env(KIT_TECH_LEF) $::env(KIT_CELL_LEFS) $::env(FABRIC_PLANE_TILE_LEF)] {
+  puts $picture [list read_lef $lef]
+}
+puts $picture [list read_def $build/final.def]
+puts $picture [list save_image -resolution 0.5 -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} $build/final.png]
+close $picture

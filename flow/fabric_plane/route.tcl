@@ -1,0 +1,107 @@
+# Fabric plane: global route, repair on the routes, antennas and detailed route
+
+source flow/common/checks.tcl
+set build $::env(FABRIC_PLANE_DIR)
+set reports $build/reports
+file mkdir $reports
+
+define_corners slow fast
+foreach lib [concat $::env(KIT_SLOW_LIBS) $::env(SRAM_LIBS) $::env(FABRIC_PLANE_TILE_LIB)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(KIT_FAST_LIBS) $::env(SRAM_LIBS) $::env(FABRIC_PLANE_TILE_FAST_LIB)] {
+  read_liberty -corner fast $lib
+}
+read_db $build/cts.odb
+set_dont_use $::env(FABRIC_PLANE_DONT_USE)
+set ::clock_tree_built 1
+read_sdc_checked $::env(FABRIC_PLANE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(KIT_RC)
+source $build/floorplan_geometry.tcl
+source flow/fabric_plane/tiles.tcl
+source flow/common/reports.tcl
+
+# Layers
+# Signals stay on M2 to M7 and leave M8 and M9 to the power mesh. Over the tiles only M6 and
+# M7 are free, which carry the long buses.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+set_global_routing_layer_adjustment M2-M7 0.2
+
+# Global route
+global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+read_sdc_checked $::env(FABRIC_PLANE_SDC)
+report_placed_timing $reports groute_before_repair
+
+# Padding again
+# The routed wires move the clusters by up to 20 ps against the placement's estimate, so
+# the tree is evened out once more on the global routes.
+report_clock_balance $reports/groute_balance_before_padding.rpt
+unset_dont_touch [get_cells -quiet {clkbuf_* clock_pad* clock_trunk_*}]
+for {set round 1} {$round <= 2} {incr round} {
+  global_route -start_incremental
+  pad_clock_round
+  group_clock_buffers
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+set_dont_touch [get_cells -quiet {clkbuf_* clock_pad* clock_trunk_*}]
+read_sdc_checked $::env(FABRIC_PLANE_SDC)
+
+# Repair on the global routes, setup at SS and hold at SS and FF
+# No repair_design here: on global routes it buffered some 15,000 nets over the tiles for
+# sharper edges that no limit asks for, and doubled the clock latency.
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_last_gasp
+repair_timing -hold -hold_margin 8
+release_strays
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion_after_repair.rpt
+estimate_parasitics -global_routing
+report_placed_timing $reports groute
+report_clock_balance $reports/groute_balance.rpt
+foreach corner {slow fast} {
+  report_checks -path_delay min_max -scenes $corner -format end -digits 1 > $reports/groute_$corner.rpt
+}
+
+# Antennas
+set antenna_faults [check_antennas]
+if {$antenna_faults > 0} {
+  repair_antennas -iterations 5 -ratio_margin 10
+  check_antennas
+}
+write_db $build/groute.odb
+
+# Detailed route
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set antenna_faults [check_antennas]
+if {$antenna_faults > 0} {
+  error "$antenna_faults antenna faults after detailed routing"
+}
+
+# Fill
+# Plain fillers only: decaps placed after routing could break spacing to the wires above them.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+check_built_endpoints
+
+write_db $build/route.odb
+write_def $build/route.def
+
+# Timing on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/route.spef
+read_spef $build/route.spef
+read_sdc_checked $::env(FABRIC_PLANE_SDC)
+report_placed_timing $reports route
+report_clock_balance $reports/route_balance.rpt
+foreach corner {slow fast} {
+  report_checks -path_delay min_max -scenes $corner -format end -digits 1 > $reports/route_$corner.rpt
+}
+report_clock_skew -digits 1 > $reports/route_skew.rpt
