@@ -29,10 +29,13 @@ set_load 6 $network_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Stream ports: the top's 355 ps plus its edge buffer and 3 um of wire
+# Stream ports: the top's 355 ps plus its edge buffer and 3 um of wire. Inputs also
+# leave the top the 5% derate on its own clock latency (about 690 ps at SS and 430 ps
+# at FF, with no common-path credit against a port), so they take 450 ps late and
+# -45 ps early.
 set stream_inputs [get_ports {ingress_valid ingress_data[*] ingress_group[*] egress_ready}]
-set_input_delay {*}$outside -max 385 $stream_inputs
-set_input_delay {*}$outside -min 0 $stream_inputs
+set_input_delay {*}$outside -max 450 $stream_inputs
+set_input_delay {*}$outside -min -45 $stream_inputs
 set_output_delay {*}$outside -max 385 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 

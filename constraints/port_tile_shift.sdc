@@ -38,8 +38,8 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
 # Functional ports keep their functional budgets, which the slow clock covers easily
 set stream_inputs [get_ports {ingress_valid ingress_data[*] ingress_group[*] egress_ready}]
-set_input_delay {*}$outside -max 385 $stream_inputs
-set_input_delay {*}$outside -min 0 $stream_inputs
+set_input_delay {*}$outside -max 450 $stream_inputs
+set_input_delay {*}$outside -min -45 $stream_inputs
 set_output_delay {*}$outside -max 385 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 set network_inputs [get_ports {slot_start acknowledge_* lane_data[*] config_valid config_write config_address[*] config_write_data[*]}]

@@ -24,8 +24,8 @@ The clock period is 888 ps with 27 ps of setup uncertainty, which leaves
 =======================================================  =====  ========  ========  =========
 Ports                                                    Dir    Max (ps)  Min (ps)  Load (fF)
 =======================================================  =====  ========  ========  =========
-``ingress_valid``, ``ingress_data``, ``ingress_group``    in     385       0
-``egress_ready``                                         in     385       0
+``ingress_valid``, ``ingress_data``, ``ingress_group``    in     450       -45
+``egress_ready``                                         in     450       -45
 ``ingress_ready``, ``ingress_reset``                     out    385       0         4
 ``egress_valid``, ``egress_data``, ``egress_label``,     out    385       0         4
 ``egress_reset``
@@ -40,8 +40,9 @@ Ports                                                    Dir    Max (ps)  Min (p
 =======================================================  =====  ========  ========  =========
 
 Every input is driven by ``BUFx2_ASAP7_75t_L``, the top's own port driver.
-Every minimum delay is 0, so each input register must hold against the mean
-clock arrival with the 8 ps of hold uncertainty alone.
+Every minimum delay other than the stream inputs' is 0, so those input
+registers must hold against the mean clock arrival with the 8 ps of hold
+uncertainty alone.
 
 Stream ports
 ------------
@@ -56,8 +57,19 @@ under 1 ps, so we allow 30 ps:
 * output: 355 ps outside the die, plus 30 ps from the tile pin to the die pin,
   gives 385 ps.
 
-The tile then has 861 - 385 = 476 ps from an ingress pin to its first
-register, and from its last register to an egress pin. The load is the edge
+The stream inputs need more. The top's budgets count from the mean clock
+arrival at its registers, about 690 ps after the clock pin at SS and 430 ps at
+FF, and sign-off derates that latency by 5% late at one end and 5% early at
+the other with no common-path credit, because a port has no clock path. At SS
+that costs a path into a tile about 65 ps of setup, and at FF about 45 ps of
+hold. The first whole sign-off of the top failed exactly there, on every
+``egress_ready`` pin (setup -7.9 ps at SS, hold -19.9 ps at FF), so the
+stream inputs take 385 + 65 = 450 ps late and 0 - 45 = -45 ps early. The tile
+then has 861 - 450 = 411 ps from an ingress pin to its first register, and
+holds its stream inputs 45 ps beyond the mean arrival. The stream outputs
+keep 385 ps, since they leave registers and have room to spare at the top.
+``egress_ready`` itself only reaches the load enables of the egress port's
+output and skid registers, so its paths are short enough for both bounds. The load is the edge
 buffer's input pin and 3 um of wire, which is well under the 4 fF that the top
 allows at its own pins, so we keep 4 fF.
 

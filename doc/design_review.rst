@@ -8,7 +8,8 @@ through it, recomputed its budgets and reported each fault with the case that
 shows it. The plan was then fixed, and the specification holds the result.
 Rows 1 to 14 are from that review. Rows S1 to S5 are from a second review of
 the revised plan, done the same way. Rows C1 to C6 are faults found in the
-specification while it was completed.
+specification while it was completed, and rows L1 and L2 faults that the
+first layouts showed.
 
 Severity is serious when the case loses or corrupts cells, hangs a port or
 misses a target, and minor otherwise.
@@ -252,3 +253,20 @@ misses a target, and minor otherwise.
      - minor
      - Both take effect and the counter becomes 1, so no event is lost.
      - tile unit test (counter clear in an event cycle)
+   * - L1
+     - The first whole sign-off of the top missed setup at SS on four
+       ``egress<p>_ready`` pins and hold at FF on the other four. The tile pin
+       asked for 196 ps of setup, because ``egress_ready`` fed the output
+       queue's take through ten levels of logic, and the 5% derate on the
+       top's 690 ps of clock latency left no window between the two bounds.
+     - serious
+     - The egress port has a skid register, so ``egress_ready`` reaches only
+       load enables. The tile's stream inputs are budgeted at 450 ps late and
+       -45 ps early, which leaves the top its derate (Port budgets).
+     - top sign-off ``slack``, flat timing across the levels
+   * - L2
+     - A reset pulse shorter than one clock cycle, with an AHB write captured
+       in it, left ``ahb_hreadyout`` low for good (row C1 as found in the RTL).
+     - serious
+     - A request waits until no stage of the reset pipeline holds reset.
+     - AHB unit bench, short-pulse case (it hung on the RTL before the fix)

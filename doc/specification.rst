@@ -478,6 +478,12 @@ long as ``egress_ready`` is high. The buffer reads a cell only after its lane
 has written all four of its words, which is stricter than needed and costs
 nothing, because the cell cannot leave before its last word anyway.
 
+The egress port drives the stream pins from output registers and keeps one
+skid register behind them. It takes a word from the output queue only while
+the skid register is empty, so a stall of ``egress_ready`` lands the word in
+flight in the skid register, and ``egress_ready`` itself reaches only load
+enables.
+
 With four lanes delivering every slot, each bank takes one cell per slot in
 its four write cycles and is free for reads in the other 14. Egress then needs
 16 words per slot, one cell from each bank in turn. Reading the head bank

@@ -42,7 +42,7 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 [[timing.port]]
 name = "ingress_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.385]        # the top's 355 ps, its edge buffer and 3 um of wire
+input_ns = [-0.045, 0.450]     # the top's 355 ps, its edge buffer and the derate on its clock latency
 output_ns = [0.0, 0.385]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
@@ -50,7 +50,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "egress_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.385]
+input_ns = [-0.045, 0.450]
 output_ns = [0.0, 0.385]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
