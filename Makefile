@@ -130,8 +130,8 @@ SIGNOFF_LEVELS := port_tile fabric_plane
 CI_STEPS := bench place-port_tile eqcheck-port_tile early-port_tile early-fabric_plane check-port_tile
 
 .PHONY: bench ci
-# Mutants run from the first landing whose bench passed
-BENCH_CHECKS := lock,design,bench,mutants
+# Mutants run from the first landing whose bench passed, coverage from RTL freeze on
+BENCH_CHECKS := lock,design,bench,mutants,coverage
 # One level at a time: each run writes its own folder under build/signoff,
 # and a whole run takes most of the machine
 bench:
@@ -153,3 +153,17 @@ ci:
 
 -include flow/*/*.mk
 include scripts/checks.mk
+
+# ---------------------------------------------------------------- release
+
+# Both levels from a clean checkout to GDS, the whole sign-off at each level,
+# then the project's own checks. The tile's run must be there before the top's.
+.PHONY: signoff picture
+signoff:
+	$(MAKE) signoff-port_tile
+	$(MAKE) signoff-fabric_plane
+	$(MAKE) own-checks
+
+# The README's picture, made from the final layout and scaled down
+picture: $(BUILD)/fabric_plane/final.png
+	convert $< -resize 1200x -strip PNG8:doc/images/fabric_plane.png
