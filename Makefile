@@ -127,7 +127,7 @@ eqcheck-port_tile: $(PORT_TILE_DIR)/equivalence.pass
 # ---------------------------------------------------------------- sign-off
 
 SIGNOFF_LEVELS := port_tile fabric_plane
-CI_STEPS := bench place-port_tile eqcheck-port_tile early-port_tile early-fabric_plane check-port_tile
+CI_STEPS := bench place-port_tile eqcheck-port_tile early-port_tile views-port_tile early-fabric_plane check-port_tile
 
 .PHONY: bench ci
 # Mutants run from the first landing whose bench passed, coverage from RTL freeze on

@@ -92,44 +92,321 @@ scheme = "reset"
 from = ["rst_n"]
 reason = "asynchronous reset pin, taken in by the two-flop synchronizer at the west edge"
 
-# Bumps on the M9 straps, each net every 43.2 um along four staggered rows, each point on a
-# strap's centre line. They follow the floorplan's die and strap pitch and must be written
-# again when the tile outline changes.
+# Bumps on the M9 straps, each net every 43.2 um along four staggered rows. Each bump is a
+# 16 um pad on the centre line of one of its own straps, fed at ten points 1.6 um apart along
+# that strap. They follow the floorplan's die and strap pitch (build/fabric_plane/power_sources.txt)
+# and must be written again when the tile outline changes.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 6.4, 21.1], ["M9", 49.6, 21.1], ["M9", 92.8, 21.1], ["M9", 136.0, 21.1], ["M9", 179.2, 21.1], ["M9", 222.4, 21.1],
-  ["M9", 265.6, 21.1], ["M9", 308.8, 21.1], ["M9", 352.0, 21.1], ["M9", 395.2, 21.1], ["M9", 438.4, 21.1], ["M9", 481.6, 21.1],
-  ["M9", 524.8, 21.1], ["M9", 568.0, 21.1], ["M9", 611.2, 21.1], ["M9", 654.4, 21.1], ["M9", 697.6, 21.1], ["M9", 740.8, 21.1],
-  ["M9", 784.0, 21.1], ["M9", 827.2, 21.1], ["M9", 870.4, 21.1], ["M9", 913.6, 21.1], ["M9", 956.8, 21.1], ["M9", 17.2, 63.3],
-  ["M9", 60.4, 63.3], ["M9", 103.6, 63.3], ["M9", 146.8, 63.3], ["M9", 190.0, 63.3], ["M9", 233.2, 63.3], ["M9", 276.4, 63.3],
-  ["M9", 319.6, 63.3], ["M9", 362.8, 63.3], ["M9", 406.0, 63.3], ["M9", 449.2, 63.3], ["M9", 492.4, 63.3], ["M9", 535.6, 63.3],
-  ["M9", 578.8, 63.3], ["M9", 622.0, 63.3], ["M9", 665.2, 63.3], ["M9", 708.4, 63.3], ["M9", 751.6, 63.3], ["M9", 794.8, 63.3],
-  ["M9", 838.0, 63.3], ["M9", 881.2, 63.3], ["M9", 924.4, 63.3], ["M9", 967.6, 63.3], ["M9", 6.4, 105.5], ["M9", 49.6, 105.5],
-  ["M9", 92.8, 105.5], ["M9", 136.0, 105.5], ["M9", 179.2, 105.5], ["M9", 222.4, 105.5], ["M9", 265.6, 105.5], ["M9", 308.8, 105.5],
-  ["M9", 352.0, 105.5], ["M9", 395.2, 105.5], ["M9", 438.4, 105.5], ["M9", 481.6, 105.5], ["M9", 524.8, 105.5], ["M9", 568.0, 105.5],
-  ["M9", 611.2, 105.5], ["M9", 654.4, 105.5], ["M9", 697.6, 105.5], ["M9", 740.8, 105.5], ["M9", 784.0, 105.5], ["M9", 827.2, 105.5],
-  ["M9", 870.4, 105.5], ["M9", 913.6, 105.5], ["M9", 956.8, 105.5], ["M9", 17.2, 147.7], ["M9", 60.4, 147.7], ["M9", 103.6, 147.7],
-  ["M9", 146.8, 147.7], ["M9", 190.0, 147.7], ["M9", 233.2, 147.7], ["M9", 276.4, 147.7], ["M9", 319.6, 147.7], ["M9", 362.8, 147.7],
-  ["M9", 406.0, 147.7], ["M9", 449.2, 147.7], ["M9", 492.4, 147.7], ["M9", 535.6, 147.7], ["M9", 578.8, 147.7], ["M9", 622.0, 147.7],
-  ["M9", 665.2, 147.7], ["M9", 708.4, 147.7], ["M9", 751.6, 147.7], ["M9", 794.8, 147.7], ["M9", 838.0, 147.7], ["M9", 881.2, 147.7],
-  ["M9", 924.4, 147.7], ["M9", 967.6, 147.7],
+  ["M9", 6.4, 13.9], ["M9", 6.4, 15.5], ["M9", 6.4, 17.1], ["M9", 6.4, 18.7], ["M9", 6.4, 20.3], ["M9", 6.4, 21.9],
+  ["M9", 6.4, 23.5], ["M9", 6.4, 25.1], ["M9", 6.4, 26.7], ["M9", 6.4, 28.3], ["M9", 49.6, 13.9], ["M9", 49.6, 15.5],
+  ["M9", 49.6, 17.1], ["M9", 49.6, 18.7], ["M9", 49.6, 20.3], ["M9", 49.6, 21.9], ["M9", 49.6, 23.5], ["M9", 49.6, 25.1],
+  ["M9", 49.6, 26.7], ["M9", 49.6, 28.3], ["M9", 92.8, 13.9], ["M9", 92.8, 15.5], ["M9", 92.8, 17.1], ["M9", 92.8, 18.7],
+  ["M9", 92.8, 20.3], ["M9", 92.8, 21.9], ["M9", 92.8, 23.5], ["M9", 92.8, 25.1], ["M9", 92.8, 26.7], ["M9", 92.8, 28.3],
+  ["M9", 136.0, 13.9], ["M9", 136.0, 15.5], ["M9", 136.0, 17.1], ["M9", 136.0, 18.7], ["M9", 136.0, 20.3], ["M9", 136.0, 21.9],
+  ["M9", 136.0, 23.5], ["M9", 136.0, 25.1], ["M9", 136.0, 26.7], ["M9", 136.0, 28.3], ["M9", 179.2, 13.9], ["M9", 179.2, 15.5],
+  ["M9", 179.2, 17.1], ["M9", 179.2, 18.7], ["M9", 179.2, 20.3], ["M9", 179.2, 21.9], ["M9", 179.2, 23.5], ["M9", 179.2, 25.1],
+  ["M9", 179.2, 26.7], ["M9", 179.2, 28.3], ["M9", 222.4, 13.9], ["M9", 222.4, 15.5], ["M9", 222.4, 17.1], ["M9", 222.4, 18.7],
+  ["M9", 222.4, 20.3], ["M9", 222.4, 21.9], ["M9", 222.4, 23.5], ["M9", 222.4, 25.1], ["M9", 222.4, 26.7], ["M9", 222.4, 28.3],
+  ["M9", 265.6, 13.9], ["M9", 265.6, 15.5], ["M9", 265.6, 17.1], ["M9", 265.6, 18.7], ["M9", 265.6, 20.3], ["M9", 265.6, 21.9],
+  ["M9", 265.6, 23.5], ["M9", 265.6, 25.1], ["M9", 265.6, 26.7], ["M9", 265.6, 28.3], ["M9", 308.8, 13.9], ["M9", 308.8, 15.5],
+  ["M9", 308.8, 17.1], ["M9", 308.8, 18.7], ["M9", 308.8, 20.3], ["M9", 308.8, 21.9], ["M9", 308.8, 23.5], ["M9", 308.8, 25.1],
+  ["M9", 308.8, 26.7], ["M9", 308.8, 28.3], ["M9", 352.0, 13.9], ["M9", 352.0, 15.5], ["M9", 352.0, 17.1], ["M9", 352.0, 18.7],
+  ["M9", 352.0, 20.3], ["M9", 352.0, 21.9], ["M9", 352.0, 23.5], ["M9", 352.0, 25.1], ["M9", 352.0, 26.7], ["M9", 352.0, 28.3],
+  ["M9", 395.2, 13.9], ["M9", 395.2, 15.5], ["M9", 395.2, 17.1], ["M9", 395.2, 18.7], ["M9", 395.2, 20.3], ["M9", 395.2, 21.9],
+  ["M9", 395.2, 23.5], ["M9", 395.2, 25.1], ["M9", 395.2, 26.7], ["M9", 395.2, 28.3], ["M9", 438.4, 13.9], ["M9", 438.4, 15.5],
+  ["M9", 438.4, 17.1], ["M9", 438.4, 18.7], ["M9", 438.4, 20.3], ["M9", 438.4, 21.9], ["M9", 438.4, 23.5], ["M9", 438.4, 25.1],
+  ["M9", 438.4, 26.7], ["M9", 438.4, 28.3], ["M9", 481.6, 13.9], ["M9", 481.6, 15.5], ["M9", 481.6, 17.1], ["M9", 481.6, 18.7],
+  ["M9", 481.6, 20.3], ["M9", 481.6, 21.9], ["M9", 481.6, 23.5], ["M9", 481.6, 25.1], ["M9", 481.6, 26.7], ["M9", 481.6, 28.3],
+  ["M9", 524.8, 13.9], ["M9", 524.8, 15.5], ["M9", 524.8, 17.1], ["M9", 524.8, 18.7], ["M9", 524.8, 20.3], ["M9", 524.8, 21.9],
+  ["M9", 524.8, 23.5], ["M9", 524.8, 25.1], ["M9", 524.8, 26.7], ["M9", 524.8, 28.3], ["M9", 568.0, 13.9], ["M9", 568.0, 15.5],
+  ["M9", 568.0, 17.1], ["M9", 568.0, 18.7], ["M9", 568.0, 20.3], ["M9", 568.0, 21.9], ["M9", 568.0, 23.5], ["M9", 568.0, 25.1],
+  ["M9", 568.0, 26.7], ["M9", 568.0, 28.3], ["M9", 611.2, 13.9], ["M9", 611.2, 15.5], ["M9", 611.2, 17.1], ["M9", 611.2, 18.7],
+  ["M9", 611.2, 20.3], ["M9", 611.2, 21.9], ["M9", 611.2, 23.5], ["M9", 611.2, 25.1], ["M9", 611.2, 26.7], ["M9", 611.2, 28.3],
+  ["M9", 654.4, 13.9], ["M9", 654.4, 15.5], ["M9", 654.4, 17.1], ["M9", 654.4, 18.7], ["M9", 654.4, 20.3], ["M9", 654.4, 21.9],
+  ["M9", 654.4, 23.5], ["M9", 654.4, 25.1], ["M9", 654.4, 26.7], ["M9", 654.4, 28.3], ["M9", 697.6, 13.9], ["M9", 697.6, 15.5],
+  ["M9", 697.6, 17.1], ["M9", 697.6, 18.7], ["M9", 697.6, 20.3], ["M9", 697.6, 21.9], ["M9", 697.6, 23.5], ["M9", 697.6, 25.1],
+  ["M9", 697.6, 26.7], ["M9", 697.6, 28.3], ["M9", 740.8, 13.9], ["M9", 740.8, 15.5], ["M9", 740.8, 17.1], ["M9", 740.8, 18.7],
+  ["M9", 740.8, 20.3], ["M9", 740.8, 21.9], ["M9", 740.8, 23.5], ["M9", 740.8, 25.1], ["M9", 740.8, 26.7], ["M9", 740.8, 28.3],
+  ["M9", 784.0, 13.9], ["M9", 784.0, 15.5], ["M9", 784.0, 17.1], ["M9", 784.0, 18.7], ["M9", 784.0, 20.3], ["M9", 784.0, 21.9],
+  ["M9", 784.0, 23.5], ["M9", 784.0, 25.1], ["M9", 784.0, 26.7], ["M9", 784.0, 28.3], ["M9", 827.2, 13.9], ["M9", 827.2, 15.5],
+  ["M9", 827.2, 17.1], ["M9", 827.2, 18.7], ["M9", 827.2, 20.3], ["M9", 827.2, 21.9], ["M9", 827.2, 23.5], ["M9", 827.2, 25.1],
+  ["M9", 827.2, 26.7], ["M9", 827.2, 28.3], ["M9", 870.4, 13.9], ["M9", 870.4, 15.5], ["M9", 870.4, 17.1], ["M9", 870.4, 18.7],
+  ["M9", 870.4, 20.3], ["M9", 870.4, 21.9], ["M9", 870.4, 23.5], ["M9", 870.4, 25.1], ["M9", 870.4, 26.7], ["M9", 870.4, 28.3],
+  ["M9", 913.6, 13.9], ["M9", 913.6, 15.5], ["M9", 913.6, 17.1], ["M9", 913.6, 18.7], ["M9", 913.6, 20.3], ["M9", 913.6, 21.9],
+  ["M9", 913.6, 23.5], ["M9", 913.6, 25.1], ["M9", 913.6, 26.7], ["M9", 913.6, 28.3], ["M9", 956.8, 13.9], ["M9", 956.8, 15.5],
+  ["M9", 956.8, 17.1], ["M9", 956.8, 18.7], ["M9", 956.8, 20.3], ["M9", 956.8, 21.9], ["M9", 956.8, 23.5], ["M9", 956.8, 25.1],
+  ["M9", 956.8, 26.7], ["M9", 956.8, 28.3], ["M9", 17.2, 56.1], ["M9", 17.2, 57.7], ["M9", 17.2, 59.3], ["M9", 17.2, 60.9],
+  ["M9", 17.2, 62.5], ["M9", 17.2, 64.1], ["M9", 17.2, 65.7], ["M9", 17.2, 67.3], ["M9", 17.2, 68.9], ["M9", 17.2, 70.5],
+  ["M9", 60.4, 56.1], ["M9", 60.4, 57.7], ["M9", 60.4, 59.3], ["M9", 60.4, 60.9], ["M9", 60.4, 62.5], ["M9", 60.4, 64.1],
+  ["M9", 60.4, 65.7], ["M9", 60.4, 67.3], ["M9", 60.4, 68.9], ["M9", 60.4, 70.5], ["M9", 103.6, 56.1], ["M9", 103.6, 57.7],
+  ["M9", 103.6, 59.3], ["M9", 103.6, 60.9], ["M9", 103.6, 62.5], ["M9", 103.6, 64.1], ["M9", 103.6, 65.7], ["M9", 103.6, 67.3],
+  ["M9", 103.6, 68.9], ["M9", 103.6, 70.5], ["M9", 146.8, 56.1], ["M9", 146.8, 57.7], ["M9", 146.8, 59.3], ["M9", 146.8, 60.9],
+  ["M9", 146.8, 62.5], ["M9", 146.8, 64.1], ["M9", 146.8, 65.7], ["M9", 146.8, 67.3], ["M9", 146.8, 68.9], ["M9", 146.8, 70.5],
+  ["M9", 190.0, 56.1], ["M9", 190.0, 57.7], ["M9", 190.0, 59.3], ["M9", 190.0, 60.9], ["M9", 190.0, 62.5], ["M9", 190.0, 64.1],
+  ["M9", 190.0, 65.7], ["M9", 190.0, 67.3], ["M9", 190.0, 68.9], ["M9", 190.0, 70.5], ["M9", 233.2, 56.1], ["M9", 233.2, 57.7],
+  ["M9", 233.2, 59.3], ["M9", 233.2, 60.9], ["M9", 233.2, 62.5], ["M9", 233.2, 64.1], ["M9", 233.2, 65.7], ["M9", 233.2, 67.3],
+  ["M9", 233.2, 68.9], ["M9", 233.2, 70.5], ["M9", 276.4, 56.1], ["M9", 276.4, 57.7], ["M9", 276.4, 59.3], ["M9", 276.4, 60.9],
+  ["M9", 276.4, 62.5], ["M9", 276.4, 64.1], ["M9", 276.4, 65.7], ["M9", 276.4, 67.3], ["M9", 276.4, 68.9], ["M9", 276.4, 70.5],
+  ["M9", 319.6, 56.1], ["M9", 319.6, 57.7], ["M9", 319.6, 59.3], ["M9", 319.6, 60.9], ["M9", 319.6, 62.5], ["M9", 319.6, 64.1],
+  ["M9", 319.6, 65.7], ["M9", 319.6, 67.3], ["M9", 319.6, 68.9], ["M9", 319.6, 70.5], ["M9", 362.8, 56.1], ["M9", 362.8, 57.7],
+  ["M9", 362.8, 59.3], ["M9", 362.8, 60.9], ["M9", 362.8, 62.5], ["M9", 362.8, 64.1], ["M9", 362.8, 65.7], ["M9", 362.8, 67.3],
+  ["M9", 362.8, 68.9], ["M9", 362.8, 70.5], ["M9", 406.0, 56.1], ["M9", 406.0, 57.7], ["M9", 406.0, 59.3], ["M9", 406.0, 60.9],
+  ["M9", 406.0, 62.5], ["M9", 406.0, 64.1], ["M9", 406.0, 65.7], ["M9", 406.0, 67.3], ["M9", 406.0, 68.9], ["M9", 406.0, 70.5],
+  ["M9", 449.2, 56.1], ["M9", 449.2, 57.7], ["M9", 449.2, 59.3], ["M9", 449.2, 60.9], ["M9", 449.2, 62.5], ["M9", 449.2, 64.1],
+  ["M9", 449.2, 65.7], ["M9", 449.2, 67.3], ["M9", 449.2, 68.9], ["M9", 449.2, 70.5], ["M9", 492.4, 56.1], ["M9", 492.4, 57.7],
+  ["M9", 492.4, 59.3], ["M9", 492.4, 60.9], ["M9", 492.4, 62.5], ["M9", 492.4, 64.1], ["M9", 492.4, 65.7], ["M9", 492.4, 67.3],
+  ["M9", 492.4, 68.9], ["M9", 492.4, 70.5], ["M9", 535.6, 56.1], ["M9", 535.6, 57.7], ["M9", 535.6, 59.3], ["M9", 535.6, 60.9],
+  ["M9", 535.6, 62.5], ["M9", 535.6, 64.1], ["M9", 535.6, 65.7], ["M9", 535.6, 67.3], ["M9", 535.6, 68.9], ["M9", 535.6, 70.5],
+  ["M9", 578.8, 56.1], ["M9", 578.8, 57.7], ["M9", 578.8, 59.3], ["M9", 578.8, 60.9], ["M9", 578.8, 62.5], ["M9", 578.8, 64.1],
+  ["M9", 578.8, 65.7], ["M9", 578.8, 67.3], ["M9", 578.8, 68.9], ["M9", 578.8, 70.5], ["M9", 622.0, 56.1], ["M9", 622.0, 57.7],
+  ["M9", 622.0, 59.3], ["M9", 622.0, 60.9], ["M9", 622.0, 62.5], ["M9", 622.0, 64.1], ["M9", 622.0, 65.7], ["M9", 622.0, 67.3],
+  ["M9", 622.0, 68.9], ["M9", 622.0, 70.5], ["M9", 665.2, 56.1], ["M9", 665.2, 57.7], ["M9", 665.2, 59.3], ["M9", 665.2, 60.9],
+  ["M9", 665.2, 62.5], ["M9", 665.2, 64.1], ["M9", 665.2, 65.7], ["M9", 665.2, 67.3], ["M9", 665.2, 68.9], ["M9", 665.2, 70.5],
+  ["M9", 708.4, 56.1], ["M9", 708.4, 57.7], ["M9", 708.4, 59.3], ["M9", 708.4, 60.9], ["M9", 708.4, 62.5], ["M9", 708.4, 64.1],
+  ["M9", 708.4, 65.7], ["M9", 708.4, 67.3], ["M9", 708.4, 68.9], ["M9", 708.4, 70.5], ["M9", 751.6, 56.1], ["M9", 751.6, 57.7],
+  ["M9", 751.6, 59.3], ["M9", 751.6, 60.9], ["M9", 751.6, 62.5], ["M9", 751.6, 64.1], ["M9", 751.6, 65.7], ["M9", 751.6, 67.3],
+  ["M9", 751.6, 68.9], ["M9", 751.6, 70.5], ["M9", 794.8, 56.1], ["M9", 794.8, 57.7], ["M9", 794.8, 59.3], ["M9", 794.8, 60.9],
+  ["M9", 794.8, 62.5], ["M9", 794.8, 64.1], ["M9", 794.8, 65.7], ["M9", 794.8, 67.3], ["M9", 794.8, 68.9], ["M9", 794.8, 70.5],
+  ["M9", 838.0, 56.1], ["M9", 838.0, 57.7], ["M9", 838.0, 59.3], ["M9", 838.0, 60.9], ["M9", 838.0, 62.5], ["M9", 838.0, 64.1],
+  ["M9", 838.0, 65.7], ["M9", 838.0, 67.3], ["M9", 838.0, 68.9], ["M9", 838.0, 70.5], ["M9", 881.2, 56.1], ["M9", 881.2, 57.7],
+  ["M9", 881.2, 59.3], ["M9", 881.2, 60.9], ["M9", 881.2, 62.5], ["M9", 881.2, 64.1], ["M9", 881.2, 65.7], ["M9", 881.2, 67.3],
+  ["M9", 881.2, 68.9], ["M9", 881.2, 70.5], ["M9", 924.4, 56.1], ["M9", 924.4, 57.7], ["M9", 924.4, 59.3], ["M9", 924.4, 60.9],
+  ["M9", 924.4, 62.5], ["M9", 924.4, 64.1], ["M9", 924.4, 65.7], ["M9", 924.4, 67.3], ["M9", 924.4, 68.9], ["M9", 924.4, 70.5],
+  ["M9", 967.6, 56.1], ["M9", 967.6, 57.7], ["M9", 967.6, 59.3], ["M9", 967.6, 60.9], ["M9", 967.6, 62.5], ["M9", 967.6, 64.1],
+  ["M9", 967.6, 65.7], ["M9", 967.6, 67.3], ["M9", 967.6, 68.9], ["M9", 967.6, 70.5], ["M9", 6.4, 98.3], ["M9", 6.4, 99.9],
+  ["M9", 6.4, 101.5], ["M9", 6.4, 103.1], ["M9", 6.4, 104.7], ["M9", 6.4, 106.3], ["M9", 6.4, 107.9], ["M9", 6.4, 109.5],
+  ["M9", 6.4, 111.1], ["M9", 6.4, 112.7], ["M9", 49.6, 98.3], ["M9", 49.6, 99.9], ["M9", 49.6, 101.5], ["M9", 49.6, 103.1],
+  ["M9", 49.6, 104.7], ["M9", 49.6, 106.3], ["M9", 49.6, 107.9], ["M9", 49.6, 109.5], ["M9", 49.6, 111.1], ["M9", 49.6, 112.7],
+  ["M9", 92.8, 98.3], ["M9", 92.8, 99.9], ["M9", 92.8, 101.5], ["M9", 92.8, 103.1], ["M9", 92.8, 104.7], ["M9", 92.8, 106.3],
+  ["M9", 92.8, 107.9], ["M9", 92.8, 109.5], ["M9", 92.8, 111.1], ["M9", 92.8, 112.7], ["M9", 136.0, 98.3], ["M9", 136.0, 99.9],
+  ["M9", 136.0, 101.5], ["M9", 136.0, 103.1], ["M9", 136.0, 104.7], ["M9", 136.0, 106.3], ["M9", 136.0, 107.9], ["M9", 136.0, 109.5],
+  ["M9", 136.0, 111.1], ["M9", 136.0, 112.7], ["M9", 179.2, 98.3], ["M9", 179.2, 99.9], ["M9", 179.2, 101.5], ["M9", 179.2, 103.1],
+  ["M9", 179.2, 104.7], ["M9", 179.2, 106.3], ["M9", 179.2, 107.9], ["M9", 179.2, 109.5], ["M9", 179.2, 111.1], ["M9", 179.2, 112.7],
+  ["M9", 222.4, 98.3], ["M9", 222.4, 99.9], ["M9", 222.4, 101.5], ["M9", 222.4, 103.1], ["M9", 222.4, 104.7], ["M9", 222.4, 106.3],
+  ["M9", 222.4, 107.9], ["M9", 222.4, 109.5], ["M9", 222.4, 111.1], ["M9", 222.4, 112.7], ["M9", 265.6, 98.3], ["M9", 265.6, 99.9],
+  ["M9", 265.6, 101.5], ["M9", 265.6, 103.1], ["M9", 265.6, 104.7], ["M9", 265.6, 106.3], ["M9", 265.6, 107.9], ["M9", 265.6, 109.5],
+  ["M9", 265.6, 111.1], ["M9", 265.6, 112.7], ["M9", 308.8, 98.3], ["M9", 308.8, 99.9], ["M9", 308.8, 101.5], ["M9", 308.8, 103.1],
+  ["M9", 308.8, 104.7], ["M9", 308.8, 106.3], ["M9", 308.8, 107.9], ["M9", 308.8, 109.5], ["M9", 308.8, 111.1], ["M9", 308.8, 112.7],
+  ["M9", 352.0, 98.3], ["M9", 352.0, 99.9], ["M9", 352.0, 101.5], ["M9", 352.0, 103.1], ["M9", 352.0, 104.7], ["M9", 352.0, 106.3],
+  ["M9", 352.0, 107.9], ["M9", 352.0, 109.5], ["M9", 352.0, 111.1], ["M9", 352.0, 112.7], ["M9", 395.2, 98.3], ["M9", 395.2, 99.9],
+  ["M9", 395.2, 101.5], ["M9", 395.2, 103.1], ["M9", 395.2, 104.7], ["M9", 395.2, 106.3], ["M9", 395.2, 107.9], ["M9", 395.2, 109.5],
+  ["M9", 395.2, 111.1], ["M9", 395.2, 112.7], ["M9", 438.4, 98.3], ["M9", 438.4, 99.9], ["M9", 438.4, 101.5], ["M9", 438.4, 103.1],
+  ["M9", 438.4, 104.7], ["M9", 438.4, 106.3], ["M9", 438.4, 107.9], ["M9", 438.4, 109.5], ["M9", 438.4, 111.1], ["M9", 438.4, 112.7],
+  ["M9", 481.6, 98.3], ["M9", 481.6, 99.9], ["M9", 481.6, 101.5], ["M9", 481.6, 103.1], ["M9", 481.6, 104.7], ["M9", 481.6, 106.3],
+  ["M9", 481.6, 107.9], ["M9", 481.6, 109.5], ["M9", 481.6, 111.1], ["M9", 481.6, 112.7], ["M9", 524.8, 98.3], ["M9", 524.8, 99.9],
+  ["M9", 524.8, 101.5], ["M9", 524.8, 103.1], ["M9", 524.8, 104.7], ["M9", 524.8, 106.3], ["M9", 524.8, 107.9], ["M9", 524.8, 109.5],
+  ["M9", 524.8, 111.1], ["M9", 524.8, 112.7], ["M9", 568.0, 98.3], ["M9", 568.0, 99.9], ["M9", 568.0, 101.5], ["M9", 568.0, 103.1],
+  ["M9", 568.0, 104.7], ["M9", 568.0, 106.3], ["M9", 568.0, 107.9], ["M9", 568.0, 109.5], ["M9", 568.0, 111.1], ["M9", 568.0, 112.7],
+  ["M9", 611.2, 98.3], ["M9", 611.2, 99.9], ["M9", 611.2, 101.5], ["M9", 611.2, 103.1], ["M9", 611.2, 104.7], ["M9", 611.2, 106.3],
+  ["M9", 611.2, 107.9], ["M9", 611.2, 109.5], ["M9", 611.2, 111.1], ["M9", 611.2, 112.7], ["M9", 654.4, 98.3], ["M9", 654.4, 99.9],
+  ["M9", 654.4, 101.5], ["M9", 654.4, 103.1], ["M9", 654.4, 104.7], ["M9", 654.4, 106.3], ["M9", 654.4, 107.9], ["M9", 654.4, 109.5],
+  ["M9", 654.4, 111.1], ["M9", 654.4, 112.7], ["M9", 697.6, 98.3], ["M9", 697.6, 99.9], ["M9", 697.6, 101.5], ["M9", 697.6, 103.1],
+  ["M9", 697.6, 104.7], ["M9", 697.6, 106.3], ["M9", 697.6, 107.9], ["M9", 697.6, 109.5], ["M9", 697.6, 111.1], ["M9", 697.6, 112.7],
+  ["M9", 740.8, 98.3], ["M9", 740.8, 99.9], ["M9", 740.8, 101.5], ["M9", 740.8, 103.1], ["M9", 740.8, 104.7], ["M9", 740.8, 106.3],
+  ["M9", 740.8, 107.9], ["M9", 740.8, 109.5], ["M9", 740.8, 111.1], ["M9", 740.8, 112.7], ["M9", 784.0, 98.3], ["M9", 784.0, 99.9],
+  ["M9", 784.0, 101.5], ["M9", 784.0, 103.1], ["M9", 784.0, 104.7], ["M9", 784.0, 106.3], ["M9", 784.0, 107.9], ["M9", 784.0, 109.5],
+  ["M9", 784.0, 111.1], ["M9", 784.0, 112.7], ["M9", 827.2, 98.3], ["M9", 827.2, 99.9], ["M9", 827.2, 101.5], ["M9", 827.2, 103.1],
+  ["M9", 827.2, 104.7], ["M9", 827.2, 106.3], ["M9", 827.2, 107.9], ["M9", 827.2, 109.5], ["M9", 827.2, 111.1], ["M9", 827.2, 112.7],
+  ["M9", 870.4, 98.3], ["M9", 870.4, 99.9], ["M9", 870.4, 101.5], ["M9", 870.4, 103.1], ["M9", 870.4, 104.7], ["M9", 870.4, 106.3],
+  ["M9", 870.4, 107.9], ["M9", 870.4, 109.5], ["M9", 870.4, 111.1], ["M9", 870.4, 112.7], ["M9", 913.6, 98.3], ["M9", 913.6, 99.9],
+  ["M9", 913.6, 101.5], ["M9", 913.6, 103.1], ["M9", 913.6, 104.7], ["M9", 913.6, 106.3], ["M9", 913.6, 107.9], ["M9", 913.6, 109.5],
+  ["M9", 913.6, 111.1], ["M9", 913.6, 112.7], ["M9", 956.8, 98.3], ["M9", 956.8, 99.9], ["M9", 956.8, 101.5], ["M9", 956.8, 103.1],
+  ["M9", 956.8, 104.7], ["M9", 956.8, 106.3], ["M9", 956.8, 107.9], ["M9", 956.8, 109.5], ["M9", 956.8, 111.1], ["M9", 956.8, 112.7],
+  ["M9", 17.2, 140.5], ["M9", 17.2, 142.1], ["M9", 17.2, 143.7], ["M9", 17.2, 145.3], ["M9", 17.2, 146.9], ["M9", 17.2, 148.5],
+  ["M9", 17.2, 150.1], ["M9", 17.2, 151.7], ["M9", 17.2, 153.3], ["M9", 17.2, 154.9], ["M9", 60.4, 140.5], ["M9", 60.4, 142.1],
+  ["M9", 60.4, 143.7], ["M9", 60.4, 145.3], ["M9", 60.4, 146.9], ["M9", 60.4, 148.5], ["M9", 60.4, 150.1], ["M9", 60.4, 151.7],
+  ["M9", 60.4, 153.3], ["M9", 60.4, 154.9], ["M9", 103.6, 140.5], ["M9", 103.6, 142.1], ["M9", 103.6, 143.7], ["M9", 103.6, 145.3],
+  ["M9", 103.6, 146.9], ["M9", 103.6, 148.5], ["M9", 103.6, 150.1], ["M9", 103.6, 151.7], ["M9", 103.6, 153.3], ["M9", 103.6, 154.9],
+  ["M9", 146.8, 140.5], ["M9", 146.8, 142.1], ["M9", 146.8, 143.7], ["M9", 146.8, 145.3], ["M9", 146.8, 146.9], ["M9", 146.8, 148.5],
+  ["M9", 146.8, 150.1], ["M9", 146.8, 151.7], ["M9", 146.8, 153.3], ["M9", 146.8, 154.9], ["M9", 190.0, 140.5], ["M9", 190.0, 142.1],
+  ["M9", 190.0, 143.7], ["M9", 190.0, 145.3], ["M9", 190.0, 146.9], ["M9", 190.0, 148.5], ["M9", 190.0, 150.1], ["M9", 190.0, 151.7],
+  ["M9", 190.0, 153.3], ["M9", 190.0, 154.9], ["M9", 233.2, 140.5], ["M9", 233.2, 142.1], ["M9", 233.2, 143.7], ["M9", 233.2, 145.3],
+  ["M9", 233.2, 146.9], ["M9", 233.2, 148.5], ["M9", 233.2, 150.1], ["M9", 233.2, 151.7], ["M9", 233.2, 153.3], ["M9", 233.2, 154.9],
+  ["M9", 276.4, 140.5], ["M9", 276.4, 142.1], ["M9", 276.4, 143.7], ["M9", 276.4, 145.3], ["M9", 276.4, 146.9], ["M9", 276.4, 148.5],
+  ["M9", 276.4, 150.1], ["M9", 276.4, 151.7], ["M9", 276.4, 153.3], ["M9", 276.4, 154.9], ["M9", 319.6, 140.5], ["M9", 319.6, 142.1],
+  ["M9", 319.6, 143.7], ["M9", 319.6, 145.3], ["M9", 319.6, 146.9], ["M9", 319.6, 148.5], ["M9", 319.6, 150.1], ["M9", 319.6, 151.7],
+  ["M9", 319.6, 153.3], ["M9", 319.6, 154.9], ["M9", 362.8, 140.5], ["M9", 362.8, 142.1], ["M9", 362.8, 143.7], ["M9", 362.8, 145.3],
+  ["M9", 362.8, 146.9], ["M9", 362.8, 148.5], ["M9", 362.8, 150.1], ["M9", 362.8, 151.7], ["M9", 362.8, 153.3], ["M9", 362.8, 154.9],
+  ["M9", 406.0, 140.5], ["M9", 406.0, 142.1], ["M9", 406.0, 143.7], ["M9", 406.0, 145.3], ["M9", 406.0, 146.9], ["M9", 406.0, 148.5],
+  ["M9", 406.0, 150.1], ["M9", 406.0, 151.7], ["M9", 406.0, 153.3], ["M9", 406.0, 154.9], ["M9", 449.2, 140.5], ["M9", 449.2, 142.1],
+  ["M9", 449.2, 143.7], ["M9", 449.2, 145.3], ["M9", 449.2, 146.9], ["M9", 449.2, 148.5], ["M9", 449.2, 150.1], ["M9", 449.2, 151.7],
+  ["M9", 449.2, 153.3], ["M9", 449.2, 154.9], ["M9", 492.4, 140.5], ["M9", 492.4, 142.1], ["M9", 492.4, 143.7], ["M9", 492.4, 145.3],
+  ["M9", 492.4, 146.9], ["M9", 492.4, 148.5], ["M9", 492.4, 150.1], ["M9", 492.4, 151.7], ["M9", 492.4, 153.3], ["M9", 492.4, 154.9],
+  ["M9", 535.6, 140.5], ["M9", 535.6, 142.1], ["M9", 535.6, 143.7], ["M9", 535.6, 145.3], ["M9", 535.6, 146.9], ["M9", 535.6, 148.5],
+  ["M9", 535.6, 150.1], ["M9", 535.6, 151.7], ["M9", 535.6, 153.3], ["M9", 535.6, 154.9], ["M9", 578.8, 140.5], ["M9", 578.8, 142.1],
+  ["M9", 578.8, 143.7], ["M9", 578.8, 145.3], ["M9", 578.8, 146.9], ["M9", 578.8, 148.5], ["M9", 578.8, 150.1], ["M9", 578.8, 151.7],
+  ["M9", 578.8, 153.3], ["M9", 578.8, 154.9], ["M9", 622.0, 140.5], ["M9", 622.0, 142.1], ["M9", 622.0, 143.7], ["M9", 622.0, 145.3],
+  ["M9", 622.0, 146.9], ["M9", 622.0, 148.5], ["M9", 622.0, 150.1], ["M9", 622.0, 151.7], ["M9", 622.0, 153.3], ["M9", 622.0, 154.9],
+  ["M9", 665.2, 140.5], ["M9", 665.2, 142.1], ["M9", 665.2, 143.7], ["M9", 665.2, 145.3], ["M9", 665.2, 146.9], ["M9", 665.2, 148.5],
+  ["M9", 665.2, 150.1], ["M9", 665.2, 151.7], ["M9", 665.2, 153.3], ["M9", 665.2, 154.9], ["M9", 708.4, 140.5], ["M9", 708.4, 142.1],
+  ["M9", 708.4, 143.7], ["M9", 708.4, 145.3], ["M9", 708.4, 146.9], ["M9", 708.4, 148.5], ["M9", 708.4, 150.1], ["M9", 708.4, 151.7],
+  ["M9", 708.4, 153.3], ["M9", 708.4, 154.9], ["M9", 751.6, 140.5], ["M9", 751.6, 142.1], ["M9", 751.6, 143.7], ["M9", 751.6, 145.3],
+  ["M9", 751.6, 146.9], ["M9", 751.6, 148.5], ["M9", 751.6, 150.1], ["M9", 751.6, 151.7], ["M9", 751.6, 153.3], ["M9", 751.6, 154.9],
+  ["M9", 794.8, 140.5], ["M9", 794.8, 142.1], ["M9", 794.8, 143.7], ["M9", 794.8, 145.3], ["M9", 794.8, 146.9], ["M9", 794.8, 148.5],
+  ["M9", 794.8, 150.1], ["M9", 794.8, 151.7], ["M9", 794.8, 153.3], ["M9", 794.8, 154.9], ["M9", 838.0, 140.5], ["M9", 838.0, 142.1],
+  ["M9", 838.0, 143.7], ["M9", 838.0, 145.3], ["M9", 838.0, 146.9], ["M9", 838.0, 148.5], ["M9", 838.0, 150.1], ["M9", 838.0, 151.7],
+  ["M9", 838.0, 153.3], ["M9", 838.0, 154.9], ["M9", 881.2, 140.5], ["M9", 881.2, 142.1], ["M9", 881.2, 143.7], ["M9", 881.2, 145.3],
+  ["M9", 881.2, 146.9], ["M9", 881.2, 148.5], ["M9", 881.2, 150.1], ["M9", 881.2, 151.7], ["M9", 881.2, 153.3], ["M9", 881.2, 154.9],
+  ["M9", 924.4, 140.5], ["M9", 924.4, 142.1], ["M9", 924.4, 143.7], ["M9", 924.4, 145.3], ["M9", 924.4, 146.9], ["M9", 924.4, 148.5],
+  ["M9", 924.4, 150.1], ["M9", 924.4, 151.7], ["M9", 924.4, 153.3], ["M9", 924.4, 154.9], ["M9", 967.6, 140.5], ["M9", 967.6, 142.1],
+  ["M9", 967.6, 143.7], ["M9", 967.6, 145.3], ["M9", 967.6, 146.9], ["M9", 967.6, 148.5], ["M9", 967.6, 150.1], ["M9", 967.6, 151.7],
+  ["M9", 967.6, 153.3], ["M9", 967.6, 154.9],
 ]
 sources.VSS = [
-  ["M9", 1.0, 21.1], ["M9", 44.2, 21.1], ["M9", 87.4, 21.1], ["M9", 130.6, 21.1], ["M9", 173.8, 21.1], ["M9", 217.0, 21.1],
-  ["M9", 260.2, 21.1], ["M9", 303.4, 21.1], ["M9", 346.6, 21.1], ["M9", 389.8, 21.1], ["M9", 433.0, 21.1], ["M9", 476.2, 21.1],
-  ["M9", 519.4, 21.1], ["M9", 562.6, 21.1], ["M9", 605.8, 21.1], ["M9", 649.0, 21.1], ["M9", 692.2, 21.1], ["M9", 735.4, 21.1],
-  ["M9", 778.6, 21.1], ["M9", 821.8, 21.1], ["M9", 865.0, 21.1], ["M9", 908.2, 21.1], ["M9", 951.4, 21.1], ["M9", 11.8, 63.3],
-  ["M9", 55.0, 63.3], ["M9", 98.2, 63.3], ["M9", 141.4, 63.3], ["M9", 184.6, 63.3], ["M9", 227.8, 63.3], ["M9", 271.0, 63.3],
-  ["M9", 314.2, 63.3], ["M9", 357.4, 63.3], ["M9", 400.6, 63.3], ["M9", 443.8, 63.3], ["M9", 487.0, 63.3], ["M9", 530.2, 63.3],
-  ["M9", 573.4, 63.3], ["M9", 616.6, 63.3], ["M9", 659.8, 63.3], ["M9", 703.0, 63.3], ["M9", 746.2, 63.3], ["M9", 789.4, 63.3],
-  ["M9", 832.6, 63.3], ["M9", 875.8, 63.3], ["M9", 919.0, 63.3], ["M9", 962.2, 63.3], ["M9", 1.0, 105.5], ["M9", 44.2, 105.5],
-  ["M9", 87.4, 105.5], ["M9", 130.6, 105.5], ["M9", 173.8, 105.5], ["M9", 217.0, 105.5], ["M9", 260.2, 105.5], ["M9", 303.4, 105.5],
-  ["M9", 346.6, 105.5], ["M9", 389.8, 105.5], ["M9", 433.0, 105.5], ["M9", 476.2, 105.5], ["M9", 519.4, 105.5], ["M9", 562.6, 105.5],
-  ["M9", 605.8, 105.5], ["M9", 649.0, 105.5], ["M9", 692.2, 105.5], ["M9", 735.4, 105.5], ["M9", 778.6, 105.5], ["M9", 821.8, 105.5],
-  ["M9", 865.0, 105.5], ["M9", 908.2, 105.5], ["M9", 951.4, 105.5], ["M9", 11.8, 147.7], ["M9", 55.0, 147.7], ["M9", 98.2, 147.7],
-  ["M9", 141.4, 147.7], ["M9", 184.6, 147.7], ["M9", 227.8, 147.7], ["M9", 271.0, 147.7], ["M9", 314.2, 147.7], ["M9", 357.4, 147.7],
-  ["M9", 400.6, 147.7], ["M9", 443.8, 147.7], ["M9", 487.0, 147.7], ["M9", 530.2, 147.7], ["M9", 573.4, 147.7], ["M9", 616.6, 147.7],
-  ["M9", 659.8, 147.7], ["M9", 703.0, 147.7], ["M9", 746.2, 147.7], ["M9", 789.4, 147.7], ["M9", 832.6, 147.7], ["M9", 875.8, 147.7],
-  ["M9", 919.0, 147.7], ["M9", 962.2, 147.7],
+  ["M9", 1.0, 13.9], ["M9", 1.0, 15.5], ["M9", 1.0, 17.1], ["M9", 1.0, 18.7], ["M9", 1.0, 20.3], ["M9", 1.0, 21.9],
+  ["M9", 1.0, 23.5], ["M9", 1.0, 25.1], ["M9", 1.0, 26.7], ["M9", 1.0, 28.3], ["M9", 44.2, 13.9], ["M9", 44.2, 15.5],
+  ["M9", 44.2, 17.1], ["M9", 44.2, 18.7], ["M9", 44.2, 20.3], ["M9", 44.2, 21.9], ["M9", 44.2, 23.5], ["M9", 44.2, 25.1],
+  ["M9", 44.2, 26.7], ["M9", 44.2, 28.3], ["M9", 87.4, 13.9], ["M9", 87.4, 15.5], ["M9", 87.4, 17.1], ["M9", 87.4, 18.7],
+  ["M9", 87.4, 20.3], ["M9", 87.4, 21.9], ["M9", 87.4, 23.5], ["M9", 87.4, 25.1], ["M9", 87.4, 26.7], ["M9", 87.4, 28.3],
+  ["M9", 130.6, 13.9], ["M9", 130.6, 15.5], ["M9", 130.6, 17.1], ["M9", 130.6, 18.7], ["M9", 130.6, 20.3], ["M9", 130.6, 21.9],
+  ["M9", 130.6, 23.5], ["M9", 130.6, 25.1], ["M9", 130.6, 26.7], ["M9", 130.6, 28.3], ["M9", 173.8, 13.9], ["M9", 173.8, 15.5],
+  ["M9", 173.8, 17.1], ["M9", 173.8, 18.7], ["M9", 173.8, 20.3], ["M9", 173.8, 21.9], ["M9", 173.8, 23.5], ["M9", 173.8, 25.1],
+  ["M9", 173.8, 26.7], ["M9", 173.8, 28.3], ["M9", 217.0, 13.9], ["M9", 217.0, 15.5], ["M9", 217.0, 17.1], ["M9", 217.0, 18.7],
+  ["M9", 217.0, 20.3], ["M9", 217.0, 21.9], ["M9", 217.0, 23.5], ["M9", 217.0, 25.1], ["M9", 217.0, 26.7], ["M9", 217.0, 28.3],
+  ["M9", 260.2, 13.9], ["M9", 260.2, 15.5], ["M9", 260.2, 17.1], ["M9", 260.2, 18.7], ["M9", 260.2, 20.3], ["M9", 260.2, 21.9],
+  ["M9", 260.2, 23.5], ["M9", 260.2, 25.1], ["M9", 260.2, 26.7], ["M9", 260.2, 28.3], ["M9", 303.4, 13.9], ["M9", 303.4, 15.5],
+  ["M9", 303.4, 17.1], ["M9", 303.4, 18.7], ["M9", 303.4, 20.3], ["M9", 303.4, 21.9], ["M9", 303.4, 23.5], ["M9", 303.4, 25.1],
+  ["M9", 303.4, 26.7], ["M9", 303.4, 28.3], ["M9", 346.6, 13.9], ["M9", 346.6, 15.5], ["M9", 346.6, 17.1], ["M9", 346.6, 18.7],
+  ["M9", 346.6, 20.3], ["M9", 346.6, 21.9], ["M9", 346.6, 23.5], ["M9", 346.6, 25.1], ["M9", 346.6, 26.7], ["M9", 346.6, 28.3],
+  ["M9", 389.8, 13.9], ["M9", 389.8, 15.5], ["M9", 389.8, 17.1], ["M9", 389.8, 18.7], ["M9", 389.8, 20.3], ["M9", 389.8, 21.9],
+  ["M9", 389.8, 23.5], ["M9", 389.8, 25.1], ["M9", 389.8, 26.7], ["M9", 389.8, 28.3], ["M9", 433.0, 13.9], ["M9", 433.0, 15.5],
+  ["M9", 433.0, 17.1], ["M9", 433.0, 18.7], ["M9", 433.0, 20.3], ["M9", 433.0, 21.9], ["M9", 433.0, 23.5], ["M9", 433.0, 25.1],
+  ["M9", 433.0, 26.7], ["M9", 433.0, 28.3], ["M9", 476.2, 13.9], ["M9", 476.2, 15.5], ["M9", 476.2, 17.1], ["M9", 476.2, 18.7],
+  ["M9", 476.2, 20.3], ["M9", 476.2, 21.9], ["M9", 476.2, 23.5], ["M9", 476.2, 25.1], ["M9", 476.2, 26.7], ["M9", 476.2, 28.3],
+  ["M9", 519.4, 13.9], ["M9", 519.4, 15.5], ["M9", 519.4, 17.1], ["M9", 519.4, 18.7], ["M9", 519.4, 20.3], ["M9", 519.4, 21.9],
+  ["M9", 519.4, 23.5], ["M9", 519.4, 25.1], ["M9", 519.4, 26.7], ["M9", 519.4, 28.3], ["M9", 562.6, 13.9], ["M9", 562.6, 15.5],
+  ["M9", 562.6, 17.1], ["M9", 562.6, 18.7], ["M9", 562.6, 20.3], ["M9", 562.6, 21.9], ["M9", 562.6, 23.5], ["M9", 562.6, 25.1],
+  ["M9", 562.6, 26.7], ["M9", 562.6, 28.3], ["M9", 605.8, 13.9], ["M9", 605.8, 15.5], ["M9", 605.8, 17.1], ["M9", 605.8, 18.7],
+  ["M9", 605.8, 20.3], ["M9", 605.8, 21.9], ["M9", 605.8, 23.5], ["M9", 605.8, 25.1], ["M9", 605.8, 26.7], ["M9", 605.8, 28.3],
+  ["M9", 649.0, 13.9], ["M9", 649.0, 15.5], ["M9", 649.0, 17.1], ["M9", 649.0, 18.7], ["M9", 649.0, 20.3], ["M9", 649.0, 21.9],
+  ["M9", 649.0, 23.5], ["M9", 649.0, 25.1], ["M9", 649.0, 26.7], ["M9", 649.0, 28.3], ["M9", 692.2, 13.9], ["M9", 692.2, 15.5],
+  ["M9", 692.2, 17.1], ["M9", 692.2, 18.7], ["M9", 692.2, 20.3], ["M9", 692.2, 21.9], ["M9", 692.2, 23.5], ["M9", 692.2, 25.1],
+  ["M9", 692.2, 26.7], ["M9", 692.2, 28.3], ["M9", 735.4, 13.9], ["M9", 735.4, 15.5], ["M9", 735.4, 17.1], ["M9", 735.4, 18.7],
+  ["M9", 735.4, 20.3], ["M9", 735.4, 21.9], ["M9", 735.4, 23.5], ["M9", 735.4, 25.1], ["M9", 735.4, 26.7], ["M9", 735.4, 28.3],
+  ["M9", 778.6, 13.9], ["M9", 778.6, 15.5], ["M9", 778.6, 17.1], ["M9", 778.6, 18.7], ["M9", 778.6, 20.3], ["M9", 778.6, 21.9],
+  ["M9", 778.6, 23.5], ["M9", 778.6, 25.1], ["M9", 778.6, 26.7], ["M9", 778.6, 28.3], ["M9", 821.8, 13.9], ["M9", 821.8, 15.5],
+  ["M9", 821.8, 17.1], ["M9", 821.8, 18.7], ["M9", 821.8, 20.3], ["M9", 821.8, 21.9], ["M9", 821.8, 23.5], ["M9", 821.8, 25.1],
+  ["M9", 821.8, 26.7], ["M9", 821.8, 28.3], ["M9", 865.0, 13.9], ["M9", 865.0, 15.5], ["M9", 865.0, 17.1], ["M9", 865.0, 18.7],
+  ["M9", 865.0, 20.3], ["M9", 865.0, 21.9], ["M9", 865.0, 23.5], ["M9", 865.0, 25.1], ["M9", 865.0, 26.7], ["M9", 865.0, 28.3],
+  ["M9", 908.2, 13.9], ["M9", 908.2, 15.5], ["M9", 908.2, 17.1], ["M9", 908.2, 18.7], ["M9", 908.2, 20.3], ["M9", 908.2, 21.9],
+  ["M9", 908.2, 23.5], ["M9", 908.2, 25.1], ["M9", 908.2, 26.7], ["M9", 908.2, 28.3], ["M9", 951.4, 13.9], ["M9", 951.4, 15.5],
+  ["M9", 951.4, 17.1], ["M9", 951.4, 18.7], ["M9", 951.4, 20.3], ["M9", 951.4, 21.9], ["M9", 951.4, 23.5], ["M9", 951.4, 25.1],
+  ["M9", 951.4, 26.7], ["M9", 951.4, 28.3], ["M9", 11.8, 56.1], ["M9", 11.8, 57.7], ["M9", 11.8, 59.3], ["M9", 11.8, 60.9],
+  ["M9", 11.8, 62.5], ["M9", 11.8, 64.1], ["M9", 11.8, 65.7], ["M9", 11.8, 67.3], ["M9", 11.8, 68.9], ["M9", 11.8, 70.5],
+  ["M9", 55.0, 56.1], ["M9", 55.0, 57.7], ["M9", 55.0, 59.3], ["M9", 55.0, 60.9], ["M9", 55.0, 62.5], ["M9", 55.0, 64.1],
+  ["M9", 55.0, 65.7], ["M9", 55.0, 67.3], ["M9", 55.0, 68.9], ["M9", 55.0, 70.5], ["M9", 98.2, 56.1], ["M9", 98.2, 57.7],
+  ["M9", 98.2, 59.3], ["M9", 98.2, 60.9], ["M9", 98.2, 62.5], ["M9", 98.2, 64.1], ["M9", 98.2, 65.7], ["M9", 98.2, 67.3],
+  ["M9", 98.2, 68.9], ["M9", 98.2, 70.5], ["M9", 141.4, 56.1], ["M9", 141.4, 57.7], ["M9", 141.4, 59.3], ["M9", 141.4, 60.9],
+  ["M9", 141.4, 62.5], ["M9", 141.4, 64.1], ["M9", 141.4, 65.7], ["M9", 141.4, 67.3], ["M9", 141.4, 68.9], ["M9", 141.4, 70.5],
+  ["M9", 184.6, 56.1], ["M9", 184.6, 57.7], ["M9", 184.6, 59.3], ["M9", 184.6, 60.9], ["M9", 184.6, 62.5], ["M9", 184.6, 64.1],
+  ["M9", 184.6, 65.7], ["M9", 184.6, 67.3], ["M9", 184.6, 68.9], ["M9", 184.6, 70.5], ["M9", 227.8, 56.1], ["M9", 227.8, 57.7],
+  ["M9", 227.8, 59.3], ["M9", 227.8, 60.9], ["M9", 227.8, 62.5], ["M9", 227.8, 64.1], ["M9", 227.8, 65.7], ["M9", 227.8, 67.3],
+  ["M9", 227.8, 68.9], ["M9", 227.8, 70.5], ["M9", 271.0, 56.1], ["M9", 271.0, 57.7], ["M9", 271.0, 59.3], ["M9", 271.0, 60.9],
+  ["M9", 271.0, 62.5], ["M9", 271.0, 64.1], ["M9", 271.0, 65.7], ["M9", 271.0, 67.3], ["M9", 271.0, 68.9], ["M9", 271.0, 70.5],
+  ["M9", 314.2, 56.1], ["M9", 314.2, 57.7], ["M9", 314.2, 59.3], ["M9", 314.2, 60.9], ["M9", 314.2, 62.5], ["M9", 314.2, 64.1],
+  ["M9", 314.2, 65.7], ["M9", 314.2, 67.3], ["M9", 314.2, 68.9], ["M9", 314.2, 70.5], ["M9", 357.4, 56.1], ["M9", 357.4, 57.7],
+  ["M9", 357.4, 59.3], ["M9", 357.4, 60.9], ["M9", 357.4, 62.5], ["M9", 357.4, 64.1], ["M9", 357.4, 65.7], ["M9", 357.4, 67.3],
+  ["M9", 357.4, 68.9], ["M9", 357.4, 70.5], ["M9", 400.6, 56.1], ["M9", 400.6, 57.7], ["M9", 400.6, 59.3], ["M9", 400.6, 60.9],
+  ["M9", 400.6, 62.5], ["M9", 400.6, 64.1], ["M9", 400.6, 65.7], ["M9", 400.6, 67.3], ["M9", 400.6, 68.9], ["M9", 400.6, 70.5],
+  ["M9", 443.8, 56.1], ["M9", 443.8, 57.7], ["M9", 443.8, 59.3], ["M9", 443.8, 60.9], ["M9", 443.8, 62.5], ["M9", 443.8, 64.1],
+  ["M9", 443.8, 65.7], ["M9", 443.8, 67.3], ["M9", 443.8, 68.9], ["M9", 443.8, 70.5], ["M9", 487.0, 56.1], ["M9", 487.0, 57.7],
+  ["M9", 487.0, 59.3], ["M9", 487.0, 60.9], ["M9", 487.0, 62.5], ["M9", 487.0, 64.1], ["M9", 487.0, 65.7], ["M9", 487.0, 67.3],
+  ["M9", 487.0, 68.9], ["M9", 487.0, 70.5], ["M9", 530.2, 56.1], ["M9", 530.2, 57.7], ["M9", 530.2, 59.3], ["M9", 530.2, 60.9],
+  ["M9", 530.2, 62.5], ["M9", 530.2, 64.1], ["M9", 530.2, 65.7], ["M9", 530.2, 67.3], ["M9", 530.2, 68.9], ["M9", 530.2, 70.5],
+  ["M9", 573.4, 56.1], ["M9", 573.4, 57.7], ["M9", 573.4, 59.3], ["M9", 573.4, 60.9], ["M9", 573.4, 62.5], ["M9", 573.4, 64.1],
+  ["M9", 573.4, 65.7], ["M9", 573.4, 67.3], ["M9", 573.4, 68.9], ["M9", 573.4, 70.5], ["M9", 616.6, 56.1], ["M9", 616.6, 57.7],
+  ["M9", 616.6, 59.3], ["M9", 616.6, 60.9], ["M9", 616.6, 62.5], ["M9", 616.6, 64.1], ["M9", 616.6, 65.7], ["M9", 616.6, 67.3],
+  ["M9", 616.6, 68.9], ["M9", 616.6, 70.5], ["M9", 659.8, 56.1], ["M9", 659.8, 57.7], ["M9", 659.8, 59.3], ["M9", 659.8, 60.9],
+  ["M9", 659.8, 62.5], ["M9", 659.8, 64.1], ["M9", 659.8, 65.7], ["M9", 659.8, 67.3], ["M9", 659.8, 68.9], ["M9", 659.8, 70.5],
+  ["M9", 703.0, 56.1], ["M9", 703.0, 57.7], ["M9", 703.0, 59.3], ["M9", 703.0, 60.9], ["M9", 703.0, 62.5], ["M9", 703.0, 64.1],
+  ["M9", 703.0, 65.7], ["M9", 703.0, 67.3], ["M9", 703.0, 68.9], ["M9", 703.0, 70.5], ["M9", 746.2, 56.1], ["M9", 746.2, 57.7],
+  ["M9", 746.2, 59.3], ["M9", 746.2, 60.9], ["M9", 746.2, 62.5], ["M9", 746.2, 64.1], ["M9", 746.2, 65.7], ["M9", 746.2, 67.3],
+  ["M9", 746.2, 68.9], ["M9", 746.2, 70.5], ["M9", 789.4, 56.1], ["M9", 789.4, 57.7], ["M9", 789.4, 59.3], ["M9", 789.4, 60.9],
+  ["M9", 789.4, 62.5], ["M9", 789.4, 64.1], ["M9", 789.4, 65.7], ["M9", 789.4, 67.3], ["M9", 789.4, 68.9], ["M9", 789.4, 70.5],
+  ["M9", 832.6, 56.1], ["M9", 832.6, 57.7], ["M9", 832.6, 59.3], ["M9", 832.6, 60.9], ["M9", 832.6, 62.5], ["M9", 832.6, 64.1],
+  ["M9", 832.6, 65.7], ["M9", 832.6, 67.3], ["M9", 832.6, 68.9], ["M9", 832.6, 70.5], ["M9", 875.8, 56.1], ["M9", 875.8, 57.7],
+  ["M9", 875.8, 59.3], ["M9", 875.8, 60.9], ["M9", 875.8, 62.5], ["M9", 875.8, 64.1], ["M9", 875.8, 65.7], ["M9", 875.8, 67.3],
+  ["M9", 875.8, 68.9], ["M9", 875.8, 70.5], ["M9", 919.0, 56.1], ["M9", 919.0, 57.7], ["M9", 919.0, 59.3], ["M9", 919.0, 60.9],
+  ["M9", 919.0, 62.5], ["M9", 919.0, 64.1], ["M9", 919.0, 65.7], ["M9", 919.0, 67.3], ["M9", 919.0, 68.9], ["M9", 919.0, 70.5],
+  ["M9", 962.2, 56.1], ["M9", 962.2, 57.7], ["M9", 962.2, 59.3], ["M9", 962.2, 60.9], ["M9", 962.2, 62.5], ["M9", 962.2, 64.1],
+  ["M9", 962.2, 65.7], ["M9", 962.2, 67.3], ["M9", 962.2, 68.9], ["M9", 962.2, 70.5], ["M9", 1.0, 98.3], ["M9", 1.0, 99.9],
+  ["M9", 1.0, 101.5], ["M9", 1.0, 103.1], ["M9", 1.0, 104.7], ["M9", 1.0, 106.3], ["M9", 1.0, 107.9], ["M9", 1.0, 109.5],
+  ["M9", 1.0, 111.1], ["M9", 1.0, 112.7], ["M9", 44.2, 98.3], ["M9", 44.2, 99.9], ["M9", 44.2, 101.5], ["M9", 44.2, 103.1],
+  ["M9", 44.2, 104.7], ["M9", 44.2, 106.3], ["M9", 44.2, 107.9], ["M9", 44.2, 109.5], ["M9", 44.2, 111.1], ["M9", 44.2, 112.7],
+  ["M9", 87.4, 98.3], ["M9", 87.4, 99.9], ["M9", 87.4, 101.5], ["M9", 87.4, 103.1], ["M9", 87.4, 104.7], ["M9", 87.4, 106.3],
+  ["M9", 87.4, 107.9], ["M9", 87.4, 109.5], ["M9", 87.4, 111.1], ["M9", 87.4, 112.7], ["M9", 130.6, 98.3], ["M9", 130.6, 99.9],
+  ["M9", 130.6, 101.5], ["M9", 130.6, 103.1], ["M9", 130.6, 104.7], ["M9", 130.6, 106.3], ["M9", 130.6, 107.9], ["M9", 130.6, 109.5],
+  ["M9", 130.6, 111.1], ["M9", 130.6, 112.7], ["M9", 173.8, 98.3], ["M9", 173.8, 99.9], ["M9", 173.8, 101.5], ["M9", 173.8, 103.1],
+  ["M9", 173.8, 104.7], ["M9", 173.8, 106.3], ["M9", 173.8, 107.9], ["M9", 173.8, 109.5], ["M9", 173.8, 111.1], ["M9", 173.8, 112.7],
+  ["M9", 217.0, 98.3], ["M9", 217.0, 99.9], ["M9", 217.0, 101.5], ["M9", 217.0, 103.1], ["M9", 217.0, 104.7], ["M9", 217.0, 106.3],
+  ["M9", 217.0, 107.9], ["M9", 217.0, 109.5], ["M9", 217.0, 111.1], ["M9", 217.0, 112.7], ["M9", 260.2, 98.3], ["M9", 260.2, 99.9],
+  ["M9", 260.2, 101.5], ["M9", 260.2, 103.1], ["M9", 260.2, 104.7], ["M9", 260.2, 106.3], ["M9", 260.2, 107.9], ["M9", 260.2, 109.5],
+  ["M9", 260.2, 111.1], ["M9", 260.2, 112.7], ["M9", 303.4, 98.3], ["M9", 303.4, 99.9], ["M9", 303.4, 101.5], ["M9", 303.4, 103.1],
+  ["M9", 303.4, 104.7], ["M9", 303.4, 106.3], ["M9", 303.4, 107.9], ["M9", 303.4, 109.5], ["M9", 303.4, 111.1], ["M9", 303.4, 112.7],
+  ["M9", 346.6, 98.3], ["M9", 346.6, 99.9], ["M9", 346.6, 101.5], ["M9", 346.6, 103.1], ["M9", 346.6, 104.7], ["M9", 346.6, 106.3],
+  ["M9", 346.6, 107.9], ["M9", 346.6, 109.5], ["M9", 346.6, 111.1], ["M9", 346.6, 112.7], ["M9", 389.8, 98.3], ["M9", 389.8, 99.9],
+  ["M9", 389.8, 101.5], ["M9", 389.8, 103.1], ["M9", 389.8, 104.7], ["M9", 389.8, 106.3], ["M9", 389.8, 107.9], ["M9", 389.8, 109.5],
+  ["M9", 389.8, 111.1], ["M9", 389.8, 112.7], ["M9", 433.0, 98.3], ["M9", 433.0, 99.9], ["M9", 433.0, 101.5], ["M9", 433.0, 103.1],
+  ["M9", 433.0, 104.7], ["M9", 433.0, 106.3], ["M9", 433.0, 107.9], ["M9", 433.0, 109.5], ["M9", 433.0, 111.1], ["M9", 433.0, 112.7],
+  ["M9", 476.2, 98.3], ["M9", 476.2, 99.9], ["M9", 476.2, 101.5], ["M9", 476.2, 103.1], ["M9", 476.2, 104.7], ["M9", 476.2, 106.3],
+  ["M9", 476.2, 107.9], ["M9", 476.2, 109.5], ["M9", 476.2, 111.1], ["M9", 476.2, 112.7], ["M9", 519.4, 98.3], ["M9", 519.4, 99.9],
+  ["M9", 519.4, 101.5], ["M9", 519.4, 103.1], ["M9", 519.4, 104.7], ["M9", 519.4, 106.3], ["M9", 519.4, 107.9], ["M9", 519.4, 109.5],
+  ["M9", 519.4, 111.1], ["M9", 519.4, 112.7], ["M9", 562.6, 98.3], ["M9", 562.6, 99.9], ["M9", 562.6, 101.5], ["M9", 562.6, 103.1],
+  ["M9", 562.6, 104.7], ["M9", 562.6, 106.3], ["M9", 562.6, 107.9], ["M9", 562.6, 109.5], ["M9", 562.6, 111.1], ["M9", 562.6, 112.7],
+  ["M9", 605.8, 98.3], ["M9", 605.8, 99.9], ["M9", 605.8, 101.5], ["M9", 605.8, 103.1], ["M9", 605.8, 104.7], ["M9", 605.8, 106.3],
+  ["M9", 605.8, 107.9], ["M9", 605.8, 109.5], ["M9", 605.8, 111.1], ["M9", 605.8, 112.7], ["M9", 649.0, 98.3], ["M9", 649.0, 99.9],
+  ["M9", 649.0, 101.5], ["M9", 649.0, 103.1], ["M9", 649.0, 104.7], ["M9", 649.0, 106.3], ["M9", 649.0, 107.9], ["M9", 649.0, 109.5],
+  ["M9", 649.0, 111.1], ["M9", 649.0, 112.7], ["M9", 692.2, 98.3], ["M9", 692.2, 99.9], ["M9", 692.2, 101.5], ["M9", 692.2, 103.1],
+  ["M9", 692.2, 104.7], ["M9", 692.2, 106.3], ["M9", 692.2, 107.9], ["M9", 692.2, 109.5], ["M9", 692.2, 111.1], ["M9", 692.2, 112.7],
+  ["M9", 735.4, 98.3], ["M9", 735.4, 99.9], ["M9", 735.4, 101.5], ["M9", 735.4, 103.1], ["M9", 735.4, 104.7], ["M9", 735.4, 106.3],
+  ["M9", 735.4, 107.9], ["M9", 735.4, 109.5], ["M9", 735.4, 111.1], ["M9", 735.4, 112.7], ["M9", 778.6, 98.3], ["M9", 778.6, 99.9],
+  ["M9", 778.6, 101.5], ["M9", 778.6, 103.1], ["M9", 778.6, 104.7], ["M9", 778.6, 106.3], ["M9", 778.6, 107.9], ["M9", 778.6, 109.5],
+  ["M9", 778.6, 111.1], ["M9", 778.6, 112.7], ["M9", 821.8, 98.3], ["M9", 821.8, 99.9], ["M9", 821.8, 101.5], ["M9", 821.8, 103.1],
+  ["M9", 821.8, 104.7], ["M9", 821.8, 106.3], ["M9", 821.8, 107.9], ["M9", 821.8, 109.5], ["M9", 821.8, 111.1], ["M9", 821.8, 112.7],
+  ["M9", 865.0, 98.3], ["M9", 865.0, 99.9], ["M9", 865.0, 101.5], ["M9", 865.0, 103.1], ["M9", 865.0, 104.7], ["M9", 865.0, 106.3],
+  ["M9", 865.0, 107.9], ["M9", 865.0, 109.5], ["M9", 865.0, 111.1], ["M9", 865.0, 112.7], ["M9", 908.2, 98.3], ["M9", 908.2, 99.9],
+  ["M9", 908.2, 101.5], ["M9", 908.2, 103.1], ["M9", 908.2, 104.7], ["M9", 908.2, 106.3], ["M9", 908.2, 107.9], ["M9", 908.2, 109.5],
+  ["M9", 908.2, 111.1], ["M9", 908.2, 112.7], ["M9", 951.4, 98.3], ["M9", 951.4, 99.9], ["M9", 951.4, 101.5], ["M9", 951.4, 103.1],
+  ["M9", 951.4, 104.7], ["M9", 951.4, 106.3], ["M9", 951.4, 107.9], ["M9", 951.4, 109.5], ["M9", 951.4, 111.1], ["M9", 951.4, 112.7],
+  ["M9", 11.8, 140.5], ["M9", 11.8, 142.1], ["M9", 11.8, 143.7], ["M9", 11.8, 145.3], ["M9", 11.8, 146.9], ["M9", 11.8, 148.5],
+  ["M9", 11.8, 150.1], ["M9", 11.8, 151.7], ["M9", 11.8, 153.3], ["M9", 11.8, 154.9], ["M9", 55.0, 140.5], ["M9", 55.0, 142.1],
+  ["M9", 55.0, 143.7], ["M9", 55.0, 145.3], ["M9", 55.0, 146.9], ["M9", 55.0, 148.5], ["M9", 55.0, 150.1], ["M9", 55.0, 151.7],
+  ["M9", 55.0, 153.3], ["M9", 55.0, 154.9], ["M9", 98.2, 140.5], ["M9", 98.2, 142.1], ["M9", 98.2, 143.7], ["M9", 98.2, 145.3],
+  ["M9", 98.2, 146.9], ["M9", 98.2, 148.5], ["M9", 98.2, 150.1], ["M9", 98.2, 151.7], ["M9", 98.2, 153.3], ["M9", 98.2, 154.9],
+  ["M9", 141.4, 140.5], ["M9", 141.4, 142.1], ["M9", 141.4, 143.7], ["M9", 141.4, 145.3], ["M9", 141.4, 146.9], ["M9", 141.4, 148.5],
+  ["M9", 141.4, 150.1], ["M9", 141.4, 151.7], ["M9", 141.4, 153.3], ["M9", 141.4, 154.9], ["M9", 184.6, 140.5], ["M9", 184.6, 142.1],
+  ["M9", 184.6, 143.7], ["M9", 184.6, 145.3], ["M9", 184.6, 146.9], ["M9", 184.6, 148.5], ["M9", 184.6, 150.1], ["M9", 184.6, 151.7],
+  ["M9", 184.6, 153.3], ["M9", 184.6, 154.9], ["M9", 227.8, 140.5], ["M9", 227.8, 142.1], ["M9", 227.8, 143.7], ["M9", 227.8, 145.3],
+  ["M9", 227.8, 146.9], ["M9", 227.8, 148.5], ["M9", 227.8, 150.1], ["M9", 227.8, 151.7], ["M9", 227.8, 153.3], ["M9", 227.8, 154.9],
+  ["M9", 271.0, 140.5], ["M9", 271.0, 142.1], ["M9", 271.0, 143.7], ["M9", 271.0, 145.3], ["M9", 271.0, 146.9], ["M9", 271.0, 148.5],
+  ["M9", 271.0, 150.1], ["M9", 271.0, 151.7], ["M9", 271.0, 153.3], ["M9", 271.0, 154.9], ["M9", 314.2, 140.5], ["M9", 314.2, 142.1],
+  ["M9", 314.2, 143.7], ["M9", 314.2, 145.3], ["M9", 314.2, 146.9], ["M9", 314.2, 148.5], ["M9", 314.2, 150.1], ["M9", 314.2, 151.7],
+  ["M9", 314.2, 153.3], ["M9", 314.2, 154.9], ["M9", 357.4, 140.5], ["M9", 357.4, 142.1], ["M9", 357.4, 143.7], ["M9", 357.4, 145.3],
+  ["M9", 357.4, 146.9], ["M9", 357.4, 148.5], ["M9", 357.4, 150.1], ["M9", 357.4, 151.7], ["M9", 357.4, 153.3], ["M9", 357.4, 154.9],
+  ["M9", 400.6, 140.5], ["M9", 400.6, 142.1], ["M9", 400.6, 143.7], ["M9", 400.6, 145.3], ["M9", 400.6, 146.9], ["M9", 400.6, 148.5],
+  ["M9", 400.6, 150.1], ["M9", 400.6, 151.7], ["M9", 400.6, 153.3], ["M9", 400.6, 154.9], ["M9", 443.8, 140.5], ["M9", 443.8, 142.1],
+  ["M9", 443.8, 143.7], ["M9", 443.8, 145.3], ["M9", 443.8, 146.9], ["M9", 443.8, 148.5], ["M9", 443.8, 150.1], ["M9", 443.8, 151.7],
+  ["M9", 443.8, 153.3], ["M9", 443.8, 154.9], ["M9", 487.0, 140.5], ["M9", 487.0, 142.1], ["M9", 487.0, 143.7], ["M9", 487.0, 145.3],
+  ["M9", 487.0, 146.9], ["M9", 487.0, 148.5], ["M9", 487.0, 150.1], ["M9", 487.0, 151.7], ["M9", 487.0, 153.3], ["M9", 487.0, 154.9],
+  ["M9", 530.2, 140.5], ["M9", 530.2, 142.1], ["M9", 530.2, 143.7], ["M9", 530.2, 145.3], ["M9", 530.2, 146.9], ["M9", 530.2, 148.5],
+  ["M9", 530.2, 150.1], ["M9", 530.2, 151.7], ["M9", 530.2, 153.3], ["M9", 530.2, 154.9], ["M9", 573.4, 140.5], ["M9", 573.4, 142.1],
+  ["M9", 573.4, 143.7], ["M9", 573.4, 145.3], ["M9", 573.4, 146.9], ["M9", 573.4, 148.5], ["M9", 573.4, 150.1], ["M9", 573.4, 151.7],
+  ["M9", 573.4, 153.3], ["M9", 573.4, 154.9], ["M9", 616.6, 140.5], ["M9", 616.6, 142.1], ["M9", 616.6, 143.7], ["M9", 616.6, 145.3],
+  ["M9", 616.6, 146.9], ["M9", 616.6, 148.5], ["M9", 616.6, 150.1], ["M9", 616.6, 151.7], ["M9", 616.6, 153.3], ["M9", 616.6, 154.9],
+  ["M9", 659.8, 140.5], ["M9", 659.8, 142.1], ["M9", 659.8, 143.7], ["M9", 659.8, 145.3], ["M9", 659.8, 146.9], ["M9", 659.8, 148.5],
+  ["M9", 659.8, 150.1], ["M9", 659.8, 151.7], ["M9", 659.8, 153.3], ["M9", 659.8, 154.9], ["M9", 703.0, 140.5], ["M9", 703.0, 142.1],
+  ["M9", 703.0, 143.7], ["M9", 703.0, 145.3], ["M9", 703.0, 146.9], ["M9", 703.0, 148.5], ["M9", 703.0, 150.1], ["M9", 703.0, 151.7],
+  ["M9", 703.0, 153.3], ["M9", 703.0, 154.9], ["M9", 746.2, 140.5], ["M9", 746.2, 142.1], ["M9", 746.2, 143.7], ["M9", 746.2, 145.3],
+  ["M9", 746.2, 146.9], ["M9", 746.2, 148.5], ["M9", 746.2, 150.1], ["M9", 746.2, 151.7], ["M9", 746.2, 153.3], ["M9", 746.2, 154.9],
+  ["M9", 789.4, 140.5], ["M9", 789.4, 142.1], ["M9", 789.4, 143.7], ["M9", 789.4, 145.3], ["M9", 789.4, 146.9], ["M9", 789.4, 148.5],
+  ["M9", 789.4, 150.1], ["M9", 789.4, 151.7], ["M9", 789.4, 153.3], ["M9", 789.4, 154.9], ["M9", 832.6, 140.5], ["M9", 832.6, 142.1],
+  ["M9", 832.6, 143.7], ["M9", 832.6, 145.3], ["M9", 832.6, 146.9], ["M9", 832.6, 148.5], ["M9", 832.6, 150.1], ["M9", 832.6, 151.7],
+  ["M9", 832.6, 153.3], ["M9", 832.6, 154.9], ["M9", 875.8, 140.5], ["M9", 875.8, 142.1], ["M9", 875.8, 143.7], ["M9", 875.8, 145.3],
+  ["M9", 875.8, 146.9], ["M9", 875.8, 148.5], ["M9", 875.8, 150.1], ["M9", 875.8, 151.7], ["M9", 875.8, 153.3], ["M9", 875.8, 154.9],
+  ["M9", 919.0, 140.5], ["M9", 919.0, 142.1], ["M9", 919.0, 143.7], ["M9", 919.0, 145.3], ["M9", 919.0, 146.9], ["M9", 919.0, 148.5],
+  ["M9", 919.0, 150.1], ["M9", 919.0, 151.7], ["M9", 919.0, 153.3], ["M9", 919.0, 154.9], ["M9", 962.2, 140.5], ["M9", 962.2, 142.1],
+  ["M9", 962.2, 143.7], ["M9", 962.2, 145.3], ["M9", 962.2, 146.9], ["M9", 962.2, 148.5], ["M9", 962.2, 150.1], ["M9", 962.2, 151.7],
+  ["M9", 962.2, 153.3], ["M9", 962.2, 154.9],
 ]

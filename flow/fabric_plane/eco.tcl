@@ -61,10 +61,13 @@ proc mend_slews {} {
 # buffers where the input's long paths would pay as well. Each such end gets
 # delay buffers in front of its own load pin on the last net that it shares, or in front of
 # the end itself, enough for the fast corner. A buffer takes about 8 ps at FF and 22 ps at
-# SS, and no end gets more than its setup slack pays for.
+# SS, and no end gets more than its setup slack pays for. An end that cannot pay for one
+# gets a single SLVT buffer in front of its own pin, which buys about the same hold for 16 ps
+# of setup (ahb_hreadyout had 22 ps of setup left for a 4 ps hold miss at sign-off).
 proc pad_hold_ends {margin} {
   set pad_delay 8.0
   set pad_setup 22.0
+  set light_setup 16.0
   set padded 0
   set short {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
@@ -90,13 +93,19 @@ proc pad_hold_ends {margin} {
       insert_buffer -load_pins $target -buffer_cell BUFx2_ASAP7_75t_R -buffer_name hold_pad -net_name hold_pad
       incr padded
     }
+    set end_pin [lindex $pins 0]
+    if {$pads == 0 && [get_property $end_pin slack_max] > $light_setup + 2.0} {
+      insert_buffer -load_pins $end_pin -buffer_cell BUFx2_ASAP7_75t_SL -buffer_name hold_pad -net_name hold_pad
+      incr padded
+    }
   }
   puts "eco: $padded hold pads, [llength $short] ends without the setup slack for all of them: [join $short {, }]"
 }
 
 # Only what fails, or holds by less than sign-off's own extraction may take away, is
-# repaired, so that a clean top passes on unchanged
-set hold_target 3
+# repaired, so that a clean top passes on unchanged. Hold is kept to 10 ps because sign-off
+# read the AHB write-data inputs 8.6 ps short at FF where this stage had left 3 ps.
+set hold_target 10
 if {$setup_slack < 0 || $hold_slack < $hold_target || $worst_offset > 25.0 || $slew_faults} {
   set block [ord::get_db_block]
   set before [dict create]

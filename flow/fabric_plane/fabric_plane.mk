@@ -7,20 +7,17 @@ FABRIC_PLANE_RTL ?= rtl/fabric_pkg.sv $(sort $(wildcard $(foreach unit,$(FABRIC_
 FABRIC_PLANE_SDC := constraints/fabric_plane.sdc
 FABRIC_PLANE_FLOW := $(wildcard flow/common/*.tcl) flow/fabric_plane/setup.tcl
 
-# The tile's abstract, written by the tile flow from its placed database. Until it exists the
-# top runs on a stand-in of the same outline and pin sides, made in the build folder.
-PORT_TILE_LEF ?= $(PORT_TILE_DIR)/views/port_tile.lef
-PORT_TILE_SLOW_LIB ?= $(PORT_TILE_DIR)/views/port_tile_slow.lib
-PORT_TILE_TYPICAL_LIB ?= $(PORT_TILE_DIR)/views/port_tile_typical.lib
-PORT_TILE_FAST_LIB ?= $(PORT_TILE_DIR)/views/port_tile_fast.lib
-FABRIC_PLANE_STANDIN := $(BUILD)/fabric_plane/standin
-ifeq ($(wildcard $(PORT_TILE_LEF)),)
-  FABRIC_PLANE_TILE_LEF := $(FABRIC_PLANE_STANDIN)/port_tile.lef
-  FABRIC_PLANE_TILE_LIB := $(FABRIC_PLANE_STANDIN)/port_tile_ss.lib
-else
-  FABRIC_PLANE_TILE_LEF := $(PORT_TILE_LEF)
-  FABRIC_PLANE_TILE_LIB := $(PORT_TILE_SLOW_LIB)
-endif
+# The tile's views, written by the tile's back end. The top always runs on them, so in a
+# clean tree make builds the tile first.
+PORT_TILE_VIEWS ?= $(PORT_TILE_DIR)/views
+PORT_TILE_LEF ?= $(PORT_TILE_VIEWS)/port_tile.lef
+PORT_TILE_SLOW_LIB ?= $(PORT_TILE_VIEWS)/port_tile_slow.lib
+PORT_TILE_TYPICAL_LIB ?= $(PORT_TILE_VIEWS)/port_tile_typical.lib
+PORT_TILE_FAST_LIB ?= $(PORT_TILE_VIEWS)/port_tile_fast.lib
+FABRIC_PLANE_TILE_LEF := $(PORT_TILE_LEF)
+FABRIC_PLANE_TILE_LIB := $(PORT_TILE_SLOW_LIB)
+
+$(PORT_TILE_LEF) $(PORT_TILE_SLOW_LIB) $(PORT_TILE_TYPICAL_LIB) $(PORT_TILE_FAST_LIB): $(PORT_TILE_VIEWS)/READY ;
 
 # The reset synchronizer at the west edge is the top's only flop with an asynchronous clear
 FABRIC_PLANE_DONT_USE := $(filter-out DFFASRHQN*,$(KIT_DONT_USE))

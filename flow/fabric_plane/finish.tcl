@@ -21,17 +21,6 @@ source $::env(KIT_RC)
 source $build/floorplan_geometry.tcl
 source flow/fabric_plane/tiles.tcl
 
-# Taps
-# The layout checks count a well tap only if its master is placed at this level, so the
-# tiles' own TAPCELL_ASAP7_75t_R would go uncounted beside the top's L taps. The top takes
-# the same R tap, which has the same outline and only supply pins.
-set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_L"} {
-    $inst swapMaster $tap_master
-  }
-}
-
 # Fill
 # The routed stage has filled the rows already; this closes gaps that an ECO left.
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

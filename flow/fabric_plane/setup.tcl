@@ -13,7 +13,8 @@ foreach lib [concat $::env(KIT_SLOW_LIBS) $::env(SRAM_LIBS) $::env(FABRIC_PLANE_
 set_dont_use $::env(FABRIC_PLANE_DONT_USE)
 
 # Tap, tie and buffer cells
-set tap_cell TAPCELL_ASAP7_75t_L
+# The tiles' own tap, since the well check counts only tap masters placed at this level
+set tap_cell TAPCELL_ASAP7_75t_R
 set tie_high TIEHIx1_ASAP7_75t_L/H
 set tie_low TIELOx1_ASAP7_75t_L/L
 
