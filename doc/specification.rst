@@ -861,3 +861,12 @@ requests collide (two inputs, two ports, two cells per queue and per bank):
 
 Each model has switches that put back one known fault at a time (for example a
 prefetch that ignores config writes) to show that its checks catch it.
+
+RTL freeze
+==========
+
+The RTL was frozen at commit ``bb13845``, after the first whole sign-off of
+both levels. The last change before it, the egress port's skid register, was
+called for by the top's timing report (review row L1). From the freeze on, an
+RTL change needs a reason from a report, a review or a failing test, named in
+its commit message, and both latencies are measured again after it.
