@@ -105,8 +105,14 @@ proc pad_hold_ends {margin} {
 # Only what fails, or holds by less than sign-off's own extraction may take away, is
 # repaired, so that a clean top passes on unchanged. Hold is kept to 10 ps because sign-off
 # read the AHB write-data inputs 8.6 ps short at FF where this stage had left 3 ps.
+# Setup is kept to 12 ps because flat timing of the whole plane reads the top's input ports
+# 7.3 ps tighter than this level does: in flat timing the tiles' registers are clocked about
+# 13 ps later than the tile's timing view says, which moves the mean arrival that the port
+# delays count from (ahb_hready to ahb_hreadyout: +6.5 ps here, -0.8 ps flat, first layout
+# of this pass).
 set hold_target 10
-if {$setup_slack < 0 || $hold_slack < $hold_target || $worst_offset > 25.0 || $slew_faults} {
+set setup_target 12
+if {$setup_slack < $setup_target || $hold_slack < $hold_target || $worst_offset > 25.0 || $slew_faults} {
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -129,8 +135,13 @@ if {$setup_slack < 0 || $hold_slack < $hold_target || $worst_offset > 25.0 || $s
     repair_timing -hold -hold_margin $hold_target
     pad_hold_ends $hold_target
   }
-  if {$setup_slack < 0} {
-    repair_timing -setup -setup_margin 2 -skip_pin_swap -skip_last_gasp
+  # Hold repair takes setup slack from the AHB inputs, so setup comes after it, without
+  # removing the hold buffers, and hold is looked at once more without breaking setup
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_target} {
+    repair_timing -setup -setup_margin $setup_target -skip_pin_swap -skip_last_gasp -skip_buffer_removal
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_target} {
+      repair_timing -hold -hold_margin $hold_target
+    }
   }
   release_strays
   detailed_placement
