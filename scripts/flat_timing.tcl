@@ -130,10 +130,22 @@ foreach {delay check} $checks {
   set handle [open $out/${check}_paths.rpt]
   set text [read $handle]
   close $handle
+  # The report lists its path groups one after the other: name the path with the least slack
   set start ""
   set end ""
-  regexp {Startpoint:\s+(\S+)} $text -> start
-  regexp {Endpoint:\s+(\S+)} $text -> end
+  set least ""
+  foreach block [lrange [split [string map [list "Startpoint:" "\x01"] $text] "\x01"] 1 end] {
+    if {![regexp {^\s*(\S+)} $block -> block_start] || ![regexp {Endpoint:\s+(\S+)} $block -> block_end]
+        || ![regexp {(-?[0-9.]+)\s+slack} $block -> block_slack]} {
+      puts "FLAT FAIL a path in $out/${check}_paths.rpt could not be read"
+      exit 1
+    }
+    if {$least eq "" || $block_slack < $least} {
+      set least $block_slack
+      set start $block_start
+      set end $block_end
+    }
+  }
   puts $summary [format "%s worst %.1f ps, total negative %.1f ps, across a tile boundary %s ps, from %s to %s" \
     $check [expr {$worst * 1e12}] [expr {$tns * 1e12}] $boundary_worst $start $end]
   if {$worst < 0} {
