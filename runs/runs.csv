@@ -13,3 +13,6 @@ fabric_plane_layout_1/cts,2026-12-21,fabric_plane,clock tree,0.0023,0.0,-0.0233,
 fabric_plane_layout_1/groute,2026-12-21,fabric_plane,global route,-0.0094,-0.0798,-0.0325,480,not routed,5261.4,overflow against the 20% reserve with free tracks everywhere; no repair_design on the routes
 fabric_plane_layout_1/route,2026-12-21,fabric_plane,detailed route,-0.0168,-0.2021,-0.0278,,0,,extracted; clusters 20 ps early against the tiles (offset 55 ps)
 fabric_plane_layout_1/final,2026-12-21,fabric_plane,final and sign-off,-0.0079,-0.0268,-0.0199,,1272,5121.1,sign-off figures; FAIL on the egress_ready window; grid stacks break M6.W.2 and V7.M7.EN.1; see runs/fabric_plane_layout_1.rst
+port_tile_route_2,2026-12-21,port_tile,sign-off,0.0252,0.0,0.0021,1,0,4174.4,SIGNOFF PASS (28 checks) after a rebuild from an empty build folder; egress skid register; stream inputs -45 to 450 ps; IR 0.69%
+fabric_plane_layout_2/final,2026-12-21,fabric_plane,final and sign-off,0.0065,0.0,0.0045,431,not seen,5062.0,grid with M6 and M7 straps; 920 bump points a net; IR 1.29%/1.72%; whole run cut off in drc by a machine shutdown; flat setup -0.8 ps on ahb_hready
+fabric_plane_layout_3/final,2026-12-21,fabric_plane,final and sign-off,0.0126,0.0,0.0055,431,0,5063.9,ECO keeps 12 ps of setup after hold repair; all checks pass but record (pending row); flat setup +6.7 ps SS and hold +9.2 ps FF
