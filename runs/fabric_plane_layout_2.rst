@@ -87,16 +87,16 @@ placed so by the floorplan) and 1,019,460 fillers.
 
 Sign-off timing on the final layout (``--only slack``), in ps:
 
-=====  =====  =======  =======  ==============================================
-Mode   Corner Setup    Hold     Worst end
-=====  =====  =======  =======  ==============================================
-func   SS     +6.5     +27.4    setup: ``ahb_hready`` to ``ahb_hreadyout``
-func   TT     +117.0   +15.4    hold: ``ahb_hready`` to ``ahb_hreadyout``
-func   FF     +176.0   +4.5     hold: ``ahb_hready`` to ``ahb_hreadyout``
-shift  SS     +456.9   +27.4
-shift  TT     +472.0   +15.4
-shift  FF     +478.8   +4.5
-=====  =====  =======  =======  ==============================================
+=====  ======  =======  =======  ==============================================
+Mode   Corner  Setup    Hold     Worst end
+=====  ======  =======  =======  ==============================================
+func   SS      +6.5     +27.4    setup: ``ahb_hready`` to ``ahb_hreadyout``
+func   TT      +117.0   +15.4    hold: ``ahb_hready`` to ``ahb_hreadyout``
+func   FF      +176.0   +4.5     hold: ``ahb_hready`` to ``ahb_hreadyout``
+shift  SS      +456.9   +27.4
+shift  TT      +472.0   +15.4
+shift  FF      +478.8   +4.5
+=====  ======  =======  =======  ==============================================
 
 The ``egress_ready`` pins, in ps:
 
