@@ -1,6 +1,6 @@
-===========================================
+=============================================
 Fabric plane: layout on the routed tile views
-===========================================
+=============================================
 
 This run took the top from synthesis on the routed tile's views through
 placement with its scan segments, the clock trunk and tree, routing, an ECO on
