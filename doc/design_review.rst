@@ -270,3 +270,14 @@ misses a target, and minor otherwise.
      - serious
      - A request waits until no stage of the reset pipeline holds reset.
      - AHB unit bench, short-pulse case (it hung on the RTL before the fix)
+   * - L3
+     - Flat timing of the routed plane missed setup at SS by 0.8 ps from
+       ``ahb_hready`` to ``ahb_hreadyout``, where the top's own sign-off read
+       +6.5 ps. The tiles' registers are clocked about 13 ps later in flat
+       timing than the tile's timing view says, which moves the mean arrival
+       that the top's port delays count from, and the ECO's hold repair had
+       taken 7 ps of setup from the AHB inputs.
+     - minor
+     - The top's ECO repairs setup to 12 ps after its hold repair, keeping
+       the hold buffers.
+     - flat timing across the levels (func SS +6.7 ps after the fix)
