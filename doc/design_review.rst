@@ -8,7 +8,7 @@ through it, recomputed its budgets and reported each fault with the case that
 shows it. The plan was then fixed, and the specification holds the result.
 Rows 1 to 14 are from that review. Rows S1 to S5 are from a second review of
 the revised plan, done the same way. Rows C1 to C6 are faults found in the
-specification while it was completed, and rows L1 and L2 faults that the
+specification while it was completed, and rows L1 to L3 faults that the
 first layouts showed.
 
 Severity is serious when the case loses or corrupts cells, hangs a port or
