@@ -110,3 +110,11 @@ the tile level and five at the top. The bench was then extended for each of
 them (``tb/README.rst``), and with the new bench the ``--only`` runs of CI
 catch 30 of 30 and 20 of 20 at the tile and 29 of 30 and 20 of 20 at the top.
 The one left is an equivalent mutant in the S2 tie order.
+
+Both whole runs were repeated with the new bench on commit ``9bb33ae``, on the
+same layouts::
+
+   SIGNOFF PASS port_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   PASS  mutants      2 of 2 items passed, 610 s
+           note: survivor 1 (all): rtl/switch_network.sv:92: u_network.g_tie[0].g_low[0].g_high[3].high_place[1] stuck at 0 in 'low_place < high_place'
+   SIGNOFF PASS fabric_plane: 30 passed; not applicable: frozen, antenna, rebuilt, faults
