@@ -157,12 +157,13 @@ include scripts/checks.mk
 # ---------------------------------------------------------------- release
 
 # Both levels from a clean checkout to GDS, the whole sign-off at each level,
-# then the project's own checks. The tile's run must be there before the top's.
+# then the project's own checks and the plane's hand-off views. The tile's run must be there before the top's.
 .PHONY: signoff picture
 signoff:
 	$(MAKE) signoff-port_tile
 	$(MAKE) signoff-fabric_plane
 	$(MAKE) own-checks
+	$(MAKE) views-fabric_plane
 
 # The README's picture, made from the final layout and scaled down
 picture: $(BUILD)/fabric_plane/final.png

@@ -140,3 +140,29 @@ final-fabric_plane: $(FABRIC_PLANE_DIR)/final.odb
 # start it alone, after the tile's
 signoff-fabric_plane: $(FABRIC_PLANE_DIR)/final.odb $(PORT_TILE_VIEWS)/READY
 	$(SIGNOFF) run signoff/fabric_plane.toml
+
+# Hand-off views: the abstract, and a timing view a corner from the flat netlist with
+# every tile's parasitics, each in a session of its own. READY lists every hand-off file.
+FABRIC_PLANE_VIEWS := $(FABRIC_PLANE_DIR)/views
+FABRIC_PLANE_HANDOFF := $(FABRIC_PLANE_DIR)/final.gds $(FABRIC_PLANE_DIR)/final.v $(FABRIC_PLANE_DIR)/final.spef \
+	$(PORT_TILE_DIR)/final.v $(PORT_TILE_DIR)/final.spef constraints/fabric_plane_func.sdc constraints/fabric_plane_shift.sdc
+
+$(FABRIC_PLANE_DIR)/views.stamp: $(FABRIC_PLANE_DIR)/final.odb $(PORT_TILE_DIR)/final.odb $(FABRIC_PLANE_SDC) \
+		flow/common/checks.tcl flow/fabric_plane/views.tcl FORCE
+	$(call stamp,$(KIT_SLOW_LIBS) $(KIT_TYPICAL_LIBS) $(KIT_FAST_LIBS))
+
+$(FABRIC_PLANE_VIEWS)/READY: $(FABRIC_PLANE_DIR)/views.stamp
+	@mkdir -p $(@D)
+	rm -f $@
+	for corner in abstract slow typical fast; do \
+		VIEW_CORNER=$$corner FABRIC_PLANE_TILE_NETLIST=$(PORT_TILE_DIR)/final.v \
+		FABRIC_PLANE_TILE_SPEF=$(PORT_TILE_DIR)/final.spef \
+		$(PNR_RUN) -log $(FABRIC_PLANE_VIEWS)/$$corner.log flow/fabric_plane/views.tcl > /dev/null \
+			|| { tail -20 $(FABRIC_PLANE_VIEWS)/$$corner.log; exit 1; }; \
+	done
+	{ echo "Hand-off views of the fabric plane, from $(FABRIC_PLANE_DIR)/final.odb"; \
+	  sha256sum $(addprefix $(FABRIC_PLANE_VIEWS)/,fabric_plane.lef fabric_plane_slow.lib \
+	    fabric_plane_typical.lib fabric_plane_fast.lib) $(FABRIC_PLANE_HANDOFF); } > $@
+
+.PHONY: views-fabric_plane
+views-fabric_plane: $(FABRIC_PLANE_VIEWS)/READY
