@@ -85,12 +85,21 @@ View       Contents
 =========  ==============================================================
 GDS        the assembled block, tiles and SRAM macros merged
 LEF        the abstract: outline, pins, and obstructions on M1 to M9
-Liberty    port timing at SS and FF, from flat timing with extracted
+Liberty    port timing at SS, TT and FF, from flat timing with extracted
            parasitics
 netlist    the top netlist with the tile as a cell, and the tile netlist
 SPEF       parasitics of the top and of the tile
 SDC        the constraints by mode (``func`` and ``shift``)
 =========  ==============================================================
+
+``make views-fabric_plane`` writes the LEF and the three Liberty views into
+``build/fabric_plane/views`` and lists them with the other hand-off files in
+``READY``. Each Liberty view is written in a session with only its corner
+loaded, from the top's netlist with the eight tile netlists linked in and every
+copy under its own parasitics, so the arcs carry the tiles' real clock
+arrivals. The views leave out the multicycle paths to ``scan_out``, so those
+outputs are timed in one functional cycle, which is tighter than the shift mode
+needs.
 
 SRAM figures rest on abstract macro models and are estimates. The README
 states the sign-off status and the measured results against the targets.
