@@ -118,3 +118,20 @@ same layouts::
    PASS  mutants      2 of 2 items passed, 610 s
            note: survivor 1 (all): rtl/switch_network.sv:92: u_network.g_tie[0].g_low[0].g_high[3].high_place[1] stuck at 0 in 'low_place < high_place'
    SIGNOFF PASS fabric_plane: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release run
+===========
+
+``make signoff`` was then run in a fresh clone at commit ``2efb0c4``, with an
+empty build folder. It rebuilt both levels to GDS, ran both whole sign-offs
+and the project's own checks in 38 minutes on 15 cores, and gave the same
+layouts (the DEFs of both levels equal those above, apart from their
+headers) and the same figures::
+
+   SIGNOFF PASS port_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS fabric_plane: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   17 passed, 0 failed      (design targets)
+   5 passed, 0 failed       (own checks)
+
+The plane's hand-off views (``make views-fabric_plane``) came in after that
+commit and were not part of this run.

@@ -16,3 +16,4 @@ fabric_plane_layout_1/final,2026-12-21,fabric_plane,final and sign-off,-0.0079,-
 port_tile_route_2,2026-12-21,port_tile,sign-off,0.0252,0.0,0.0021,1,0,4174.4,SIGNOFF PASS (28 checks) after a rebuild from an empty build folder; egress skid register; stream inputs -45 to 450 ps; IR 0.69%
 fabric_plane_layout_2/final,2026-12-21,fabric_plane,final and sign-off,0.0065,0.0,0.0045,431,not seen,5062.0,grid with M6 and M7 straps; 920 bump points a net; IR 1.29%/1.72%; whole run cut off in drc by a machine shutdown; flat setup -0.8 ps on ahb_hready
 fabric_plane_layout_3/final,2026-12-21,fabric_plane,final and sign-off,0.0126,0.0,0.0055,431,0,5063.9,ECO keeps 12 ps of setup after hold repair; all checks pass but record (pending row); flat setup +6.7 ps SS and hold +9.2 ps FF
+fabric_plane_release_1,2026-12-21,both,make signoff from a clean clone,0.0126,0.0,0.0055,431,0,5063.9,commit 2efb0c4; SIGNOFF PASS at both levels; own checks 5 of 5; same layouts as fabric_plane_layout_3; 38 minutes
