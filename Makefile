@@ -95,7 +95,7 @@ $(PORT_TILE_DIR)/place.odb: $(PORT_TILE_DIR)/place.stamp
 
 $(PORT_TILE_DIR)/place.def $(PORT_TILE_DIR)/place.v: $(PORT_TILE_DIR)/place.odb ;
 
-.PHONY: synth-port_tile floorplan-port_tile place-port_tile early-port_tile check-port_tile eqcheck-port_tile
+.PHONY: synth-port_tile floorplan-port_tile place-port_tile early-port_tile check-port_tile equivalence-port_tile
 synth-port_tile: $(PORT_TILE_DIR)/synth/synth.v
 floorplan-port_tile: $(PORT_TILE_DIR)/floorplan.odb
 place-port_tile: $(PORT_TILE_DIR)/place.odb
@@ -122,12 +122,12 @@ $(PORT_TILE_DIR)/equivalence.pass: $(PORT_TILE_DIR)/equivalence.stamp
 		$(KIT_SLOW_LIBS) $(SRAM_LIBS),$(PORT_TILE_DIR)/synth/stages)
 	touch $@
 
-eqcheck-port_tile: $(PORT_TILE_DIR)/equivalence.pass
+equivalence-port_tile: $(PORT_TILE_DIR)/equivalence.pass
 
 # ---------------------------------------------------------------- sign-off
 
 SIGNOFF_LEVELS := port_tile fabric_plane
-CI_STEPS := bench place-port_tile eqcheck-port_tile early-port_tile views-port_tile early-fabric_plane check-port_tile
+CI_STEPS := bench place-port_tile equivalence-port_tile early-port_tile views-port_tile early-fabric_plane check-port_tile
 
 .PHONY: bench ci
 # Mutants run from the first landing whose bench passed, coverage from RTL freeze on
