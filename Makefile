@@ -104,12 +104,18 @@ early-port_tile: $(PORT_TILE_DIR)/place.odb
 	$(SIGNOFF) run signoff/port_tile.toml --early $(PORT_TILE_DIR)/place.def --out $(BUILD)/signoff/early-port_tile
 
 # The floorplan check must also be seen to fail on a known bad layout
-PORT_TILE_CHECK = python3 scripts/check_floorplan.py --settings flow/port_tile/setup.tcl --lef $(KIT_CELL_LEFS) $(SRAM_LEFS)
+PORT_TILE_CHECK = python3 scripts/check_floorplan.py --settings flow/port_tile/setup.tcl --lef $(KIT_CELL_LEFS) $(SRAM_LEFS) \
+	--netlist $(PORT_TILE_DIR)/synth/synth.v
 
 check-port_tile: $(PORT_TILE_DIR)/place.odb
 	$(PORT_TILE_CHECK) --def $(PORT_TILE_DIR)/place.def
 	! $(PORT_TILE_CHECK) --def tests/cases/floorplan_bad.def > $(PORT_TILE_DIR)/check_bad_case.log
 	@echo "the bad case fails as it should: $$(tail -1 $(PORT_TILE_DIR)/check_bad_case.log)"
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 233586 68040 ) ;/' $(PORT_TILE_DIR)/place.def > $(PORT_TILE_DIR)/place_old_outline.def
+	! python3 scripts/check_floorplan.py --settings tests/cases/port_tile_old_outline.tcl --lef $(KIT_CELL_LEFS) $(SRAM_LEFS) \
+		--netlist $(PORT_TILE_DIR)/synth/synth.v --def $(PORT_TILE_DIR)/place_old_outline.def > $(PORT_TILE_DIR)/check_old_outline.log
+	grep -E '^FAIL  utilization' $(PORT_TILE_DIR)/check_old_outline.log
+	@rm $(PORT_TILE_DIR)/place_old_outline.def
 
 # Equivalence of the last netlist of the flow with the RTL
 PORT_TILE_EQ_NETLIST ?= $(PORT_TILE_DIR)/place.v

@@ -70,6 +70,19 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_netlist_masters(path):
+    """Masters of the cell instances in a flat gate-level netlist."""
+    instance = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(")
+    keywords = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
+    masters = []
+    with open(path) as netlist:
+        for line in netlist:
+            match = instance.match(line)
+            if match and match.group(1) not in keywords:
+                masters.append(match.group(1))
+    return masters
+
+
 def def_statements(path):
     """Yields (section, statement words) for each ';'-ended statement."""
     section = None
@@ -151,6 +164,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--netlist", required=True, help="the frozen (synthesized) netlist")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -166,15 +180,23 @@ def main():
     check.expect(abs(die[2] - float(settings["die_width"])) < 0.01 and abs(die[3] - float(settings["die_height"])) < 0.01,
                  f"die {die[2]:.3f} x {die[3]:.3f} um as set")
 
-    # Utilization: cells, taps and macros over the core
+    # Utilization at RTL freeze: the frozen netlist's cells and macros, with the
+    # layout's taps, over the core. The placed figure, with scan flops and
+    # repair buffers, is printed beside it.
     missing = sorted({master for master, _ in design["components"].values() if master not in sizes})
+    netlist = read_netlist_masters(args.netlist)
+    missing += sorted({master for master in netlist if master not in sizes})
     check.expect(not missing, f"every master has a LEF size {missing[:3] if missing else ''}")
-    area = sum(sizes[master][0] * sizes[master][1] for master, _ in design["components"].values() if master in sizes)
-    utilization = 100.0 * area / core_area
+    taps = [master for master, _ in design["components"].values() if master == settings["tap_cell"]]
+    check.expect(len(netlist) > 0 and len(taps) > 0, f"{len(netlist)} netlist instances and {len(taps)} taps read")
+    frozen = sum(sizes[master][0] * sizes[master][1] for master in netlist + taps if master in sizes)
+    placed = sum(sizes[master][0] * sizes[master][1] for master, _ in design["components"].values() if master in sizes)
+    utilization = 100.0 * frozen / core_area
     target = float(settings["utilization_target"])
     tolerance = float(settings["utilization_tolerance"])
     check.expect(abs(utilization - target) <= tolerance,
-                 f"utilization {utilization:.1f}% within {target:.0f} +- {tolerance:.0f}%")
+                 f"utilization {utilization:.2f}% within {target:g} +- {tolerance:g}% "
+                 f"({frozen:.0f} um2 frozen netlist and taps, {core_area:.0f} um2 core; placed {100.0 * placed / core_area:.1f}%)")
     unplaced = [name for name, (_, place) in design["components"].items() if place is None]
     check.expect(not unplaced, f"every instance placed ({len(unplaced)} unplaced)")
 

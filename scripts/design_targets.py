@@ -109,7 +109,7 @@ def utilization(results, args, sizes):
     """Cells, taps and macros over the core, as the floorplan check counts them."""
     target = flow_setting(args.tile_settings, "utilization_target")
     tolerance = flow_setting(args.tile_settings, "utilization_tolerance")
-    limit = f"{target:.0f}% +/- {tolerance:.0f}"
+    limit = f"{target:g}% +/- {tolerance:g}"
     if not (args.tile_def and os.path.isfile(args.tile_def)):
         results.fail("tile utilization", limit, f"missing DEF {args.tile_def}")
         return
@@ -130,7 +130,7 @@ def utilization(results, args, sizes):
         return
     frozen = 100 * (sum(sizes[cell] * count for cell, count in synthesized.items()) + taps) / core
     final = 100 * placed / core
-    results.add("tile utilization at RTL freeze", limit, f"{frozen:.1f}% of {core:,.0f} um2",
+    results.add("tile utilization at RTL freeze", limit, f"{frozen:.2f}% of {core:,.0f} um2",
                 abs(frozen - target) <= tolerance, "synthesized netlist and the taps, over the core")
     results.add("tile utilization, routed", "reported", f"{final:.1f}%", True,
                 f"{placed:,.0f} um2 of cells, taps and macros, growth {final - frozen:+.1f} points")

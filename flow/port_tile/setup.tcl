@@ -4,12 +4,16 @@ set design port_tile
 set build_dir build/port_tile
 set flow_sdc constraints/port_tile.sdc
 
-# Outline (um), from the first synthesis at 53% utilization
-set die_width 233.586
-set die_height 68.04
+# Outline (um): the frozen netlist's cells, SRAMs and taps fill 53% of the
+# core (226.458 x 64.8 um, 240 rows), in a die of 228.618 x 66.96 um. Half
+# the die width lies on an M3 track (0.009 + n x 0.036 um), so the clock pin
+# sits on a track at the middle of the bottom edge. See the specification,
+# Tile outline.
+set die_width 228.618
+set die_height 66.96
 set core_margin 1.08
 set utilization_target 53
-set utilization_tolerance 3
+set utilization_tolerance 0.5
 
 # Macros, each found by instance pattern and placed flush with the core top.
 # Each entry is: pattern, west edge of the macro (um from the core's west
@@ -20,9 +24,9 @@ set macros {
   {*input_queue*bank*0* 0.0 MY}
   {*input_queue*bank*1* 36.72 R0}
   {*group_table* 53.44 MY}
-  {*output_queue*bank*0* 96.55 MY}
-  {*output_queue*bank*1* 147.27 R0}
-  {*output_queue*bank*2* 163.99 MY}
+  {*output_queue*bank*0* 94.878 MY}
+  {*output_queue*bank*1* 143.964 R0}
+  {*output_queue*bank*2* 160.684 MY}
   {*output_queue*bank*3* east R0}
 }
 set macro_orientations {R0 MY}
@@ -36,9 +40,9 @@ set network_pins {slot_start reserve_* acknowledge_* uplink_data* lane_data* lan
 set config_pins {config_*}
 set control_pins {rst_n scan_*}
 set ingress_span {0.0 55.0}
-set egress_span {97.0 233.586}
-set network_span {150.0 232.0}
-set control_span {120.0 140.0}
+set egress_span {95.0 228.618}
+set network_span {145.0 227.0}
+set control_span {117.0 137.0}
 
 # Layers and power
 set min_routing_layer M2
