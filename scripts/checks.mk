@@ -137,5 +137,8 @@ own-checks-faults: $(CHECKS_DIR)/models/cells.v
 		--station-netlist synthesized=$(CHECK_TOP_DIR)/synth/synth.v --out $(FAULTS_DIR)/stations.txt; \
 	expect_failure latency 'LATENCY FAIL' scripts/latency_netlist.sh $(FAULTS_DIR)/latency rtl $(CHECK_TILE_DIR)/final.v \
 		tests/cases/latency_extra_stations.sed; \
+	sed -f tests/cases/power_sources_extra_point.sed signoff/fabric_plane.toml > $(FAULTS_DIR)/power_sources.toml; \
+	expect_failure power_sources 'differs from' python3 scripts/power_sources.py --floorplan $(CHECK_TOP_DIR)/power_sources.txt \
+		--config $(FAULTS_DIR)/power_sources.toml --check; \
 	echo "$$caught faults caught, $$missed missed"; \
 	test $$missed -eq 0

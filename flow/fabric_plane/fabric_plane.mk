@@ -139,7 +139,18 @@ final-fabric_plane: $(FABRIC_PLANE_DIR)/final.odb
 # A whole run takes most of the machine, and the top's levels check reads the tile's own run:
 # start it alone, after the tile's
 signoff-fabric_plane: $(FABRIC_PLANE_DIR)/final.odb $(PORT_TILE_VIEWS)/READY
+	$(power_sources) --check
 	$(SIGNOFF) run signoff/fabric_plane.toml
+
+# The bump source lists of the top's sign-off configuration come from the floorplan's own
+# output: write them again after an outline change, and check them before a sign-off run.
+power_sources = python3 scripts/power_sources.py --floorplan $(FABRIC_PLANE_DIR)/power_sources.txt \
+	--config signoff/fabric_plane.toml
+$(FABRIC_PLANE_DIR)/power_sources.txt: $(FABRIC_PLANE_DIR)/floorplan.odb ;
+
+.PHONY: power-sources-fabric_plane
+power-sources-fabric_plane: $(FABRIC_PLANE_DIR)/power_sources.txt
+	$(power_sources)
 
 # Hand-off views: the abstract, and a timing view a corner from the flat netlist with
 # every tile's parasitics, each in a session of its own. READY lists every hand-off file.
