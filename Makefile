@@ -159,6 +159,7 @@ ci:
 
 -include flow/*/*.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # ---------------------------------------------------------------- release
 
