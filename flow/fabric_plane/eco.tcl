@@ -110,9 +110,13 @@ proc pad_hold_ends {margin} {
 # 13 ps later than the tile's timing view says, which moves the mean arrival that the port
 # delays count from (ahb_hready to ahb_hreadyout: +6.5 ps here, -0.8 ps flat, first layout
 # of this pass).
+# The rerouted nets and the padded tree move slack again, by up to 12 ps at FF on scan
+# hops inside the network, so a round that leaves a miss is followed by another, up to three.
 set hold_target 10
 set setup_target 12
-if {$setup_slack < $setup_target || $hold_slack < $hold_target || $worst_offset > 25.0 || $slew_faults} {
+set round 0
+while {$round < 3 && ($setup_slack < $setup_target || $hold_slack < $hold_target || $worst_offset > 25.0 || $slew_faults)} {
+  incr round
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -175,9 +179,13 @@ if {$setup_slack < $setup_target || $hold_slack < $hold_target || $worst_offset 
   write_spef $build/eco.spef
   read_spef $build/eco.spef
   read_sdc_checked $::env(FABRIC_PLANE_SDC)
-  report_clock_balance $reports/eco_balance.rpt
-  puts $report [format "after the ECO: setup %.1f ps, hold %.1f ps" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set worst_offset [tcl::mathfunc::max {*}[dict values [report_clock_balance $reports/eco_balance.rpt]]]
+  with_output_to_variable slews { report_check_types -max_slew -violators }
+  set slew_faults [regexp -all {VIOLATED} $slews]
+  puts $report [format "after ECO round %d: setup %.1f ps, hold %.1f ps, clock offset %.1f ps, %d slew faults" \
+    $round $setup_slack $hold_slack $worst_offset $slew_faults]
 }
 close $report
 

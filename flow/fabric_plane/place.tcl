@@ -19,8 +19,10 @@ global_placement -density 0.6 -pad_left 1 -pad_right 1
 stitch_scan_chains $tiles $tile_slots
 check_endpoints
 
-# Placement again with the chains and timing, then port buffers and electrical repair
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1 -incremental
+# Placement again with the chains, timing and routability, then port buffers and electrical
+# repair. Without the routability pass, global routing overflowed by a track in the columns
+# of the band's M5 straps and at the network guide's edges.
+global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1 -incremental
 estimate_parasitics -placement
 buffer_ports
 

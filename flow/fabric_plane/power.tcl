@@ -33,8 +33,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # The first M5 pair stands clear of the west edge, where the AHB pins end on M4 at
-# x = 0.4 um and the stacks under an M5 strap there broke the end-of-line rule.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+# x = 0.4 um and the stacks under an M5 strap there broke the end-of-line rule. The pairs
+# stand 10.8 um apart: at 5.4 um, the stacks from the M2 rails took enough M2 and M4 tracks
+# in the straps' columns that global routing overflowed there at mid-strip.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing $m6_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $m7_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset

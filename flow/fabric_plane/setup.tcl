@@ -25,5 +25,7 @@ set clock_layers M4-M7
 # Floorplan bands around the tiles, in microns
 set west_band 12.0
 set edge_band 3.0
-set spine_band 26.0
+# About 1,400 nets cross mid-strip east and west. With a 26 um spine band, global routing
+# overflowed there by up to a fifth of the horizontal tracks, so the band is 30 um deep.
+set spine_band 30.0
 set channel 10.0
