@@ -156,6 +156,51 @@ if {$unannotated > $unannotated_limit} {
   set failed 1
 }
 
+# Each tile copy on its own: the worst path into its inputs and out of its outputs, so
+# that every mirrored copy is seen to meet the one set of port budgets
+proc worst_through {delay pins report} {
+  report_checks -path_delay $delay -through $pins -group_path_count 1 -digits 1 > $report
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set least ""
+  foreach {match slack} [regexp -all -inline {(-?[0-9.]+)\s+slack} $text] {
+    if {$least eq "" || $slack < $least} {
+      set least $slack
+    }
+  }
+  if {$least eq ""} {
+    puts "FLAT FAIL no path through the pins in $report"
+    exit 1
+  }
+  return $least
+}
+
+foreach tile $tiles {
+  set name [string map {[ _ ] _ . _} $tile]
+  set inputs {}
+  foreach pin [get_pins -quiet $tile/* -filter "direction == input"] {
+    if {[get_full_name $pin] ne "$tile/clk"} {
+      lappend inputs $pin
+    }
+  }
+  set outputs [get_pins -quiet $tile/* -filter "direction == output"]
+  if {![llength $inputs] || ![llength $outputs]} {
+    puts "FLAT FAIL tile copy $tile has no input or output pins"
+    exit 1
+  }
+  set line "copy $tile"
+  foreach {delay check} $checks {
+    set into [worst_through $delay $inputs $out/${check}_${name}_in.rpt]
+    set from [worst_through $delay $outputs $out/${check}_${name}_out.rpt]
+    append line [format ", %s into %.1f ps, out of %.1f ps" $check $into $from]
+    if {$into < 0 || $from < 0} {
+      set failed 1
+    }
+  }
+  puts $summary $line
+}
+
 # Clock arrival at every register, for the skew and insertion delay figures
 if {[setting FLAT_ARRIVALS 0]} {
   set handle [open $out/arrivals.txt w]
