@@ -164,14 +164,51 @@ include scripts/handoff.mk
 # ---------------------------------------------------------------- release
 
 # Both levels from a clean checkout to GDS, the whole sign-off at each level,
-# then the project's own checks and the plane's hand-off views. The tile's run must be there before the top's.
-.PHONY: signoff picture
+# then the project's own checks and every hand-off view. The tile's run must be there before the top's.
+.PHONY: signoff handoff picture congestion-map
 signoff:
 	$(MAKE) signoff-port_tile
 	$(MAKE) signoff-fabric_plane
 	$(MAKE) own-checks
-	$(MAKE) views-fabric_plane
+	$(MAKE) handoff
 
-# The README's picture, made from the final layout and scaled down
-picture: $(BUILD)/fabric_plane/final.png
-	convert $< -resize 1200x -strip PNG8:doc/images/fabric_plane.png
+# What the chip team receives, each file listed with its size and checksum
+HANDOFF_FILES = \
+	$(addprefix $(PORT_TILE_VIEWS)/,port_tile.lef port_tile_slow.lib port_tile_typical.lib port_tile_fast.lib) \
+	$(addprefix $(PORT_TILE_DIR)/,final.gds final.v final.spef) \
+	$(addprefix $(HANDOFF_DIR)/port_tile/,port_tile_func.sdc port_tile_shift.sdc) \
+	$(addprefix $(FABRIC_PLANE_VIEWS)/,fabric_plane.lef fabric_plane_slow.lib fabric_plane_typical.lib fabric_plane_fast.lib) \
+	$(addprefix $(FABRIC_PLANE_DIR)/,final.gds final.v final.spef) \
+	$(addprefix $(HANDOFF_DIR)/fabric_plane/,fabric_plane_func.sdc fabric_plane_shift.sdc) \
+	doc/budgets.rst doc/bus_plan.rst doc/integration.rst
+
+handoff:
+	$(MAKE) views-port_tile views-fabric_plane
+	$(MAKE) handoff-sdc-port_tile
+	$(MAKE) handoff-sdc-fabric_plane
+	@mkdir -p $(HANDOFF_DIR)
+	{ echo "Hand-off of the fabric plane at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
+	  echo "bytes  sha256  file"; \
+	  for file in $(HANDOFF_FILES); do \
+		test -s $$file || { echo "missing hand-off file $$file" >&2; exit 1; }; \
+		printf '%s  %s  %s\n' "$$(stat -c %s $$file)" "$$(sha256sum < $$file | cut -c1-16)" $$file; \
+	  done; } > $(HANDOFF_DIR)/READY
+	cat $(HANDOFF_DIR)/READY
+
+# The README's pictures, made from the final layouts and scaled down
+picture: $(BUILD)/fabric_plane/final.png $(BUILD)/port_tile/final.png
+	convert $(BUILD)/fabric_plane/final.png -resize 1200x -strip PNG8:doc/images/fabric_plane.png
+	convert $(BUILD)/port_tile/final.png -resize 600x -strip PNG8:doc/images/port_tile.png
+
+$(BUILD)/port_tile/final.png: $(BUILD)/port_tile/final.odb
+	{ for lef in $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SRAM_LEFS); do echo "read_lef $$lef"; done; \
+	  echo "read_def $(BUILD)/port_tile/final.def"; \
+	  echo "save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $@"; \
+	} > $(BUILD)/port_tile/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(BUILD)/port_tile/picture.tcl \
+		> $(BUILD)/port_tile/picture.log 2>&1
+
+# The top's global-routing overflow drawn over its floorplan
+congestion-map: $(BUILD)/fabric_plane/route.odb
+	python3 scripts/congestion_map.py --geometry $(BUILD)/fabric_plane/floorplan_geometry.tcl \
+		--report $(BUILD)/fabric_plane/reports/congestion_after_repair.rpt --out doc/images/fabric_plane_congestion.png

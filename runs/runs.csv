@@ -17,3 +17,10 @@ port_tile_route_2,2026-12-21,port_tile,sign-off,0.0252,0.0,0.0021,1,0,4174.4,SIG
 fabric_plane_layout_2/final,2026-12-21,fabric_plane,final and sign-off,0.0065,0.0,0.0045,431,not seen,5062.0,grid with M6 and M7 straps; 920 bump points a net; IR 1.29%/1.72%; whole run cut off in drc by a machine shutdown; flat setup -0.8 ps on ahb_hready
 fabric_plane_layout_3/final,2026-12-21,fabric_plane,final and sign-off,0.0126,0.0,0.0055,431,0,5063.9,ECO keeps 12 ps of setup after hold repair; all checks pass but record (pending row); flat setup +6.7 ps SS and hold +9.2 ps FF
 fabric_plane_release_1,2026-12-21,both,make signoff from a clean clone,0.0126,0.0,0.0055,431,0,5063.9,commit 2efb0c4; SIGNOFF PASS at both levels; own checks 5 of 5; same layouts as fabric_plane_layout_3; 38 minutes
+port_tile_outline_53,2026-12-21,port_tile,sign-off,0.020953,0.0,0.010513,1,0,4201.7,SIGNOFF PASS (28 checks) on the 228.618 x 66.96 um outline; 52.97% at RTL freeze; IR 0.36%; figures recorded; see runs/port_tile_outline_53.rst
+fabric_plane_layout_4/try1,2026-12-21,fabric_plane,final,0.0318,0.0,0.0024,169,0,,flow figures; 53% tile with the 26 um spine band
+fabric_plane_layout_4/try2,2026-12-21,fabric_plane,final,0.0228,0.0,0.0012,36,0,,flow figures; spine band 30.24 um
+fabric_plane_layout_4/try3,2026-12-21,fabric_plane,final,-0.0104,-0.0156,0.0100,64,0,,flow figures; network guide sized for 45%; dropped
+fabric_plane_layout_4/try4,2026-12-21,fabric_plane,final,0.0131,0.0,-0.0016,23,0,,flow figures; band M5 pairs every 10.8 um; sign-off slack and IR only: setup +18.2 ps; hold +0.6 ps; IR 1.84% VDD
+fabric_plane_layout_4/try5,2026-12-21,fabric_plane,final,0.0110,0.0,0.0096,23,0,,flow figures; spine band 32.4 um; no gain over 30.24 um
+fabric_plane_layout_4/final,2026-12-21,fabric_plane,final and sign-off,0.012927,0.0,0.010026,8,0,5135.2,try 6; SIGNOFF PASS (29 checks) recorded; IR 1.38% VDD and 1.20% VSS; flat setup +15.5 ps SS and hold +10.1 ps FF; see runs/fabric_plane_layout_4.rst

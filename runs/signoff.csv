@@ -1,18 +1,18 @@
 name,figure,value
 fabric_plane,bench_ingress_gbps,16.016
-fabric_plane,cell_area_um2,5063.87
-fabric_plane,core_area_um2,165118
-fabric_plane,die_area_um2,165118
+fabric_plane,cell_area_um2,5135.19
+fabric_plane,core_area_um2,163724
+fabric_plane,die_area_um2,163724
 fabric_plane,excepted_endpoints,40
 fabric_plane,exceptions,7
-fabric_plane,hold_slack_ns,0.005475
+fabric_plane,hold_slack_ns,0.010026
 fabric_plane,max_delays_ns,0.5
 fabric_plane,period_ns,0.888
-fabric_plane,power_mw,229.001
-fabric_plane,setup_slack_ns,0.012598
-fabric_plane,synth_cells,19390
+fabric_plane,power_mw,227.594
+fabric_plane,setup_slack_ns,0.012927
+fabric_plane,synth_cells,19413
 fabric_plane,timed_endpoints,32325
-fabric_plane,wire_length_um,547980
+fabric_plane,wire_length_um,507086
 port_tile,bench_ingress_gbps,16.016
 port_tile,cell_area_um2,4201.72
 port_tile,core_area_um2,14672.1
