@@ -58,13 +58,16 @@ under 1 ps, so we allow 30 ps:
   gives 385 ps.
 
 The stream inputs need more. The top's budgets count from the mean clock
-arrival at its registers, about 690 ps after the clock pin at SS and 430 ps at
-FF, and sign-off derates that latency by 5% late at one end and 5% early at
-the other with no common-path credit, because a port has no clock path. At SS
-that costs a path into a tile about 65 ps of setup, and at FF about 45 ps of
-hold. The first whole sign-off of the top failed exactly there, on every
-``egress_ready`` pin (setup -7.9 ps at SS, hold -19.9 ps at FF), so the
-stream inputs take 385 + 65 = 450 ps late and 0 - 45 = -45 ps early. The tile
+arrival at its registers, and sign-off derates that latency by 5% late at one
+end and 5% early at the other with no common-path credit, because a port has no
+clock path. On the first top layout the arrival was about 690 ps after the
+clock pin at SS and 430 ps at FF, which cost a path into a tile about 65 ps of
+setup at SS and 45 ps of hold at FF. The first whole sign-off of the top failed
+exactly there, on every ``egress_ready`` pin (setup -7.9 ps at SS, hold
+-19.9 ps at FF), so the stream inputs take 385 + 65 = 450 ps late and
+0 - 45 = -45 ps early. On the present layout the tile registers' mean
+arrival is 625.5 ps at SS and 395.6 ps at FF (flat timing), so the derate
+takes about 63 ps and 40 ps, and the budgets keep a few picoseconds in hand. The tile
 then has 861 - 450 = 411 ps from an ingress pin to its first register, and
 holds its stream inputs 45 ps beyond the mean arrival. The stream outputs
 keep 385 ps, since they leave registers and have room to spare at the top.
@@ -76,20 +79,21 @@ allows at its own pins, so we keep 4 fF.
 Network and config ports
 ------------------------
 
-Each network bus has a station in the spine band right below the tile's
-network pins, and that station drives the long wire to mid-strip. The wire
-between a tile pin and its station is therefore short, at most the depth of
-the band plus the spread of the pins (about 30 um). Both ends of such a path
-are registers (the tile registers every network output and every network
-input), so a path needs only a clock-to-output, about 30 um of wire and a
-setup time, about 100 ps in all. Neither side needs more than the other, so
+Each network bus has a station in the spine band between the tile's network
+pins and mid-strip (the bus plan, Route). For an end tile the station sits
+halfway, so the wire between a tile pin and its station is up to about 180 um
+long, and for an inner tile it is shorter. Both ends of such a path are
+registers (the tile registers every network output and every network input),
+so a path needs only a clock-to-output, the wire with its repeaters and a
+setup time, under 200 ps in all. Neither side needs more than the other, so
 we split the period evenly: 861 / 2 is 430 ps for the spine and 431 ps for the
 tile.
 
-The config bus reaches the tile through its last config station, which the
-bus plan also puts in the spine band below the tile, so the config ports get
-the same split. The load of a network or config output is the station's data
-pin and up to 30 um of wire at about 0.17 fF/um, so 6 fF.
+The config bus reaches the tile from its last config station at the
+network's west edge, and the config ports get the same split. The load of a
+network or config output is budgeted at 6 fF, the first cell on the net and a
+short wire to it. The top's repair buffers its longer wires, and flat timing
+times each copy's outputs with their real loads (Checking the budgets).
 
 Reset
 -----
@@ -137,10 +141,48 @@ The tile keeps about 7 ns for its own ``scan_en`` tree and for the first and
 last links of each chain. The other ports keep their functional budgets,
 which the slow clock covers many times over.
 
+The tile's size and place
+=========================
+
+None of these budgets depends on the tile's outline. The stream budgets come
+from the top's 355 ps and the 3.24 um edge band, the AHB ports' 490 ps stay at
+the top's west edge and reach a tile only through the config stations, and the
+network and config budgets come from a station right below the tile's network
+pins. The floorplan keeps that station in every copy: the outer tiles' stations
+sit in guides of their own in the spine band below their pins, and the inner
+tiles' pins face the network at mid-strip. Mirroring moves the pins but not
+their distance to the band, and the stream pins face the die edge in every
+orientation, so the eight copies meet one set of budgets. The resize from
+233.6 x 68.0 um to 228.6 x 67.0 um changed no budget.
+
 Checking the budgets
 ====================
 
 The early sign-off run holds the tile's constraints to these budgets at every
 landing, and the whole run times them against the placed and routed tile. The
 top's flat timing is what shows whether the two levels agree, since neither
-level's own sign-off compares its budgets with the other's.
+level's own sign-off compares its budgets with the other's. It reads the top's
+netlist with the eight tile netlists linked in, each under the tile's own
+parasitics, and gives for every copy the worst path into its input pins and
+out of its output pins. On the present layouts (``make flat-timing``, top
+layout 4), in ps:
+
+========  ===========  ==========  ==========  ==========  ==========
+Copy      Place        Setup in    Setup out   Hold in     Hold out
+                       (func SS)   (func SS)   (func FF)   (func FF)
+========  ===========  ==========  ==========  ==========  ==========
+port 0    north R0     +46.5       +180.5      +44.5       +43.2
+port 1    north R0     +48.1       +122.2      +47.6       +48.3
+port 2    north MY     +56.7       +107.6      +40.2       +64.1
+port 3    north MY     +44.1       +130.2      +45.0       +42.5
+port 4    south MX     +52.7       +150.1      +39.4       +61.3
+port 5    south MX     +43.4       +108.0      +49.8       +48.0
+port 6    south R180   +25.3       +25.3       +39.8       +71.1
+port 7    south R180   +43.4       +131.8      +45.0       +42.7
+========  ===========  ==========  ==========  ==========  ==========
+
+The shift mode gives the same hold figures and setup slack of 5.7 ns or more
+on every copy. Port 6's worst path, into and out of the tile at 25.3 ps, is
+the combinational reset path of the Reset section: from the last reset
+pipeline register in the spine band through the tile's ``rst_n`` and
+``ingress_ready`` to ``ingress6_ready`` at the die edge.

@@ -11,27 +11,31 @@ same number of stations in every copy, so all ports keep the same latencies.
 Route
 =====
 
-A tile bus leaves the tile's network pins and reaches a station in the spine
-band right below them. From the station it runs east or west on M6 over the
-tile's own row and drops on M7 into the network at mid-strip. A bus to a tile
-takes the same way back. The short hop is always between the tile pins and
-the station, and the long hop between the station and a register at
-mid-strip, so every hop is one cycle with room to spare.
+A tile bus leaves the tile's network pins on the bottom edge and reaches its
+station in the spine band. For the end tiles (0, 3, 4 and 7) the station sits
+in a guide of its own halfway between the pins and mid-strip, on the tile's
+side of the band, so the way to the network is cut into two hops of about
+equal length. The inner tiles (1, 2, 5 and 6) have their pins right beside
+mid-strip, and their stations are placed with the network. From the station
+the bus runs east or west to the network, on M6 over the tile's own row where
+the band is full, and drops on M7 into the network. A bus to a tile takes the
+same way back, and every hop is one cycle with room to spare.
 
-==========  =====================  ===========================================
-Tiles       Network pins at x      Long hop, station to mid-strip
-==========  =====================  ===========================================
-0 and 4     about 247 um (R0, MX)  about 250 um, plus up to 80 um in the
-                                   network
-1 and 5     about 492 um (R0, MX)  under 100 um
-2 and 6     about 502 um (MY,      under 100 um
+==========  =====================  ====================  =====================
+Tiles       Network pins at x      Station at x          Network guide at x
+==========  =====================  ====================  =====================
+0 and 4     157 to 239 um (R0,     313 to 337 um         390 to 579 um
+            MX)
+1 and 5     396 to 478 um (R0,     in the network guide  390 to 579 um
+            MX)
+2 and 6     491 to 573 um (MY,     in the network guide  390 to 579 um
             R180)
-3 and 7     about 747 um (MY,      about 250 um, plus up to 80 um in the
-            R180)                  network
-==========  =====================  ===========================================
+3 and 7     729 to 811 um (MY,     631 to 655 um         390 to 579 um
+            R180)
+==========  =====================  ====================  =====================
 
-The network itself takes about 200 um of the band around x = 497 um, so the
-longest hop is about 330 um.
+The longest hop, from an end tile's pins to its station or from the station
+to the far side of the network, is about 250 um.
 
 Buses
 =====
@@ -62,15 +66,18 @@ Bus                        Bits    Direction  Stations  Cycles  Schedule
 ``slot_start``             1       to tile    1         2       slot timer register, station,
                                                                 tile pin at phase 0
 config request             45      to tile    2         3       front end register, station
-                                                                at x = 250 um, station at
-                                                                mid-strip, tile register
-config answer              33      to spine   2         3       tile register, station at
-                                                                mid-strip (after the OR of
-                                                                eight tiles), station at
-                                                                x = 250 um, front end register
-reset pipeline             1       to tile    3         3       synchronizer output, registers
-                                                                at x = 250 um, at mid-strip and
-                                                                below the tile pins, tile
+                                                                at x = 200 um, station at the
+                                                                network's west edge (390 um),
+                                                                tile register
+config answer              33      to spine   2         3       tile register, station at the
+                                                                network's west edge (after the
+                                                                OR of eight tiles), station
+                                                                between 230 and 375 um, front
+                                                                end register
+reset pipeline             1       to tile    3         3       synchronizer output, three
+                                                                registers that placement puts
+                                                                along the way (all near
+                                                                x = 140 um for port 0), tile
                                                                 ``rst_n`` pin
 AHB port registers         90      both       0         0       west edge pins to registers in
                                                                 the west band, and back
@@ -87,7 +94,7 @@ The config request is one trunk with the port number in it, and each tile
 picks its own requests after the second station. Only the tile that was asked
 answers, so the eight answers are merged by OR before the first station. The
 config trunk and the reset pipelines run along the spine band on M6 from the
-west band to mid-strip, about 490 um in two hops. The spine's own reset
+west band to mid-strip, about 470 um in two hops. The spine's own reset
 pipeline ends at mid-strip and is buffered out from there to the network, the
 stations, the slot timer and the front end's request registers.
 
@@ -103,9 +110,12 @@ M6 runs east and west at a 64 nm pitch, which gives about 1,040 tracks over a
 67 um tile row. The widest bundle over a row is the 106 network signals of an
 end tile (tiles 0, 3, 4 and 7) crossing its neighbour, about 10% of the tracks
 before the power vias. M7 runs north and south at the same pitch and gives
-about 3,100 tracks over the 200 um of the network, of which the 848 network
-signals of the eight tiles use about 27%. The config trunk and the reset
-pipelines take about 90 of the spine band's 400 M6 tracks.
+about 2,950 tracks over the 189 um of the network guide, of which the 848
+network signals of the eight tiles use about 29%. The config trunk and the
+reset pipelines take about 90 of the spine band's 470 M6 tracks. The band is
+30.24 um deep because the wiring across mid-strip, the network's own and the
+inner tiles' buses, needs the band's M2 and M4 tracks as well (the
+specification, Floorplan).
 
 Checks
 ======

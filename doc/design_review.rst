@@ -8,7 +8,7 @@ through it, recomputed its budgets and reported each fault with the case that
 shows it. The plan was then fixed, and the specification holds the result.
 Rows 1 to 14 are from that review. Rows S1 to S5 are from a second review of
 the revised plan, done the same way. Rows C1 to C6 are faults found in the
-specification while it was completed, and rows L1 to L3 faults that the
+specification while it was completed, and rows L1 to L5 faults that the
 first layouts showed.
 
 Severity is serious when the case loses or corrupts cells, hangs a port or
@@ -114,8 +114,8 @@ misses a target, and minor otherwise.
        utilization comes to 55 to 57%.
      - serious
      - The input queue keeps only each cell's 6-bit group, and the table is
-       read at the head. The tile is about 235 x 67 um at 53% and the die
-       about 990 x 165 um. The first synthesis sets the outline.
+       read at the head. The tile is 228.6 x 67.0 um at 53% of the frozen
+       netlist (row L4) and the die 959.5 x 170.6 um.
      - first synthesis: cells and area per unit; the utilization check
    * - 10
      - Counting the spine's own pipeline gives about 23,000 cells before
@@ -281,3 +281,22 @@ misses a target, and minor otherwise.
      - The top's ECO repairs setup to 12 ps after its hold repair, keeping
        the hold buffers.
      - flat timing across the levels (func SS +6.7 ps after the fix)
+   * - L4
+     - The frozen tile netlist filled only 51.0% of the 233.6 x 68.0 um
+       outline. The floorplan check passed it because it allowed 3 points
+       around 53% and counted the placed cells, scan flops and repair
+       buffers included (54.7%).
+     - minor
+     - The outline is 228.6 x 67.0 um, 52.97% at RTL freeze (Tile outline).
+       The check counts the synthesized netlist and the taps over the core,
+       within half a point.
+     - floorplan check, which fails on the old outline (50.97%)
+   * - L5
+     - Global routing of the top ended 169 to 431 tracks over the adjusted
+       capacity at mid-strip, in the columns of the band's M5 straps and at
+       the network guide's edges, while detailed routing ended clean.
+     - minor
+     - The spine band is 30.24 um deep, the band's M5 pairs stand every
+       10.8 um and the timed placement pass is routability-driven. Eight
+       single-track overflows remain (Fabric plane layout 4 record).
+     - global routing overflow per layout, congestion map

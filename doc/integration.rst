@@ -2,20 +2,150 @@
 Integration notes
 =================
 
-The fabric plane is one hard block of about 990 x 165 um, placed 16 times in
+The fabric plane is one hard block of 959.472 x 170.64 um, placed 16 times in
 the switch ASIC between the ingress and egress port-group blocks. Each copy is
-an eight-port multicast cell switch on one clock. The interface document gives
-every port, the stream and AHB protocols and the register map, and the
-specification gives the timing inside the block.
+an eight-port multicast cell switch on one clock, ``clk``, signed off at
+1.125 GHz at SS (0.63 V, 100 C). Inside it, eight copies of the hardened
+``port_tile`` stand in two rows around a spine band that holds the five-stage
+Balanced Gamma network. The interface document gives every port, the stream
+and AHB protocols and the register map, and the specification gives the
+timing inside the block.
+
+Outline
+=======
+
+The tile origins and orientations below are those of the routed top
+(``build/fabric_plane/final.def``) and agree with the specification,
+Floorplan. Each tile is 228.618 x 66.96 um, and the stream pins of every copy
+face the die edge.
+
+====  ===========  ===========  =================
+Port  Row          Orientation  Tile origin (um)
+====  ===========  ===========  =================
+0     north        R0           12.096, 100.44
+1     north        R0           250.56, 100.44
+2     north        MY           489.024, 100.44
+3     north        MY           727.488, 100.44
+4     south        MX           12.096, 3.24
+5     south        MX           250.56, 3.24
+6     south        R180         489.024, 3.24
+7     south        R180         727.488, 3.24
+====  ===========  ===========  =================
+
+Across the die there is a 12.096 um west band (clock and reset entry, the
+reset synchronizer, the AHB front end), four tile columns with 9.846 um
+channels between them, and a 3.366 um east band. Up the die there is a
+3.24 um band at each edge for the port buffers, the two tile rows, and the
+30.24 um spine band between them (y = 70.2 to 100.44 um).
+
+Pins
+====
+
+Every signal pin sits on the die edge. The stream pins are on M3, 0.018 um
+wide and reaching 0.4 um into the die from the north or south edge. The
+west-edge pins are on M4, 0.4 um long and 0.024 um wide. The east edge has no
+signal pins. Spans below run from the centre of the first pin to the centre of
+the last, and the LEF gives every pin's own shape.
+
+The stream pins of port ``p`` stand at the same x as its tile's own stream pins, on
+the north edge for ports 0 to 3 and the south edge for ports 4 to 7. A south
+port has the same x span as the north port above it, because MX and R180
+mirror the north row's R0 and MY about the die's horizontal centre line.
+
+========  =====  ===============  =====  ====
+Group     Edge   x span (um)      Layer  Pins
+========  =====  ===============  =====  ====
+ingress0  north  40.401-48.825    M3     73
+egress0   north  140.337-191.673  M3     77
+ingress1  north  278.865-287.289  M3     73
+egress1   north  378.801-430.137  M3     77
+egress2   north  538.065-589.401  M3     77
+ingress2  north  680.913-689.337  M3     73
+egress3   north  776.529-827.865  M3     77
+ingress3  north  919.377-927.801  M3     73
+ingress4  south  40.401-48.825    M3     73
+egress4   south  140.337-191.673  M3     77
+ingress5  south  278.865-287.289  M3     73
+egress5   south  378.801-430.137  M3     77
+egress6   south  538.065-589.401  M3     77
+ingress6  south  680.913-689.337  M3     73
+egress7   south  776.529-827.865  M3     77
+ingress7  south  919.377-927.801  M3     73
+========  =====  ===============  =====  ====
+
+An ingress group is ``ingress<p>_valid``, ``_ready``, ``_data[63:0]``,
+``_group[5:0]`` and ``_reset``. An egress group is ``egress<p>_valid``,
+``_ready``, ``_data[63:0]``, ``_label[9:0]`` and ``_reset``. Within each group
+the 64 data pins lie together, and the other pins sit at the end of the group
+nearer the middle of the tile.
+
+The AHB-Lite slave, the clock and reset, and scan all sit on the west edge,
+from south to north in that order, except that ``clk`` stands among the write
+data pins at the middle of the edge.
+
+=================  =====  ===============  =====  ====
+AHB-Lite           Edge   y span (um)      Layer  Pins
+=================  =====  ===============  =====  ====
+``ahb_haddr``      west   4.332-24.060     M4     16
+``ahb_hrdata``     west   25.404-66.204    M4     32
+``ahb_hready``     west   67.548           M4     1
+``ahb_hreadyout``  west   68.844           M4     1
+``ahb_hresp``      west   70.188           M4     1
+``ahb_hsel``       west   71.484           M4     1
+``ahb_hsize``      west   72.828-75.420    M4     3
+``ahb_htrans``     west   76.764-78.060    M4     2
+``ahb_hwdata``     west   79.404-121.548   M4     32
+``ahb_hwrite``     west   122.844          M4     1
+total              west   4.332-122.844    M4     90
+=================  =====  ===============  =====  ====
+
+===============  =====  ===========  =====  ====
+Clock and reset  Edge   y (um)       Layer  Pins
+===============  =====  ===========  =====  ====
+``clk``          west   85.308       M4     1
+``rst_n``        west   124.188      M4     1
+===============  =====  ===========  =====  ====
+
+============  =====  ===============  =====  ====
+Scan          Edge   y span (um)      Layer  Pins
+============  =====  ===============  =====  ====
+``scan_en``   west   125.484          M4     1
+``scan_in``   west   126.828-146.556  M4     16
+``scan_out``  west   147.900-167.628  M4     16
+============  =====  ===============  =====  ====
+
+With ``VDD`` and ``VSS`` the LEF has 1,327 pins. The supply pins are the M9
+straps described under Power.
+
+Layers
+======
+
+The top routes its signals on M2 to M7 and uses M8 and M9 for power. The
+tiles use M1 to M5, and the tile's abstract obstructs those five layers over
+its whole outline, which leaves M6 and M7 over the tiles to the
+top's long buses (the bus plan gives their routes). The tile's obstructions
+can be listed from its LEF:
+
+.. code-block:: console
+
+   $ awk '/^  OBS/,/^  END$/ { if ($1 == "LAYER") print $2 }' \
+       build/port_tile/views/port_tile.lef | tr '\n' ' '
+   LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5
+
+The same line on ``build/fabric_plane/views/fabric_plane.lef`` gives the
+threshold-voltage layers and M1 to M9, each as one rectangle over the whole
+outline. The plane therefore takes every routing layer, and chip routes must
+go around it. The chip reaches the plane only at its edge pins and at the M9
+supply straps.
 
 Neighbours
 ==========
 
-The ingress and egress logic of port ``p`` abuts the plane at the north edge
-for ports 0 to 3 and the south edge for ports 4 to 7, right over that port's
-tile. Its budget is 355 ps in and out, counted from the plane's mean clock
-arrival at its registers, so the neighbours' own registers should sit close
-to the edge on the same clock tree.
+The ingress and egress logic of port ``p`` abuts the plane over that port's
+tile, on the north edge for ports 0 to 3 and the south edge for ports 4 to 7.
+The stream budget at the plane's pins is 355 ps in and out, counted from the
+plane's mean clock arrival at its registers (see Clock), so the neighbours'
+own registers should sit close to the edge and be clocked near that arrival.
 
 The plane expects these of the stream neighbours:
 
@@ -23,13 +153,13 @@ The plane expects these of the stream neighbours:
   first beat, and may leave gaps between beats.
 - Both neighbours count beats from the end of the tile's reset, and clear
   their counts and partial cells while ``ingress<p>_reset`` or
-  ``egress<p>_reset`` is high.
+  ``egress<p>_reset`` is high (see Reset).
 - The egress sink accepts gaps between the beats of a cell.
 
 An egress sink that holds ``egress<p>_ready`` low for long fills that port's
 output queue (256 cells). The network then blocks copies for the port, and
 every input whose head cell has a copy for it waits, including multicast cells
-whose other copies have gone. Cells are never dropped for backpressure. Cells
+whose other copies have gone. Cells are never dropped for backpressure. They
 are dropped only by a reset of the plane and by a group with an empty mask.
 
 Ingress stripes cells over the 16 planes and egress puts them back in order.
@@ -46,60 +176,242 @@ Its ports are on the west edge with a budget of 490 ps each way. Every access
 to a group or counter has wait states (about ten cycles, more if the group
 table is busy), and one access is in progress at a time.
 
-Clock and reset
-===============
+Clock
+=====
 
-``clk`` is the only clock, 1.125 GHz in function and 100 MHz in scan shift,
-and enters at the middle of the west edge. The plane's Liberty view gives the
-port timing against that pin with the block's insertion delay included.
+``clk`` is the only clock, 1.125 GHz (0.888 ns) in function and 100 MHz
+(10 ns) in scan shift. A trunk runs from the pin along the spine band to
+mid-strip, where a balanced tree splits to the eight tile clock pins and to
+every top register.
 
-``rst_n`` is asynchronous and active low, and it is synchronized inside. The
+Every port budget, at the plane's pins as at the tile's, counts from the mean
+clock arrival at the registers, which is the ``at_mean_arrival`` convention of
+the port budgets document. The plane's Liberty views give the port timing
+against the ``clk`` pin with the insertion delay included, so chip timing with
+those views needs no figure from this table. The table is for planning the
+neighbours' clocks.
+
+====================================  ========  =========  ========  ======================
+Insertion delay (ps)                  SS        TT         FF        Run
+====================================  ========  =========  ========  ======================
+tile, its own clock pin to the mean   222.9     167.1      135.2     tile sign-off
+of its registers
+plane, ``clk`` to the mean of all     625.2     see below  394.9     flat timing, func mode
+56,513 flop and SRAM clock pins
+plane, mean of the tile registers     625.5     see below  395.6     flat timing, func mode
+plane, mean of the top registers      622.3     see below  388.7     flat timing, func mode
+====================================  ========  =========  ========  ======================
+
+The tile figures are ``clock_arrival_clk_func_{SS,TT,FF}_ns`` in
+``build/signoff/port_tile/report.json``. The plane figures are means of the
+early and late arrival of each clock pin in
+``build/checks/flat/func/slow/arrivals.txt`` and
+``build/checks/flat/func/fast/arrivals.txt``, written by ``make flat-timing``
+from the top's netlist with the eight tile netlists linked in, each under the
+tile's parasitics. The 56,513 pins are the 56,457 flops and the 56 SRAM
+clocks. At SS every one of them lies between 599.5 and 641.9 ps, and at FF
+between 371.0 and 405.3 ps.
+
+Flat timing has no typical corner, so the plane's mean at TT was not measured.
+The typical Liberty view (``build/fabric_plane/views/fabric_plane_typical.lib``)
+has clock tree path arcs on ``clk``, which give 436.3 ps (minimum) and
+487.6 ps (maximum) for a rising edge at zero input transition. At SS and FF the
+same arcs (573.9 to 635.9 ps and 358.1 to 403.3 ps) bracket the measured
+means, so we expect the TT mean within that range, but it is not known more
+closely.
+
+Reset
+=====
+
+``rst_n`` is asynchronous and active low. It enters a two-flop synchronizer
+beside its pin, whose output resets the AHB front end at once and, three
+pipeline registers later, the rest of the spine and all eight tiles. The
 clock must run during reset, because every flop except the synchronizer's
-resets synchronously. The tiles leave reset about five cycles after ``rst_n``
-rises, and the stream neighbours see this on ``ingress<p>_reset`` and
-``egress<p>_reset``. If ``rst_n`` is not the AHB bus reset, the master may see
-wait states during the plane's reset, and an access cut by the reset ends in
-ERROR.
+resets synchronously.
 
-Power and layers
-================
+``ingress<p>_reset`` and ``egress<p>_reset`` are the inverse of tile ``p``'s
+reset input, through an inverter with no register, so they are high in
+exactly the cycles in which the tile is in reset. ``ingress<p>_ready`` and
+``egress<p>_valid`` come from registers gated with the same input, so they
+fall in the very cycle in which the tile enters reset. The eight tiles have
+pipelines of equal depth, so all sixteen reset outputs rise and fall in the
+same cycle. Counted in rising edges of ``clk``:
 
-The plane uses every layer up to M9. Its signals stay on M1 to M7, and M8 and
-M9 carry its power mesh, which the chip grid feeds at the source points stated
-in the power scripts. Chip routes go around the block. The block's share of
-the 3% static IR drop is counted from those source points, so the chip grid
-must add no drop of its own up to them.
+=========================================================  ============================
+Event                                                      When
+=========================================================  ============================
+AHB front end enters reset                                 at once, when ``rst_n`` falls
+tiles enter reset: ``*_reset`` rise, ``ingress<p>_ready``  3rd edge after ``rst_n`` falls
+and ``egress<p>_valid`` fall
+AHB front end leaves reset                                 2nd edge after ``rst_n`` rises
+tiles leave reset: ``*_reset`` fall                        5th edge after ``rst_n`` rises
+=========================================================  ============================
+
+A tile thus stays in reset for two cycles more than the number of ``clk``
+edges that see ``rst_n`` low, and even a pulse of ``rst_n`` that no edge sees gives
+a two-cycle tile reset. At power-up the reset outputs are unknown until the
+third edge with ``rst_n`` low.
+
+While ``ingress<p>_reset`` is high, the source clears its beat count and
+drops what it has sent of a partial cell. It may keep ``valid`` high, since
+no beat is taken. While ``egress<p>_reset`` is high, the sink clears its beat
+count and discards any partial cell that it holds. After the reset both
+neighbours start at a cell's first beat, so a plane reset never shifts the
+cell framing. A tile in reset drops every cell that it holds, whole or
+partial, and its group table keeps its contents.
+
+If ``rst_n`` is not the AHB bus reset, the master may see wait states during
+the plane's reset, and an access whose request had reached a tile when the
+front end entered reset ends in ERROR after the reset (the interface
+document, Reset of the front end).
+
+Power
+=====
+
+The plane's grid has M1 and M2 rails, M5 strap pairs every 10.8 um in the
+bands, and M6 and M7 straps under an M8 and M9 mesh over the whole die. The
+tiles take their supply through vias from the top's M6 straps onto their own
+M5 straps. On M9, straps 1.6 um wide run the full height of the die every
+10.8 um for each net, VDD and VSS alternating 5.4 um apart, 89 straps per net.
+These straps are the plane's supply pins. The LEF also lists the ends of the
+M1 and M2 rails and of the M6 and M8 straps at the west and east edges, but
+the plane is fed only on M9.
+
+The supply comes from bumps over the plane. Each bump is a 16 um pad centred
+on one of its own net's M9 straps, and the sign-off feeds it at ten points
+along that strap, 1.6 um apart, over the length that the pad covers. Each
+net's bumps stand 43.2 um apart along four rows, and alternate rows are offset
+by 10.8 um. That makes 90 bumps and 900 feed points per net. The bump
+centres are:
+
+=====  ===========  =============  =============  ==============
+Row    y (um)       VDD x (um)     VSS x (um)     Bumps per net
+=====  ===========  =============  =============  ==============
+1      21.3         6.4-956.8      1.0-951.4      23
+2      64.0         17.2-924.4     11.8-919.0     22
+3      106.7        6.4-956.8      1.0-951.4      23
+4      149.3        17.2-924.4     11.8-919.0     22
+=====  ===========  =============  =============  ==============
+
+The sign-off models only the feed points, which all lie on the straps inside
+the die. Note that a full 16 um pad on the first bumps of rows 1 and 3 would
+reach past the west edge (7.0 um for VSS at x = 1.0, 1.6 um for VDD at
+x = 6.4), and one on the last VDD bumps of those rows 5.3 um past the east
+edge.
+
+The 3% static IR drop on each rail is split into 0.75% inside the tile and
+2.25% at the top (the specification, Static IR drop). Both analyses take
+ideal supplies at their feed points, the tile's at its M5 pins and the top's
+at the bump points above, so the chip's bumps must land on those points, and
+the chip may add no drop of its own up to them. The measured drops are:
+
+=====  ===================  ===================  ================
+Rail   Tile (0.75%)         Top (2.25%)          Sum (3%)
+=====  ===================  ===================  ================
+VDD    0.34% (2.35 mV)      1.38% (9.66 mV)      1.72%
+VSS    0.36% (2.52 mV)      1.20% (8.39 mV)      1.56%
+=====  ===================  ===================  ================
+
+The tile figures come from the tile's sign-off and the top figures from the
+top's (``checks.ir`` in ``build/signoff/port_tile/report.json`` and
+``build/signoff/fabric_plane/report.json``). The sum is a bound, since the
+worst points of the two runs need not lie on one path. The top's sign-off
+puts the plane at 227.6 mW (func, TT, workload test), with each tile counted
+at the 26.3 mW of its own run.
 
 Scan
 ====
 
-There are 16 scan chains (``scan_in`` and ``scan_out``), each a spine segment
-followed by one tile chain. ``scan_en`` is timed from its port in shift mode
-with a 2 ns budget, and it must be low in function mode.
+The plane has 16 scan chains. Chain ``j`` runs from ``scan_in[j]`` through a
+segment of spine flops and then through chain ``j mod 2`` of tile ``j / 2``
+(rounded down), whose ``scan_out`` drives the plane's ``scan_out[j]``. Each
+spine segment is ordered so that it ends beside its tile's ``scan_in`` pin.
+The chains of the routed top, as ``make scan-shift`` traced them
+(``build/checks/scan/fabric_plane``), are:
+
+==============================  ============  ==========  ======  ============
+Chains                          Spine flops   Tile flops  Length  ``scan_out``
+==============================  ============  ==========  ======  ============
+0, 2, 4, 6, 8, 9, 10, 12, 14    351           3,177       3,528   as shifted
+1, 3, 5, 7, 11, 13, 15          352           3,177       3,529   inverted
+==============================  ============  ==========  ======  ============
+
+The scan flops have only an inverting output, so each chain inverts at every
+stage. The scan check counts every inversion from ``scan_in`` to
+``scan_out``. An odd count means that the bit read at ``scan_out[j]`` is the
+complement of the bit shifted in, as the last column shows. All
+56,457 registers are on chains except the synchronizer's two flops, which
+have an asynchronous clear and no scan twin. The check shifts a pattern
+through all 16 chains in simulation of the routed netlist, with no mismatch.
+
+Shift mode runs ``clk`` at 100 MHz with ``scan_en`` high. ``scan_en``,
+``scan_in`` and ``scan_out`` are timed in shift mode with a 2 ns budget at
+their west-edge pins, counted like the others from the mean register
+arrival. ``scan_en`` must be low in function mode, where the constraints hold
+it at 0. The only gated clocks are the SRAMs', and their clock gates take ``scan_en``
+as their test enable, so every SRAM is clocked during shift.
+
+SRAM models
+===========
+
+Each tile holds six ``fakeram_256x64`` and one ``fakeram7_64x21``, 56 SRAMs in
+the plane. These are the kit's abstract fakeram macros, with a LEF, a
+behavioural model and a Liberty view at the typical corner only. Everything
+that depends on them is an estimate:
+
+- SRAM timing at SS and FF uses the typical view. The constraints derate the
+  SRAM cells by 10% each way (0.90 early, 1.10 late) against 5% for the
+  standard cells.
+- SRAM power rests on the Liberty view and on a fixed figure per macro,
+  1.6 mW per 256x64 and 0.4 mW per 64x21 (the specification, Static IR
+  drop). The tile's sign-off puts 13.6 mW of its 26.3 mW (func, TT,
+  workload test) in the macros.
+- The SRAMs' share of the IR drop, at both levels, rests on that power.
+- Both GDS files hold no layout for the SRAMs, because the fakeram macros have
+  only a LEF. The stream logs (``build/port_tile/gds/stream.log`` and
+  ``build/fabric_plane/gds/stream.log``) show them left empty.
 
 Hand-off views
 ==============
 
-=========  ==============================================================
-View       Contents
-=========  ==============================================================
-GDS        the assembled block, tiles and SRAM macros merged
-LEF        the abstract: outline, pins, and obstructions on M1 to M9
-Liberty    port timing at SS, TT and FF, from flat timing with extracted
-           parasitics
-netlist    the top netlist with the tile as a cell, and the tile netlist
-SPEF       parasitics of the top and of the tile
-SDC        the constraints by mode (``func`` and ``shift``)
-=========  ==============================================================
+``make handoff`` builds the views of both levels and the hand-off SDCs, and
+lists every file below with its size and checksum in
+``build/handoff/READY``.
 
-``make views-fabric_plane`` writes the LEF and the three Liberty views into
-``build/fabric_plane/views`` and lists them with the other hand-off files in
-``READY``. Each Liberty view is written in a session with only its corner
-loaded, from the top's netlist with the eight tile netlists linked in and every
-copy under its own parasitics, so the arcs carry the tiles' real clock
-arrivals. The views leave out the multicycle paths to ``scan_out``, so those
-outputs are timed in one functional cycle, which is tighter than the shift mode
-needs.
+===========  ===================================================  ==================================================
+View         Port tile                                            Fabric plane
+===========  ===================================================  ==================================================
+LEF          ``build/port_tile/views/port_tile.lef``,             ``build/fabric_plane/views/fabric_plane.lef``,
+             obstructions on M1 to M5                             obstructions on M1 to M9
+Liberty      ``port_tile_{slow,typical,fast}.lib`` beside the     ``fabric_plane_{slow,typical,fast}.lib`` beside
+             LEF, SS, TT and FF                                   the LEF, SS, TT and FF
+GDS          ``build/port_tile/final.gds``                        ``build/fabric_plane/final.gds``, with the tile's
+                                                                  GDS merged into every copy
+netlist      ``build/port_tile/final.v``                          ``build/fabric_plane/final.v``, with
+                                                                  ``port_tile`` as a cell
+SPEF         ``build/port_tile/final.spef``                       ``build/fabric_plane/final.spef``, the top only
+SDC          ``build/handoff/port_tile/port_tile_{func,shift}``   ``build/handoff/fabric_plane/``
+             ``.sdc``                                             ``fabric_plane_{func,shift}.sdc``
+===========  ===================================================  ==================================================
 
-SRAM figures rest on abstract macro models and are estimates. The README
-states the sign-off status and the measured results against the targets.
+``make views-fabric_plane`` writes the plane's LEF and its three Liberty
+views. Each Liberty view is written in a session with only its corner loaded,
+from the top's netlist with the eight tile netlists linked in and every copy
+under its own parasitics, so the arcs carry the tiles' real clock arrivals.
+The views leave out the multicycle paths to ``scan_out``, so those outputs
+are timed in one functional cycle, which is tighter than shift mode needs.
+
+``make handoff-sdc-port_tile`` and ``make handoff-sdc-fabric_plane`` write
+the hand-off SDCs, one for each level and mode. The project's own SDCs take
+the mean register arrival from a procedure of the sign-off installation,
+which a chip team does not have. The hand-off SDCs stand without it and count every
+port delay from the clock pin of the register nearest the mean, one register
+for each corner. Set the Tcl variable ``handoff_corner`` to ``slow``,
+``typical`` or ``fast`` before reading them, or they stop with an error. The
+record Hand-off SDCs: port tile and top describes how they were made and
+checked.
+
+With the views go two documents. The port budgets give the tile's budgets
+on every port, and the bus plan gives the routes and stations of the long
+buses. The README states the sign-off status and the measured results
+against the targets.

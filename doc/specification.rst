@@ -742,12 +742,40 @@ Tile outline
 ------------
 
 Each tile holds six 256x64 macros (16.72 x 42.0 um) and one 64x21 macro
-(5.51 x 11.2 um), 4,275 um2 in all. An outline of 235 x 67 um is 15,745 um2,
-and at 53% utilization it holds 8,345 um2 of macros and cells, which leaves
-4,070 um2 for the 3,970 um2 of cells above. The 67 um height takes the 42 um
-macros along the outer edge with 25 um of rows between them and the network
-pins, and 3.5:1 keeps the long side on the spine. The first synthesis sets the
-final outline at 53%.
+(5.51 x 11.2 um), 4,275 um2 in all. The tile's outline is set at 53%
+utilization of the frozen netlist, counted as the floorplan check counts it:
+the synthesized netlist's cells and macros at their LEF sizes, 7,709 um2 for
+24,128 instances, plus the 2,222 taps (65 um2) of the layout, 7,773 um2 in all.
+That needs a core of 14,667 um2.
+
+The height comes first. The 42 um macros stand along the outer edge, and the
+network pins sit on the bottom edge, so the rows between them carry the
+logic that faces the spine. A core of 240 rows (64.8 um) leaves 84 rows
+(22.8 um) there, four fewer than the earlier outline had, and 14,667 um2 over
+64.8 um is a core 226.34 um wide. We round the width
+so that half the die width lies on an M3 track (0.009 um plus a multiple of
+0.036 um), which keeps the clock pin on a track at the middle of the bottom
+edge in every orientation. With the 1.08 um core margin this gives:
+
+=======================  ======================================
+Item                     Value
+=======================  ======================================
+Die                      228.618 x 66.96 um, 15,308 um2
+Core                     226.458 x 64.8 um, 14,675 um2
+Rows                     240, of 4,193 sites each
+Aspect                   3.41:1, the long side on the spine
+Utilization at freeze    52.97% (7,773 um2 over the core)
+Rows under the macros    84 (22.8 um)
+=======================  ======================================
+
+The macros stand in four columns from west to east, with the pin edges of each
+pair facing a shared channel: input queue banks 0 (MY) and 1 (R0) at 0 and
+36.72 um from the core's west edge, the group table (MY) against bank 1 at
+53.44 um, and output queue banks 0 (MY), 1 (R0), 2 (MY) and 3 (R0) at 94.878,
+143.964, 160.684 um and flush east. The channels between the column pairs are
+20.0, 35.9, 32.4 and 32.3 um wide. Against the earlier 233.586 x 68.04 um
+outline (51.0% at freeze), the 4.97 um of width comes evenly out of the three
+channels beside the output queue.
 
 Static IR drop
 --------------
@@ -762,26 +790,31 @@ and 0.4 mW per 64x21, which is 10.0 mW per tile before its logic.
 Floorplan
 =========
 
-The die is about 990 x 165 um. The tiles stand in two rows of four along a
-spine band in the middle, with thin bands at the edges.
+The die is 959.472 x 170.64 um, set from the tile. The tiles stand in two rows
+of four along a spine band in the middle, with thin bands at the edges.
 
 ==============  ===========================================================
 Item            Plan
 ==============  ===========================================================
-Die             about 990 x 165 um
-West band       12 um: clock and reset entry, reset synchronizer, AHB front
+Die             959.472 x 170.64 um (163,724 um2)
+West band       12.1 um: clock and reset entry, reset synchronizer, AHB front
                 end, scan ports
-Tile columns    at x = 12, 257, 502 and 747 um, 235 um wide, 10 um channels
-East band       8 um
-North row       ports 0 to 3, west to east, in R0, R0, MY, MY
-Spine band      about 26 um between the rows
-South row       ports 4 to 7, west to east, in MX, MX, R180, R180
-Edge bands      about 3 um at the north and south edges, port buffers only
+Tile columns    at x = 12.096, 250.56, 489.024 and 727.488 um, 228.618 um
+                wide, 9.846 um channels
+East band       3.366 um
+North row       ports 0 to 3, west to east, in R0, R0, MY, MY, at y = 100.44
+Spine band      30.24 um between the rows (y = 70.2 to 100.44)
+South row       ports 4 to 7, west to east, in MX, MX, R180, R180, at y = 3.24
+Edge bands      3.24 um at the north and south edges, port buffers only
 ==============  ===========================================================
 
 Across the die, the west band, four tiles, three channels and the east band
-add up to 12 + 4 x 235 + 3 x 10 + 8 = 990 um. Up the die, two tile rows, the
-spine band and the two edge bands come to about 165 um.
+add up to 12.096 + 4 x 228.618 + 3 x 9.846 + 3.366 = 959.472 um. Up the die,
+two tile rows, the spine band and the two edge bands come to 3.24 + 2 x 66.96 +
+30.24 + 3.24 = 170.64 um. The floorplan step derives every figure from the
+tile's LEF: positions snap to 0.432 um across (the site and M5 pitch together)
+and to the 0.27 um row height up the die, and the channel is the widest that
+keeps the tile pitch on that grid and at most 10 um.
 
 In its own frame a tile has its stream pins on the top edge, ingress over the
 input queue and egress over the output queue, and its network pins on the
@@ -793,11 +826,19 @@ the east end, MY moves them to the west end for the east half, and MX and R180
 turn the bottom edge north for the south row. The stream pins always face the
 die edge, and the clock pin stays at the middle of the spine side.
 
-The spine band holds the network at mid-strip, about 200 um of it at 60%
-density, with the slot timer and the common config and reset stations beside
-it. Each tile's stations sit in the band right below its network pins. The
-band is grown if the placement density at mid-strip passes 60%. Channels
-between tiles are at most 10 um wide and hold no logic.
+The spine band holds the network at mid-strip, 189 um of it (x = 389.6 to
+578.6 um), sized for 50% density before placement, with the slot timer and the
+common config and reset stations beside it. Placed, the network fills 58.9% of
+that guide. Each tile's stations sit in the band right below its network pins.
+Channels between tiles are at most 10 um wide and hold no logic.
+
+The band is 30.24 um deep rather than the 26 um first planned. About 1,400
+nets cross a vertical line at mid-strip within the band: the network's own
+wiring between its halves, and the buses of the inner tiles. Only M2, M4 and
+M6 run east and west there, and with a 26 um band global routing overflowed
+by up to a fifth of the horizontal tracks at mid-strip. The placement density
+rule alone would not have grown the band, since mid-strip density stayed
+under 60%.
 
 Tiles route on M1 to M5. The top routes signals up to M7, with M6 and M7 over
 the tiles, and uses M8 and M9 for power. Long buses run east and west on M6
