@@ -165,12 +165,17 @@ include scripts/handoff.mk
 
 # Both levels from a clean checkout to GDS, the whole sign-off at each level,
 # then the project's own checks and every hand-off view. The tile's run must be there before the top's.
-.PHONY: signoff handoff picture congestion-map
+.PHONY: signoff release handoff picture congestion-map
 signoff:
 	$(MAKE) signoff-port_tile
 	$(MAKE) signoff-fabric_plane
 	$(MAKE) own-checks
 	$(MAKE) handoff
+
+# The release: the same from a clean clone, with the sign-off's release bars, under
+# which an open item fails
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # What the chip team receives, each file listed with its size and checksum
 HANDOFF_FILES = \

@@ -140,7 +140,7 @@ final-fabric_plane: $(FABRIC_PLANE_DIR)/final.odb
 # start it alone, after the tile's
 signoff-fabric_plane: $(FABRIC_PLANE_DIR)/final.odb $(PORT_TILE_VIEWS)/READY
 	$(power_sources) --check
-	$(SIGNOFF) run signoff/fabric_plane.toml
+	$(SIGNOFF) run signoff/fabric_plane.toml $(SIGNOFF_FLAGS)
 
 # The bump source lists of the top's sign-off configuration come from the floorplan's own
 # output: write them again after an outline change, and check them before a sign-off run.

@@ -69,4 +69,4 @@ views-port_tile: $(PORT_TILE_VIEWS)/READY
 
 # A whole run takes most of the machine: start no other job beside it
 signoff-port_tile: $(PORT_TILE_DIR)/final.odb $(PORT_TILE_VIEWS)/READY
-	$(SIGNOFF) run signoff/port_tile.toml
+	$(SIGNOFF) run signoff/port_tile.toml $(SIGNOFF_FLAGS)
