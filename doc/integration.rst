@@ -196,29 +196,28 @@ Insertion delay (ps)                  SS        TT         FF        Run
 ====================================  ========  =========  ========  ======================
 tile, its own clock pin to the mean   222.9     167.1      135.2     tile sign-off
 of its registers
-plane, ``clk`` to the mean of all     625.2     see below  394.9     flat timing, func mode
+plane, ``clk`` to the mean of all     625.2     478.9      394.9     flat timing, func mode
 56,513 flop and SRAM clock pins
-plane, mean of the tile registers     625.5     see below  395.6     flat timing, func mode
-plane, mean of the top registers      622.3     see below  388.7     flat timing, func mode
+plane, mean of the tile registers     625.5     479.4      395.6     flat timing, func mode
+plane, mean of the top registers      622.3     473.5      388.7     flat timing, func mode
 ====================================  ========  =========  ========  ======================
 
 The tile figures are ``clock_arrival_clk_func_{SS,TT,FF}_ns`` in
 ``build/signoff/port_tile/report.json``. The plane figures are means of the
 early and late arrival of each clock pin in
-``build/checks/flat/func/slow/arrivals.txt`` and
-``build/checks/flat/func/fast/arrivals.txt``, written by ``make flat-timing``
-from the top's netlist with the eight tile netlists linked in, each under the
-tile's parasitics. The 56,513 pins are the 56,457 flops and the 56 SRAM
-clocks. At SS every one of them lies between 599.5 and 641.9 ps, and at FF
-between 371.0 and 405.3 ps.
+``build/checks/flat/func/{slow,typical,fast}/arrivals.txt``, written by
+``make flat-timing`` from the top's netlist with the eight tile netlists
+linked in, each under the tile's parasitics. The 56,513 pins are the 56,457
+flops and the 56 SRAM clocks. At SS every one of them lies between 599.5 and
+641.9 ps, at TT between 454.1 and 491.3 ps, and at FF between 371.0 and
+405.3 ps. The figures come from the release 1.0 layouts; the TT session was
+added to flat timing after the release run and run on that run's layouts
+(``runs/release_1_0.rst``).
 
-Flat timing has no typical corner, so the plane's mean at TT was not measured.
 The typical Liberty view (``build/fabric_plane/views/fabric_plane_typical.lib``)
 has clock tree path arcs on ``clk``, which give 436.3 ps (minimum) and
-487.6 ps (maximum) for a rising edge at zero input transition. At SS and FF the
-same arcs (573.9 to 635.9 ps and 358.1 to 403.3 ps) bracket the measured
-means, so we expect the TT mean within that range, but it is not known more
-closely.
+487.6 ps (maximum) for a rising edge at zero input transition, and bracket the
+measured TT mean of 478.9 ps.
 
 Reset
 =====

@@ -24,16 +24,16 @@ $(CHECKS_DIR)/models/cells.v: tools/check_tools.mk
 	awk '/^MACRO (TAPCELL|FILLER|DECAP)/ {print "module " $$2 "; endmodule"}' $(KIT_CELL_LEFS) \
 		| sort -u > $(@D)/physical.v
 
-# Flat timing, each mode at SS, and hold at FF too
+# Flat timing, each mode at SS and TT, and hold at FF too
 FLAT_TOP_NETLIST ?= $(CHECK_TOP_DIR)/final.v
 FLAT_TOP_SPEF ?= $(CHECK_TOP_DIR)/final.spef
 FLAT_TILE_NETLIST ?= $(CHECK_TILE_DIR)/final.v
 FLAT_TILE_SPEF ?= $(CHECK_TILE_DIR)/final.spef
 FLAT_DIR ?= $(CHECKS_DIR)/flat
 FLAT_TOP ?= fabric_plane
-FLAT_SESSIONS := func/slow func/fast shift/slow shift/fast
+FLAT_SESSIONS := func/slow func/typical func/fast shift/slow shift/typical shift/fast
 
-flat_libs = $(if $(filter slow,$(1)),$(KIT_SLOW_LIBS),$(KIT_FAST_LIBS)) $(SRAM_LIBS)
+flat_libs = $(if $(filter slow,$(1)),$(KIT_SLOW_LIBS),$(if $(filter typical,$(1)),$(KIT_TYPICAL_LIBS),$(KIT_FAST_LIBS))) $(SRAM_LIBS)
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
@@ -41,7 +41,7 @@ flat-timing:
 	for session in $(FLAT_SESSIONS); do \
 		mode=$${session%/*}; corner=$${session#*/}; folder=$(FLAT_DIR)/$$mode/$$corner; \
 		rm -rf $$folder; mkdir -p $$folder; \
-		if [ $$corner = slow ]; then libs="$(call flat_libs,slow)"; else libs="$(call flat_libs,fast)"; fi; \
+		case $$corner in slow) libs="$(call flat_libs,slow)";; typical) libs="$(call flat_libs,typical)";; *) libs="$(call flat_libs,fast)";; esac; \
 		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$folder FLAT_TILES="$(CHECK_TILES)" \
 		FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 		FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \

@@ -104,7 +104,7 @@ puts $summary "unannotated drivers $unannotated (limit $unannotated_limit)"
 
 # Slack, whole design and across the tile boundary
 set checks {max setup}
-if {$corner eq "slow"} {
+if {$corner in {slow typical}} {
   lappend checks min hold
 } else {
   set checks {min hold}
