@@ -24,3 +24,5 @@ fabric_plane_layout_4/try3,2026-12-21,fabric_plane,final,-0.0104,-0.0156,0.0100,
 fabric_plane_layout_4/try4,2026-12-21,fabric_plane,final,0.0131,0.0,-0.0016,23,0,,flow figures; band M5 pairs every 10.8 um; sign-off slack and IR only: setup +18.2 ps; hold +0.6 ps; IR 1.84% VDD
 fabric_plane_layout_4/try5,2026-12-21,fabric_plane,final,0.0110,0.0,0.0096,23,0,,flow figures; spine band 32.4 um; no gain over 30.24 um
 fabric_plane_layout_4/final,2026-12-21,fabric_plane,final and sign-off,0.012927,0.0,0.010026,8,0,5135.2,try 6; SIGNOFF PASS (29 checks) recorded; IR 1.38% VDD and 1.20% VSS; flat setup +15.5 ps SS and hold +10.1 ps FF; see runs/fabric_plane_layout_4.rst
+release_1_0/port_tile,2026-12-21,port_tile,final and sign-off,0.020953,0.0,0.010513,1,0,4201.7,make release from a clean clone at c6018e4; SIGNOFF PASS release (28 checks); figures equal to the recorded ones; see runs/release_1_0.rst
+release_1_0/fabric_plane,2026-12-21,fabric_plane,final and sign-off,0.012927,0.0,0.010026,8,0,5135.2,make release from a clean clone at c6018e4; SIGNOFF PASS release (29 checks); own checks 5 of 5; hand-off READY with 21 files; see runs/release_1_0.rst
