@@ -47,3 +47,18 @@ define equiv_check
 	cd $(4); status=0; $(EQUIV_RUN) job.yaml > eqcheck.log 2>&1 || status=$$?; tail -4 eqcheck.log; exit $$status
 endef
 comma := ,
+
+# Points at which two netlists of one design differ, registers paired by name:
+# $(call equiv_points,TOP,GOLDEN,CANDIDATE,FOLDER,LIBRARIES,OUT)
+# A difference is what is wanted here, so only exit 1 with a report goes on.
+define equiv_points
+	case "$(4)" in /?*/points) ;; *) echo "equiv_points: $(4) is not a real points folder"; exit 1;; esac
+	rm -rf $(4) && mkdir -p $(4)/in
+	cp $(2) $(4)/in/golden.v
+	cp $(3) $(4)/in/candidate.v
+	cd $(4); status=0; $(EQUIV) in/golden.v in/candidate.v --top $(1) $(addprefix --lib ,$(abspath $(5))) --paired --clock clk \
+		--report report.json --log eqcheck_detail.log --threads $(TOOL_THREADS) --wall 1500 > eqcheck.log 2>&1 || status=$$?; \
+	tail -12 eqcheck.log; \
+	[ $$status -eq 1 ] || { echo "equiv_points: the checker ended with exit $$status, not with a difference"; exit 1; }
+	python3 tools/equiv_points.py $(4)/report.json $(6)
+endef
