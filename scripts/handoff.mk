@@ -4,21 +4,38 @@ HANDOFF_DIR := build/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
 
+# One SDC for each mode and corner: $(call handoff_sdcs,LEVEL)
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).sdc))
+
+# Dates written into the hand-off come from the commit, so that a rebuild gives
+# the same bytes. Without git the newest committed input stands in, whose file
+# time in an archive of the commit is the commit's own.
+HANDOFF_DATE_INPUTS := $(wildcard constraints/*.sdc) scripts/handoff_sdc.tcl scripts/handoff.mk
+ifndef SOURCE_DATE_EPOCH
+SOURCE_DATE_EPOCH := $(shell git log -1 --format=%ct HEAD 2>/dev/null)
+endif
+ifeq ($(SOURCE_DATE_EPOCH),)
+SOURCE_DATE_EPOCH := $(shell stat -c %Y $(HANDOFF_DATE_INPUTS) | sort -n | tail -1)
+endif
+
 handoff_libs_slow = $(KIT_SLOW_LIBS) $(SRAM_LIBS)
 handoff_libs_typical = $(call kit_libs,TT) $(SRAM_LIBS)
 handoff_libs_fast = $(KIT_FAST_LIBS) $(SRAM_LIBS)
 
 # What each level reads, copied first because the layouts may be rebuilt meanwhile
-HANDOFF_INPUTS_port_tile := build/port_tile/final.v build/port_tile/final.spef
-HANDOFF_INPUTS_fabric_plane := build/fabric_plane/final.v build/fabric_plane/final.spef \
-	$(foreach corner,$(HANDOFF_CORNERS),build/port_tile/views/port_tile_$(corner).lib) \
-	build/port_tile/views/port_tile.lef
+# Release 1.1 hands off the layouts after the port enable ECO
+HANDOFF_TILE_DIR ?= build/port_tile_eco
+HANDOFF_TOP_DIR ?= build/fabric_plane_eco
+HANDOFF_INPUTS_port_tile := $(HANDOFF_TILE_DIR)/final.v $(HANDOFF_TILE_DIR)/final.spef
+HANDOFF_INPUTS_fabric_plane := $(HANDOFF_TOP_DIR)/final.v $(HANDOFF_TOP_DIR)/final.spef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_DIR)/views/port_tile_$(corner).lib) \
+	$(HANDOFF_TILE_DIR)/views/port_tile.lef
 HANDOFF_LEFS_port_tile = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SRAM_LEFS)
 HANDOFF_LEFS_fabric_plane = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(HANDOFF_DIR)/fabric_plane/inputs/port_tile.lef
 HANDOFF_TILE_LIB_fabric_plane = $(HANDOFF_DIR)/fabric_plane/inputs/port_tile_$(1).lib
 
 # $(call handoff_env,LEVEL,OUT)
-handoff_env = HANDOFF_LEVEL=$(1) HANDOFF_INPUTS=$(HANDOFF_DIR)/$(1)/inputs HANDOFF_OUT=$(2) \
+handoff_env = HANDOFF_LEVEL=$(1) HANDOFF_INPUTS=$(HANDOFF_DIR)/$(1)/inputs HANDOFF_OUT=$(2) SOURCE_DATE_EPOCH=$(SOURCE_DATE_EPOCH) \
 	HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_LEFS="$(HANDOFF_LEFS_$(1))" \
 	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(handoff_libs_$(corner)) $(call HANDOFF_TILE_LIB_$(1),$(corner))")
 
@@ -64,7 +81,7 @@ $(HANDOFF_LEVELS:%=handoff-sdc-%): handoff-sdc-%:
 	$(call handoff_by_corner,resolve); \
 	[ $$failed -eq 0 ] || exit 1; \
 	$(call handoff_generate,$*,write,); \
-	grep -h '^wrote' $$folder/generate_write.out; \
+	grep -h '^source date\|^wrote' $$folder/generate_write.out; \
 	cat $$folder/$*_resolved.txt; \
 	check() { $(call handoff_check,$*,$$1,$$folder,$$folder/check/$$1); }; \
 	$(call handoff_by_corner,check); \
@@ -79,15 +96,15 @@ $(HANDOFF_LEVELS:%=handoff-sdc-%): handoff-sdc-%:
 HANDOFF_FAULTS_DIR := $(HANDOFF_DIR)/port_tile/faults
 
 handoff-sdc-faults:
-	@test -s $(HANDOFF_DIR)/port_tile/port_tile_func.sdc || { echo "make handoff-sdc-port_tile first"; exit 1; }
+	@test -s $(HANDOFF_DIR)/port_tile/port_tile_func_slow.sdc || { echo "make handoff-sdc-port_tile first"; exit 1; }
 	@rm -rf $(HANDOFF_FAULTS_DIR); mkdir -p $(HANDOFF_FAULTS_DIR); caught=0; missed=0; \
 	expect_failure() { \
 		name=$$1; sign=$$2; folder=$(HANDOFF_FAULTS_DIR)/$$name; mkdir -p $$folder; \
 		for mode in $(HANDOFF_MODES); do \
-			sed -f tests/cases/$$name.sed $(HANDOFF_DIR)/port_tile/port_tile_$$mode.sdc > $$folder/port_tile_$$mode.sdc; \
+			sed -f tests/cases/$$name.sed $(HANDOFF_DIR)/port_tile/port_tile_$${mode}_slow.sdc > $$folder/port_tile_$${mode}_slow.sdc; \
 		done; \
-		if cat $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/port_tile/port_tile_$(mode).sdc) \
-			| cmp -s - <(cat $(foreach mode,$(HANDOFF_MODES),$$folder/port_tile_$(mode).sdc)); then \
+		if cat $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/port_tile/port_tile_$(mode)_slow.sdc) \
+			| cmp -s - <(cat $(foreach mode,$(HANDOFF_MODES),$$folder/port_tile_$(mode)_slow.sdc)); then \
 			missed=$$((missed + 1)); echo "$$name: the sed script changes nothing"; \
 		elif ( $(call handoff_check,port_tile,slow,$$folder,$$folder/slow) ) > $$folder/check.log 2>&1; then \
 			missed=$$((missed + 1)); echo "$$name: the check passed on a bad input"; \
@@ -99,5 +116,27 @@ handoff-sdc-faults:
 	}; \
 	expect_failure handoff_port_delay 'disagree by more than'; \
 	expect_failure handoff_source 'sources a file'; \
+	expect_failure handoff_corner_variable 'uses the variable handoff_corner'; \
+	echo "$$caught faults caught, $$missed missed"; \
+	test $$missed -eq 0
+
+# The GDS date rewrite must refuse a file that is not a whole GDSII stream, and leave it as it was
+HANDOFF_GDS_FAULTS := gds_not_stream gds_cut_short
+
+.PHONY: handoff-gds-faults
+handoff-gds-faults:
+	@folder=$(HANDOFF_DIR)/gds_faults; rm -rf $$folder; mkdir -p $$folder; caught=0; missed=0; \
+	for name in $(HANDOFF_GDS_FAULTS); do \
+		cp tests/cases/$$name.gds $$folder/; \
+		if python3 scripts/gds_timestamps.py --epoch $(SOURCE_DATE_EPOCH) $$folder/$$name.gds > $$folder/$$name.log 2>&1; then \
+			missed=$$((missed + 1)); echo "$$name: the rewrite took a bad stream"; \
+		elif ! grep -q 'is not a GDSII stream' $$folder/$$name.log; then \
+			missed=$$((missed + 1)); echo "$$name: the rewrite failed, but not on the stream, see $$folder/$$name.log"; \
+		elif ! cmp -s tests/cases/$$name.gds $$folder/$$name.gds; then \
+			missed=$$((missed + 1)); echo "$$name: refused, but the file was changed"; \
+		else \
+			caught=$$((caught + 1)); echo "$$name: fails as it should: $$(cat $$folder/$$name.log)"; \
+		fi; \
+	done; \
 	echo "$$caught faults caught, $$missed missed"; \
 	test $$missed -eq 0
