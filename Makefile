@@ -132,15 +132,17 @@ equivalence-port_tile: $(PORT_TILE_DIR)/equivalence.pass
 
 # ---------------------------------------------------------------- sign-off
 
-SIGNOFF_LEVELS := port_tile fabric_plane
-CI_STEPS := bench place-port_tile equivalence-port_tile early-port_tile views-port_tile early-fabric_plane check-port_tile
+SIGNOFF_LEVELS := port_tile fabric_plane port_tile_eco fabric_plane_eco
+CI_STEPS := bench place-port_tile equivalence-port_tile early-port_tile views-port_tile early-fabric_plane check-port_tile \
+	handoff-gds-faults
 
 .PHONY: bench ci
-# Mutants run from the first landing whose bench passed, coverage from RTL freeze on
+# Mutants run from the first landing whose bench passed, coverage from RTL freeze on.
+# The ECO's configurations run release 1.1's patched RTL and bench.
 BENCH_CHECKS := lock,design,bench,mutants,coverage
 # One level at a time: each run writes its own folder under build/signoff,
 # and a whole run takes most of the machine
-bench:
+bench: eco-sources
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 		$(SIGNOFF) run signoff/$$level.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench-$$level || status=1; \
@@ -160,16 +162,24 @@ ci:
 -include flow/*/*.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+# The ECO's own synthesis runs the rules above in a make without the ECO's rules
+ifndef ECO_SYNTHESIS
+include eco/eco.mk
+endif
 
 # ---------------------------------------------------------------- release
 
-# Both levels from a clean checkout to GDS, the whole sign-off at each level,
-# then the project's own checks and every hand-off view. The tile's run must be there before the top's.
+# Both levels from a clean checkout to GDS, release 1.0 and then its ECO, the
+# whole sign-off of each, the project's own checks on the ECO's layouts, and
+# every hand-off view. Each tile run must be there before its top's.
+ECO_CHECKS = CHECK_TILE_DIR=$(BUILD)/port_tile_eco CHECK_TOP_DIR=$(BUILD)/fabric_plane_eco SOURCE_ROOT=$(BUILD)/eco/src
 .PHONY: signoff release handoff picture congestion-map
 signoff:
 	$(MAKE) signoff-port_tile
 	$(MAKE) signoff-fabric_plane
-	$(MAKE) own-checks
+	$(MAKE) signoff-port_tile_eco
+	$(MAKE) signoff-fabric_plane_eco
+	$(MAKE) own-checks $(ECO_CHECKS)
 	$(MAKE) handoff
 
 # The release: the same from a clean clone, with the sign-off's release bars, under
@@ -179,20 +189,20 @@ release:
 
 # What the chip team receives, each file listed with its size and checksum
 HANDOFF_FILES = \
-	$(addprefix $(PORT_TILE_VIEWS)/,port_tile.lef port_tile_slow.lib port_tile_typical.lib port_tile_fast.lib) \
-	$(addprefix $(PORT_TILE_DIR)/,final.gds final.v final.spef) \
-	$(addprefix $(HANDOFF_DIR)/port_tile/,port_tile_func.sdc port_tile_shift.sdc) \
-	$(addprefix $(FABRIC_PLANE_VIEWS)/,fabric_plane.lef fabric_plane_slow.lib fabric_plane_typical.lib fabric_plane_fast.lib) \
-	$(addprefix $(FABRIC_PLANE_DIR)/,final.gds final.v final.spef) \
-	$(addprefix $(HANDOFF_DIR)/fabric_plane/,fabric_plane_func.sdc fabric_plane_shift.sdc) \
+	$(addprefix $(HANDOFF_TILE_DIR)/views/,port_tile.lef port_tile_slow.lib port_tile_typical.lib port_tile_fast.lib) \
+	$(addprefix $(HANDOFF_TILE_DIR)/,final.gds final.v final.spef) \
+	$(call handoff_sdcs,port_tile) \
+	$(addprefix $(HANDOFF_TOP_DIR)/views/,fabric_plane.lef fabric_plane_slow.lib fabric_plane_typical.lib fabric_plane_fast.lib) \
+	$(addprefix $(HANDOFF_TOP_DIR)/,final.gds final.v final.spef) \
+	$(call handoff_sdcs,fabric_plane) \
 	doc/budgets.rst doc/bus_plan.rst doc/integration.rst
 
 handoff:
-	$(MAKE) views-port_tile views-fabric_plane
+	$(MAKE) views-port_tile_eco views-fabric_plane_eco
 	$(MAKE) handoff-sdc-port_tile
 	$(MAKE) handoff-sdc-fabric_plane
 	@mkdir -p $(HANDOFF_DIR)
-	{ echo "Hand-off of the fabric plane at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
+	{ echo "Hand-off of the fabric plane, release 1.1, at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
 	  echo "bytes  sha256  file"; \
 	  for file in $(HANDOFF_FILES); do \
 		test -s $$file || { echo "missing hand-off file $$file" >&2; exit 1; }; \

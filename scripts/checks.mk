@@ -3,8 +3,11 @@
 include tools/check_tools.mk
 
 CHECKS_DIR := build/checks
-CHECK_TILE_DIR := build/port_tile
-CHECK_TOP_DIR := build/fabric_plane
+# The layouts under check: release 1.0's by default, the ECO's in make signoff.
+# SOURCE_ROOT names the patched copy of the sources that goes with them.
+CHECK_TILE_DIR ?= build/port_tile
+CHECK_TOP_DIR ?= build/fabric_plane
+export SOURCE_ROOT
 CHECK_TILES := $(foreach port,0 1 2 3 4 5 6 7,g_port[$(port)].u_tile)
 
 # The top's most advanced layout netlist, as it appears
@@ -96,8 +99,15 @@ LATENCY_TOP_NETLIST ?= $(or $(wildcard $(CHECK_TOP_DIR)/final.v),rtl)
 latency-netlist: $(CHECKS_DIR)/models/cells.v
 	scripts/latency_netlist.sh $(CHECKS_DIR)/latency $(LATENCY_TOP_NETLIST) $(CHECK_TILE_DIR)/final.v
 
+# Timing through the plane's own views, for the layouts under check
+include scripts/plane_view.mk
+PLANE_VIEW_NETLIST := $(CHECK_TOP_DIR)/final.v
+PLANE_VIEW_SPEF := $(CHECK_TOP_DIR)/final.spef
+PLANE_VIEW_VIEWS := $(CHECK_TOP_DIR)/views
+PLANE_VIEW_TILE_VIEWS := $(CHECK_TILE_DIR)/views
+
 # Every check runs, so a failure early leaves the later figures in place
-OWN_CHECKS := flat-timing scan-shift reset-x design-targets latency-netlist
+OWN_CHECKS := flat-timing scan-shift reset-x design-targets latency-netlist plane-view-timing
 
 own-checks:
 	@passed=0; failed=0; \
@@ -137,8 +147,13 @@ own-checks-faults: $(CHECKS_DIR)/models/cells.v
 		--station-netlist synthesized=$(CHECK_TOP_DIR)/synth/synth.v --out $(FAULTS_DIR)/stations.txt; \
 	expect_failure latency 'LATENCY FAIL' scripts/latency_netlist.sh $(FAULTS_DIR)/latency rtl $(CHECK_TILE_DIR)/final.v \
 		tests/cases/latency_extra_stations.sed; \
-	sed -f tests/cases/power_sources_extra_point.sed signoff/fabric_plane.toml > $(FAULTS_DIR)/power_sources.toml; \
-	expect_failure power_sources 'differs from' python3 scripts/power_sources.py --floorplan $(CHECK_TOP_DIR)/power_sources.txt \
+	sed -f tests/cases/power_sources_extra_point.sed signoff/fabric_plane.common.toml > $(FAULTS_DIR)/power_sources.toml; \
+	expect_failure power_sources 'differs from' python3 scripts/power_sources.py --floorplan $(FABRIC_PLANE_DIR)/power_sources.txt \
 		--config $(FAULTS_DIR)/power_sources.toml --check; \
+	if $(MAKE) --no-print-directory plane-view-timing-fault > $(FAULTS_DIR)/plane_view.log 2>&1; then \
+		caught=$$((caught + 1)); echo "plane_view: $$(tail -1 $(FAULTS_DIR)/plane_view.log)"; \
+	else \
+		missed=$$((missed + 1)); echo "plane_view: the damaged view was not caught, see $(FAULTS_DIR)/plane_view.log"; \
+	fi; \
 	echo "$$caught faults caught, $$missed missed"; \
 	test $$missed -eq 0

@@ -1,5 +1,6 @@
 #!/bin/bash
 # Latency bench on the layout netlists: latency_netlist.sh OUT TOP_NETLIST|rtl TILE_NETLIST [PACKAGE_EDIT]
+# SOURCE_ROOT names another copy of the sources (rtl, tb, model, models, tests); default the project root.
 set -euo pipefail
 
 out=$1
@@ -8,8 +9,9 @@ tile=$3
 package_edit=${4:-}
 : "${CHECK_SIM_LIST:?no simulator command}"
 : "${CELL_MODELS:?no cell models}"
+src=${SOURCE_ROOT:+$SOURCE_ROOT/}
 mkdir -p "$out"
-for file in "$tile" $CELL_MODELS ${package_edit:+"$package_edit"}; do
+for file in "${src}tests/latency.f" "$tile" $CELL_MODELS ${package_edit:+"$package_edit"}; do
   [ -f "$file" ] || { echo "latency: missing file $file"; exit 1; }
 done
 if [ "$top" != rtl ] && [ ! -f "$top" ]; then
@@ -58,28 +60,29 @@ PYTHON
 # File list: kit cell models, the RTL spine or the top netlist, the tile netlist, the bench
 list=$out/latency.f
 {
-  echo "+incdir+."
-  echo "+incdir+rtl"
+  echo "+incdir+${src}."
+  echo "+incdir+${src}rtl"
   if [ -n "$package_edit" ]; then
-    sed -f "$package_edit" rtl/fabric_pkg.sv > "$out/fabric_pkg.sv"
+    sed -f "$package_edit" "${src}rtl/fabric_pkg.sv" > "$out/fabric_pkg.sv"
     echo "$out/fabric_pkg.sv"
   else
-    echo rtl/fabric_pkg.sv
+    echo "${src}rtl/fabric_pkg.sv"
   fi
-  echo tb/models/icg_model.sv
-  echo models/fakeram_256x64.v
-  echo models/fakeram7_64x21.v
+  echo "${src}tb/models/icg_model.sv"
+  echo "${src}models/fakeram_256x64.v"
+  echo "${src}models/fakeram7_64x21.v"
   for file in $CELL_MODELS; do echo "$file"; done
   if [ "$top" = rtl ]; then
-    grep -E '^rtl/(clock_gate|reset_synchronizer|bus_station|slot_timer|expansion_element|switch_|ahb_slave|fabric_plane)' tests/latency.f
+    grep -E '^rtl/(clock_gate|reset_synchronizer|bus_station|slot_timer|expansion_element|switch_|ahb_slave|fabric_plane)' \
+      "${src}tests/latency.f" | sed "s|^|$src|"
   else
     echo "$top"
   fi
   echo "$tile"
   echo "$out/probes.sv"
-  echo model/fabric_model_pkg.sv
-  echo tb/fabric_bench_pkg.sv
-  echo tb/latency_tb.sv
+  echo "${src}model/fabric_model_pkg.sv"
+  echo "${src}tb/fabric_bench_pkg.sv"
+  echo "${src}tb/latency_tb.sv"
 } > "$list"
 
 status=0

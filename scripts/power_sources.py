@@ -3,7 +3,7 @@
 
 The floorplan step writes one line a net, 'sources.NET = [[layer, x, y], ...]', in
 build/fabric_plane/power_sources.txt. This script puts those lists into the [power] table
-of signoff/fabric_plane.toml, six points a line, or with --check fails if the
+of signoff/fabric_plane.common.toml, six points a line, or with --check fails if the
 configuration's lists differ from the floorplan's.
 """
 

@@ -145,7 +145,7 @@ signoff-fabric_plane: $(FABRIC_PLANE_DIR)/final.odb $(PORT_TILE_VIEWS)/READY
 # The bump source lists of the top's sign-off configuration come from the floorplan's own
 # output: write them again after an outline change, and check them before a sign-off run.
 power_sources = python3 scripts/power_sources.py --floorplan $(FABRIC_PLANE_DIR)/power_sources.txt \
-	--config signoff/fabric_plane.toml
+	--config signoff/fabric_plane.common.toml
 $(FABRIC_PLANE_DIR)/power_sources.txt: $(FABRIC_PLANE_DIR)/floorplan.odb ;
 
 .PHONY: power-sources-fabric_plane
