@@ -9,7 +9,8 @@ shows it. The plan was then fixed, and the specification holds the result.
 Rows 1 to 14 are from that review. Rows S1 to S5 are from a second review of
 the revised plan, done the same way. Rows C1 to C6 are faults found in the
 specification while it was completed, and rows L1 to L5 faults that the
-first layouts showed.
+first layouts showed. Rows E1 to E7, marked 1.1, are the hazards of the port
+enable of release 1.1, which is made as an ECO on release 1.0's layouts.
 
 Severity is serious when the case loses or corrupts cells, hangs a port or
 misses a target, and minor otherwise.
@@ -300,3 +301,80 @@ misses a target, and minor otherwise.
        10.8 um and the timed placement pass is routability-driven. Eight
        single-track overflows remain (Fabric plane layout 4 record).
      - global routing overflow per layout, congestion map
+   * - E1 (1.1)
+     - ENABLE is cleared while a cell is half-way in, with its first beat
+       taken and beats 1 to 3 to come. If the enable gated every beat, the
+       cell would stop after its first beat and the port would take the next
+       beat offered as a first beat, so the framing would shift for good.
+     - serious
+     - The enable gates only a first beat. A cell whose first beat was taken
+       goes on to its fourth beat whatever ENABLE does, and the next first
+       beat waits.
+     - bench ``enable`` run (a clear on each beat of a stream at port 0 and
+       on one beat at every other port); the enable monitor in every run
+   * - E2 (1.1)
+     - A clear takes effect in the very cycle in which a first beat is
+       offered. The ready register is computed a cycle ahead, so a clear seen
+       only there would let that beat in after software has the OKAY, and a
+       set could open the port before the write is done.
+     - serious
+     - ENABLE gates ``ingress<p>_ready`` at the pin from the cycle in which
+       the register changes, cycle K-3 of a write whose OKAY ends in cycle K.
+       After a clear a first beat offered in K-4 is taken and one in K-3 is
+       not, so none is taken after the OKAY. After a set, ready may rise
+       from K-3 and not before.
+     - bench ``enable`` run (first beats offered in K-3, K-4 and K-5 of a
+       clear and of a set, and the cycle in which ready follows at every
+       port); the enable monitor in every run
+   * - E3 (1.1)
+     - ENABLE is cleared while cells wait in the input queue and one is at
+       the head. Stopping the head or flushing the queue would lose cells
+       that the port has taken, and the counters would no longer match the
+       cells delivered.
+     - serious
+     - Only ingress is gated. Queued cells go on to the network and are
+       delivered, and the output queue, egress, acknowledgments and counters
+       are unchanged.
+     - bench ``enable`` run (eight inputs into one port, each cleared with
+       cells waiting, counters read against the bench's counts)
+   * - E4 (1.1)
+     - ENABLE is set or cleared while the port is blocked, with egress held,
+       the output queue full and the input queue refusing. A set must not
+       let a first beat into a full queue, and a clear must still hold once
+       the queue drains.
+     - serious
+     - The pin's ready is the registered ready (room and bank) and the
+       enable together, so neither opens the port alone.
+     - bench ``enable`` run (cleared, set and cleared while every input
+       refuses, then released with the ports closed)
+   * - E5 (1.1)
+     - The plane is reset in mid-traffic with ENABLE set. If ENABLE survived
+       the reset, every port would take cells from the first cycle after it,
+       before software has set it again, which is the case that the enable
+       exists to prevent.
+     - serious
+     - The tile's reset clears ENABLE. After every reset no port takes a
+       cell until software sets it again.
+     - bench ``reset`` runs (ports closed for three slots with beats
+       offered, then set one at a time and traffic resumes); the enable
+       monitor in every run
+   * - E6 (1.1)
+     - An access to word 0x44 in the first cycle after ``rst_n`` rises, while
+       the tiles are still in reset. A write lost in the tile's reset would
+       leave the port closed after an OKAY, and a read could return the value
+       from before the reset.
+     - serious
+     - The access waits like any other (row S4) and is performed once the
+       tiles are out of reset, so a write takes effect and a read returns 0.
+     - bench ``reset`` runs (a read and a write of word 0x44 in the first
+       cycle after each reset); the read after the power-up reset in every
+       run
+   * - E7 (1.1)
+     - Word 0x45 and the upper bits of word 0x44. Moving the address check up
+       by one word could let word 0x45 through, and a bit above bit 0
+       written as one could be stored or read back.
+     - minor
+     - Words 0x45 to 0xFF still give the two-cycle ERROR. Bits 31:1 of word
+       0x44 are ignored on write and read as zero.
+     - bench ``ahb`` run (words 0x45, 0xFF and one between, byte and
+       halfword writes, random upper bits); AHB slave unit bench

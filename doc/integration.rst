@@ -325,21 +325,28 @@ The plane has 16 scan chains. Chain ``j`` runs from ``scan_in[j]`` through a
 segment of spine flops and then through chain ``j mod 2`` of tile ``j / 2``
 (rounded down), whose ``scan_out`` drives the plane's ``scan_out[j]``. Each
 spine segment is ordered so that it ends beside its tile's ``scan_in`` pin.
-The chains of the routed top, as ``make scan-shift`` traced them
-(``build/checks/scan/fabric_plane``), are:
+The chains of the routed top of release 1.1, as ``make scan-shift`` traced
+them (``build/checks/scan/fabric_plane``), are:
 
 ==============================  ============  ==========  ======  ============
 Chains                          Spine flops   Tile flops  Length  ``scan_out``
 ==============================  ============  ==========  ======  ============
-0, 2, 4, 6, 8, 9, 10, 12, 14    351           3,177       3,528   as shifted
+0, 2, 4, 6, 8, 10, 12, 14       351           3,178       3,529   inverted
 1, 3, 5, 7, 11, 13, 15          352           3,177       3,529   inverted
+9                               351           3,177       3,528   as shifted
 ==============================  ============  ==========  ======  ============
+
+The ECO of release 1.1 stitched the port enable register into each tile's
+chain 0, which grew from 3,177 to 3,178 flops, so the top's even chains grew
+by one and their ``scan_out`` turned from as shifted to inverted. In release
+1.0 chains 0, 2, 4, 6, 8, 9, 10, 12 and 14 were 3,528 long and as shifted, and
+the odd ones other than 9 were 3,529 long and inverted.
 
 The scan flops have only an inverting output, so each chain inverts at every
 stage. The scan check counts every inversion from ``scan_in`` to
 ``scan_out``. An odd count means that the bit read at ``scan_out[j]`` is the
 complement of the bit shifted in, as the last column shows. All
-56,457 registers are on chains except the synchronizer's two flops, which
+56,465 registers are on chains except the synchronizer's two flops, which
 have an asynchronous clear and no scan twin. The check shifts a pattern
 through all 16 chains in simulation of the routed netlist, with no mismatch.
 
@@ -373,44 +380,170 @@ that depends on them is an estimate:
 Hand-off views
 ==============
 
-``make handoff`` builds the views of both levels and the hand-off SDCs, and
-lists every file below with its size and checksum in
-``build/handoff/READY``.
+Release 1.1 hands off the layouts after its ECO. ``make handoff`` builds the
+views of both ECO layouts and the hand-off SDCs, and lists every file below
+with its size and checksum in ``build/handoff/READY``.
 
-===========  ===================================================  ==================================================
-View         Port tile                                            Fabric plane
-===========  ===================================================  ==================================================
-LEF          ``build/port_tile/views/port_tile.lef``,             ``build/fabric_plane/views/fabric_plane.lef``,
-             obstructions on M1 to M5                             obstructions on M1 to M9
-Liberty      ``port_tile_{slow,typical,fast}.lib`` beside the     ``fabric_plane_{slow,typical,fast}.lib`` beside
-             LEF, SS, TT and FF                                   the LEF, SS, TT and FF
-GDS          ``build/port_tile/final.gds``                        ``build/fabric_plane/final.gds``, with the tile's
-                                                                  GDS merged into every copy
-netlist      ``build/port_tile/final.v``                          ``build/fabric_plane/final.v``, with
-                                                                  ``port_tile`` as a cell
-SPEF         ``build/port_tile/final.spef``                       ``build/fabric_plane/final.spef``, the top only
-SDC          ``build/handoff/port_tile/port_tile_{func,shift}``   ``build/handoff/fabric_plane/``
-             ``.sdc``                                             ``fabric_plane_{func,shift}.sdc``
-===========  ===================================================  ==================================================
+===========  =======================================================  ======================================================
+View         Port tile                                                Fabric plane
+===========  =======================================================  ======================================================
+LEF          ``build/port_tile_eco/views/port_tile.lef``,             ``build/fabric_plane_eco/views/fabric_plane.lef``,
+             obstructions on M1 to M5, equal to release 1.0's         obstructions on M1 to M9
+Liberty      ``port_tile_{slow,typical,fast}.lib`` beside the         ``fabric_plane_{slow,typical,fast}.lib`` beside
+             LEF, SS, TT and FF                                       the LEF, SS, TT and FF
+GDS          ``build/port_tile_eco/final.gds``                        ``build/fabric_plane_eco/final.gds``, with the tile's
+                                                                      GDS merged into every copy
+netlist      ``build/port_tile_eco/final.v``                          ``build/fabric_plane_eco/final.v``, with
+                                                                      ``port_tile`` as a cell
+SPEF         ``build/port_tile_eco/final.spef``                       ``build/fabric_plane_eco/final.spef``, the top only
+SDC          ``build/handoff/port_tile/``                             ``build/handoff/fabric_plane/``
+             ``port_tile_{func,shift}_{slow,typical,fast}.sdc``       ``fabric_plane_{func,shift}_{slow,typical,fast}.sdc``
+===========  =======================================================  ======================================================
 
-``make views-fabric_plane`` writes the plane's LEF and its three Liberty
-views. Each Liberty view is written in a session with only its corner loaded,
-from the top's netlist with the eight tile netlists linked in and every copy
-under its own parasitics, so the arcs carry the tiles' real clock arrivals.
-The views leave out the multicycle paths to ``scan_out``, so those outputs
-are timed in one functional cycle, which is tighter than shift mode needs.
+``make views-fabric_plane_eco`` writes the plane's LEF and its three Liberty
+views with release 1.0's view script. Each Liberty view is written in a
+session with only its corner loaded, from the top's netlist with the eight
+tile netlists linked in and every copy under its own parasitics, so the arcs
+carry the tiles' real clock arrivals. The views leave out the multicycle
+paths to ``scan_out``, so those outputs are timed in one functional cycle,
+which is tighter than shift mode needs.
 
-``make handoff-sdc-port_tile`` and ``make handoff-sdc-fabric_plane`` write
-the hand-off SDCs, one for each level and mode. The project's own SDCs take
-the mean register arrival from a procedure of the sign-off installation,
-which a chip team does not have. The hand-off SDCs stand without it and count every
-port delay from the clock pin of the register nearest the mean, one register
-for each corner. Set the Tcl variable ``handoff_corner`` to ``slow``,
-``typical`` or ``fast`` before reading them, or they stop with an error. The
-record Hand-off SDCs: port tile and top describes how they were made and
-checked.
+``make handoff-sdc-port_tile`` and ``make handoff-sdc-fabric_plane`` write the
+hand-off SDCs, one for each level, mode and corner (``port_tile_func_slow.sdc``
+to ``fabric_plane_shift_fast.sdc``). The project's own SDCs take the mean
+register arrival from a procedure of the sign-off installation, which a chip
+team does not have. The hand-off SDCs stand without it and count every port
+delay from the clock pin of the register nearest the mean at their own
+corner. Each analysis view reads the file of its mode and corner (slow for
+SS, typical for TT, fast for FF), and no variable needs to be set before it.
+The first line of each file names the mode SDC and the corner, the date of
+the commit and the first 16 digits of the netlist's SHA-256. The record
+Hand-off SDCs: port tile and top describes how they were made and checked.
+
+Each GDS header carries the commit's date in place of the build time
+(``scripts/gds_timestamps.py``), and so does each hand-off SDC, so a rebuild
+of the same commit from a clean clone writes the same bytes into every
+hand-off file.
 
 With the views go two documents. The port budgets give the tile's budgets
 on every port, and the bus plan gives the routes and stations of the long
 buses. The README states the sign-off status and the measured results
 against the targets.
+
+Timing through the plane's views
+--------------------------------
+
+``make plane-view-timing`` times the plane through its own Liberty view and
+compares the result with the routed plane, at SS and FF in both modes. One
+session reads ``final.v`` and ``final.spef`` with every tile as its Liberty
+view, as the top's sign-off does. The other links a wrapper that holds the
+plane as one cell of ``fabric_plane_{slow,fast}.lib``, written from the view's
+own pins after they are checked against the LEF. Both read the mode's SDC, so
+every port keeps its budget, driver and load. Each session gives the worst
+setup and hold slack of every port group (``ingress<p>``, ``egress<p>``,
+``ahb``, ``scan`` and ``reset``), with the inputs and the outputs apart,
+because the view models the inputs as checks against ``clk`` and the outputs
+as clock-to-output arcs. The check prints one line for each group, mode and
+corner and ends in PASS or FAIL. It fails when a pair differs by more than the
+tolerance, when a group that the mode times has no path on either side, and
+when a file is missing or a figure can't be read. ``make
+plane-view-timing-fault`` makes every arc of the ``ingress3`` pins ten times too
+large (``tests/cases/plane_view_scaled_arcs.sed``) and expects the check to
+fail on ``ingress3`` alone. ``PLANE_VIEW_NETLIST``, ``PLANE_VIEW_SPEF``,
+``PLANE_VIEW_VIEWS`` and ``PLANE_VIEW_TILE_VIEWS`` point the check at other
+layouts.
+
+The view holds no registers, so the wrapper takes three things from the routed
+session of the same mode and corner:
+
+- The port budgets count from the register that ``at_mean_arrival`` picks. The
+  wrapper adds that register's clock arrival to each port delay, the late one
+  where it launches for setup or captures for hold and the early one
+  otherwise, as the timer takes them.
+- The ``rst_n`` bound ignores clock latency, while the view folds the
+  synchronizer's latency into its ``rst_n`` arc. The wrapper shortens the
+  bound by the early latency of that flop beyond the plane's pin (575.0 ps at
+  SS, 362.2 ps at FF).
+- The view can't give an output the credit for the clock path that its
+  launching register shares with the reference register. We compare with the
+  routed plane timed without that credit. With it, the routed outputs gain up
+  to 66.7 ps at SS and 42.6 ps at FF.
+
+The view's check arcs carry the plane's derates, but its clock-to-output arcs
+carry none. The chip's own cell derate must therefore apply to the plane cell,
+as the plane's SDC makes it do in the wrapper. Without it, the outputs come out
+about 45 ps optimistic in setup and 40 ps in hold at SS.
+
+Tolerance
+~~~~~~~~~
+
+Both sessions count from the same measured clock arrivals, so the latency
+that the view folds in enters only through its tables and through the ``clk``
+net at the pin. What the view leaves out is then its table interpolation and
+the wires of the port nets, which it lumps into the pin capacitance. A path
+into or out of a tile also crosses the tile's view, which leaves out the same
+two things at the tile pins. The plane's view was written from the tile
+netlists, so both models count.
+
+===============================  ======================================  ==========
+Term                             Where                                   Bound (ps)
+===============================  ======================================  ==========
+interpolation, plane view        checks                                  0.5
+                                 clock to output                         1.2
+interpolation, tile view         checks                                  0.5
+                                 stream outputs                          0.35
+                                 ``scan_out``                            1.7
+port nets at the plane's pins    stream ports                            0.04
+                                 AHB                                     3.3
+                                 ``scan_in``, ``scan_en``, ``scan_out``  5.05, 1.9, 0.6
+                                 ``rst_n``, ``clk``                      0.4, 0.14
+port nets at the tile pins       ``ingress_*``, ``egress_ready``         0.06
+                                 ``egress_*`` outputs                    4.0
+                                 ``scan_*``                              0.6
+===============================  ======================================  ==========
+
+The interpolation bounds come from the second differences of each table
+around its lookups, which lie at clock slews of 5 to 30 ps, input slews of 3
+to 40 ps and the load of each pin (4 fF and the pin's own capacitance at the
+plane's pins, the top's net at a tile's). Linear interpolation then errs by at
+most (x - a)(b - x)/2 times the curvature between the index points a and b.
+The port net bounds are the largest Elmore delay of the nets in each group,
+from ``final.spef`` of each level. A driver that sees the lumped capacitance
+in place of the routed net changes its delay by less than that wire delay,
+because the net's resistance shields only the capacitance behind it.
+
+A group can be off by the sum of the terms on its paths. The largest sum is
+5.8 ps on the egress outputs (1.2 + 0.04 + 0.35 + 4.0 + 0.14), followed by
+5.7 ps on ``scan_in`` (0.5 + 5.05 + 0.14). The ingress groups, ``rst_n`` and
+the egress inputs stay under 2 ps, and the AHB, ``scan_en`` and ``scan_out``
+ports under 5 ps. The check allows 6 ps for every group, mode and corner.
+
+Figures of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the release 1.0 layouts and views (the record Release 1.0: make release
+from a clean clone), ``make plane-view-timing`` passes. The difference is the
+slack through the view less the routed slack, so a negative figure means that
+the view is the more pessimistic.
+
+======  ======  =====  ========================  ====================  ==================
+Mode    Corner  Pairs  Largest difference (ps)   Worst setup, view     Worst hold, view
+                                                 (ps)                  (ps)
+======  ======  =====  ========================  ====================  ==================
+func    SS      69     -1.8, egress1 out hold    -6.6, ingress6 out    +48.6, ahb in
+func    FF      69     -0.8, egress6 out setup   +177.1, ahb out       +14.4, ahb in
+shift   SS      73     -1.8, egress1 out hold    +459.6, reset         +48.6, ahb in
+shift   FF      73     +1.2, scan in hold        +480.1, reset         +14.4, ahb in
+======  ======  =====  ========================  ====================  ==================
+
+The inputs agree to within 0.5 ps except the scan inputs (1.3 ps), and
+``rst_n`` to within 0.2 ps. ``make plane-view-timing-fault`` fails on
+``ingress3`` in all four sessions, for example by -8114.3 ps in output setup
+at SS.
+
+``ingress6_ready`` is the reset path of the Port tile: port budgets document
+(Checking the budgets). The routed plane meets its 355 ps budget at SS in func
+by 60.5 ps, but only through 66.7 ps of credit for the clock path that the
+last reset pipeline register shares with the reference register. The view
+carries no such credit, so a chip that times the plane against the same budget
+sees -6.6 ps there.

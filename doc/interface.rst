@@ -79,7 +79,7 @@ Port                       Dir    Width   Meaning
 =========================  =====  ======  =============================================
 
 ``ingress_ready`` and ``egress_valid`` come from registers gated with
-``rst_n``, and ``ingress_reset`` and ``egress_reset`` are the inverse of
+``rst_n`` (and ``ingress_ready`` also with the port enable, from release 1.1), and ``ingress_reset`` and ``egress_reset`` are the inverse of
 ``rst_n``. These four are the tile outputs that do not come straight from a
 register, and each has a path from the ``rst_n`` pin.
 
@@ -102,6 +102,13 @@ is free for a new cell and in up to four cycles per slot in which the next beat
 would meet a payload read of its bank, so it keeps at least 14 of every 18
 cycles while it has room. The cell is counted as accepted when its fourth beat
 is taken.
+
+The tile also holds ``ingress<p>_ready`` low ahead of a first beat while the
+port's ``ENABLE`` bit (word 0x44) is 0. A cell whose first beat was taken
+goes on to its fourth beat whatever ``ENABLE`` does. A write to word 0x44 that
+completes with OKAY in cycle ``K`` governs ``ingress<p>_ready`` from cycle
+``K-3`` on, so after a clear no first beat is taken from ``K-3`` on, and after
+a set none is taken before ``K-3``.
 
 Egress
 ------
@@ -131,7 +138,8 @@ beat count and discards any partial cell that it holds. After the reset ends
 both neighbours start at a cell's first beat.
 
 A tile in reset drops every cell that it holds, whole or partial. Its group
-table keeps its contents.
+table keeps its contents, and its ``ENABLE`` bit is cleared, so after the
+reset ``ingress<p>_ready`` stays low until software sets ``ENABLE`` again.
 
 AHB-Lite slave
 ==============
@@ -159,7 +167,9 @@ Word           Byte offset  Access      Reset       Contents
                                                     empty mask
 0x43           0x10C        read/clear  0           slots in which the head cell's tag
                                                     was sent and wholly blocked
-0x44 - 0xFF    0x110-0x3FC  none        \-          ERROR response
+0x44           0x110        read/write  0           port control: bit 0 ``ENABLE``, bits
+                                                    31:1 ignored on write and read as 0
+0x45 - 0xFF    0x114-0x3FC  none        \-          ERROR response
 =============  ===========  ==========  ==========  =====================================
 
 A write to a group entry ignores bits 31:21 and a read returns them as zero. A
@@ -167,7 +177,10 @@ write to a counter clears it whatever the data. Counters are 32 bits and wrap.
 
 A group entry is an SRAM word and holds whatever the SRAM came up with until it
 is written, so software must write every group of every port before any cell
-uses it. An entry with an empty mask makes its cells drop at the head, where
+uses it. Every reset of the plane clears ``ENABLE`` at every port, and a port
+takes no cell until it is set, so software writes a port's 64 groups and then
+sets its ``ENABLE`` (for port 3, a write of 1 to 0x0D10). Clearing ``ENABLE``
+stops new cells at that port only; cells that the port has taken are delivered. An entry with an empty mask makes its cells drop at the head, where
 they are counted in word 0x42.
 
 Responses
@@ -177,11 +190,11 @@ Responses
 Access                                      Response
 ==========================================  ========================================
 IDLE or BUSY                                OKAY with no wait state
-word access to a group or counter           OKAY after wait states, read data in the
-                                            last cycle
+word access to a group, counter or word     OKAY after wait states, read data in the
+0x44                                        last cycle
 ``hsize`` other than 2, ``haddr[1:0]``      ERROR
 not zero, ``haddr[15:13]`` not zero, or
-word 0x44 to 0xFF
+word 0x45 to 0xFF
 access cut by a reset of the front end      ERROR after the reset
 after its request went to the tile
 ==========================================  ========================================
@@ -256,6 +269,16 @@ Counter clear and counter event in the  Both take effect: the counter becomes 1,
 same cycle                              is lost.
 Counter read and counter event in the   The read returns the value before the event.
 same cycle
+``ENABLE`` cleared while a first beat   The clear governs from cycle ``K-3`` of its write.
+is offered                              A first beat offered in ``K-3`` or later is not
+                                        taken, one taken in ``K-4`` or earlier starts a
+                                        cell that completes.
+``ENABLE`` cleared in mid-cell          The cell takes its remaining beats and is
+                                        delivered. The next first beat waits for a set.
+``ENABLE`` cleared with cells queued    Queued cells, the head included, go on to the
+                                        network and are delivered.
+Access to word 0x44 in the first cycle  Held with wait states until the tiles leave
+after a reset                           reset, then performed. A read returns 0.
 Egress backpressure while four lanes    Lane writes go on at their fixed phases. When a bank
 deliver                                 that a lane writes next has fewer than two free
                                         cells, ``lane_ready`` falls and S4 treats the lane
@@ -265,3 +288,17 @@ deliver                                 that a lane writes next has fewer than t
                                         stays at the head until this port takes its copy,
                                         and the cells behind it wait.
 ======================================  ====================================================
+
+Changes from release 1.0
+========================
+
+=========================================  ==============================================
+Release 1.0                                Release 1.1
+=========================================  ==============================================
+word 0x44 gives ERROR                      word 0x44 is the port control word
+a port takes cells from the first cycle    a port takes cells only while ``ENABLE`` is
+after reset                                set, and every reset clears it
+``ingress_ready`` gated with ``rst_n``     gated with ``rst_n`` and with the port enable
+=========================================  ==============================================
+
+Everything else at the ports and registers is unchanged.

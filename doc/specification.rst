@@ -388,6 +388,11 @@ phase 16 is known only at phase 15, after that cycle's ``ingress_ready`` is
 set, so ``ingress_ready`` is low at phase 15 for a beat to bank 0 whenever a
 tag was sent in the slot.
 
+From release 1.1 the port also needs its enable (see Port enable below). While
+the enable is low the tile holds ``ingress_ready`` low ahead of every first
+beat, so no new cell starts. A cell whose first beat was taken still takes its
+other three beats.
+
 The input queue holds 128 cells in two 256x64 SRAMs. Beat ``b`` of the cell in
 entry ``e`` is in bank ``b[0]`` at address ``{e, b[1]}``. Each cell's group
 is kept in registers. Entries are taken and freed in order, so the queue is a
@@ -541,6 +546,52 @@ Word     Counter
 
 A config write to a counter clears it.
 
+Port enable
+-----------
+
+A group entry holds whatever its SRAM came up with until software writes it,
+and release 1.0 takes cells from the first cycle after reset, so a cell that
+arrived before software had written its group was routed by a random mask,
+priority and label. Release 1.1 adds a port control word at 0x44 with one bit,
+``ENABLE``, which software sets once it has written the port's 64 groups.
+
+``config_target`` holds ``ENABLE`` in the register ``port_enable``. The tile's
+reset clears it, so after every reset of the plane no port takes a cell until
+software sets it again. A write to word 0x44 sets it from bit 0 of the write
+data in the cycle after the request reaches the tile, which is the cycle in
+which the tile's answer leaves it. A read returns it in bit 0 and zeros above.
+
+``ingress_port`` computes the ready register a cycle ahead, as before, and
+gates its output and its accept with the enable, as it gates them with the
+reset:
+
+.. code-block:: text
+
+   cell_open     = port_enable or (beat count mod 4) != 0
+   ingress_ready = ready_q and cell_open and rst_n
+
+So a change of ``port_enable`` shows at ``ingress_ready`` in the very cycle in
+which the register changes, and a cell that has begun goes on to its fourth
+beat. Cells already in the input queue go on to the network, and the output
+queue, egress, acknowledgments and counters are unchanged.
+
+At the plane's pins the new value takes effect three cycles before the write
+completes. The answer leaves the tile in the cycle in which the register
+changes and crosses the two answer stations, and the slave raises
+``hreadyout`` in the cycle after it sees the answer. With ``K`` the cycle in
+which ``hreadyout`` is high with OKAY for the write:
+
+===============  ==========================================================
+Cycle            ``ingress<p>_ready`` ahead of a first beat
+===============  ==========================================================
+up to ``K-4``    follows the old value of ``ENABLE``
+``K-3`` onwards  follows the new value, so no first beat is taken after a
+                 clear from ``K-3`` on, and none before ``K-3`` after a set
+===============  ==========================================================
+
+In particular no first beat is ever taken after the OKAY of a clear. Without
+contention a write to word 0x44 completes nine cycles after its address phase.
+
 Spine
 =====
 
@@ -572,8 +623,12 @@ Word          Access      Contents
 ============  ==========  =================================================
 0x00 - 0x3F   read/write  group entry: 7:0 mask, 10:8 priority, 20:11 label
 0x40 - 0x43   read/clear  counters
+0x44          read/write  port control: bit 0 ``ENABLE`` (release 1.1)
 other         none        ERROR response
 ============  ==========  =================================================
+
+Release 1.0 answered word 0x44 with ERROR, and its slave's word check changed
+from ``word < 0x44`` to ``word <= 0x44`` in release 1.1.
 
 Other sizes, misaligned addresses and addresses with bits 15:13 set also get
 an ERROR response. IDLE and BUSY transfers get a zero-wait OKAY.
@@ -602,6 +657,8 @@ A tile is in reset while its ``rst_n`` input is low. In those cycles:
 
 - ``ingress_ready`` and ``egress_valid`` are low, from the very cycle in which
   the tile's reset input falls (the output registers are gated with it);
+- ``port_enable`` is cleared (release 1.1), so ``ingress_ready`` stays low
+  after the reset until software sets ``ENABLE`` again;
 - ``ingress_reset`` and ``egress_reset`` are high (the same cycles exactly);
 - every partly received or partly sent cell is dropped.
 
@@ -903,6 +960,17 @@ requests collide (two inputs, two ports, two cells per queue and per bank):
 Each model has switches that put back one known fault at a time (for example a
 prefetch that ignores config writes) to show that its checks catch it.
 
+Releases
+========
+
+==========  =========================================================================
+Release     Change
+==========  =========================================================================
+1.0         first release
+1.1         port control word 0x44 with ``ENABLE``, made as an ECO on release 1.0's
+            routed databases (patches in ``eco/``, record in the run records)
+==========  =========================================================================
+
 RTL freeze
 ==========
 
@@ -910,4 +978,6 @@ The RTL was frozen at commit ``bb13845``, after the first whole sign-off of
 both levels. The last change before it, the egress port's skid register, was
 called for by the top's timing report (review row L1). From the freeze on, an
 RTL change needs a reason from a report, a review or a failing test, named in
-its commit message, and both latencies are measured again after it.
+its commit message, and both latencies are measured again after it. Release
+1.1 leaves ``rtl/`` as it was frozen: its change is the patch ``eco/rtl.patch``,
+which make applies to a copy.
