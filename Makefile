@@ -171,14 +171,15 @@ endif
 
 # Both levels from a clean checkout to GDS, release 1.0 and then its ECO, the
 # whole sign-off of each, the project's own checks on the ECO's layouts, and
-# every hand-off view. Each tile run must be there before its top's.
+# every hand-off view. Each tile run must be there before its top's; the two
+# releases' runs of one level go side by side.
 ECO_CHECKS = CHECK_TILE_DIR=$(BUILD)/port_tile_eco CHECK_TOP_DIR=$(BUILD)/fabric_plane_eco SOURCE_ROOT=$(BUILD)/eco/src
 .PHONY: signoff release handoff picture congestion-map
 signoff:
-	$(MAKE) signoff-port_tile
-	$(MAKE) signoff-fabric_plane
-	$(MAKE) signoff-port_tile_eco
-	$(MAKE) signoff-fabric_plane_eco
+	$(MAKE) views-port_tile views-fabric_plane
+	$(MAKE) views-port_tile_eco views-fabric_plane_eco
+	$(MAKE) -j2 --output-sync=target signoff-port_tile signoff-port_tile_eco
+	$(MAKE) -j2 --output-sync=target signoff-fabric_plane signoff-fabric_plane_eco
 	$(MAKE) own-checks $(ECO_CHECKS)
 	$(MAKE) handoff
 
