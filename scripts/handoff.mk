@@ -22,7 +22,10 @@ handoff_libs_slow = $(KIT_SLOW_LIBS) $(SRAM_LIBS)
 handoff_libs_typical = $(call kit_libs,TT) $(SRAM_LIBS)
 handoff_libs_fast = $(KIT_FAST_LIBS) $(SRAM_LIBS)
 
-# What each level reads, copied first because the layouts may be rebuilt meanwhile
+# What each level reads, copied first because the layouts may be rebuilt meanwhile.
+# A layout step updates its stamp before it writes, so an input older than the
+# stamp beside it is being rebuilt. (The ECO writes its SPEF before its netlist,
+# so the release 1.0 test of SPEF against netlist does not serve.)
 # Release 1.1 hands off the layouts after the port enable ECO
 HANDOFF_TILE_DIR ?= build/port_tile_eco
 HANDOFF_TOP_DIR ?= build/fabric_plane_eco
@@ -72,8 +75,11 @@ $(HANDOFF_LEVELS:%=handoff-sdc-%): handoff-sdc-%:
 		[ "$$(stat -c '%Y %s' $$file)" = "$$(stat -c '%Y %s' $$folder/inputs/$$(basename $$file))" ] \
 			|| { echo "$$file changed while it was copied; run again once the layout is rebuilt"; exit 1; }; \
 	done; \
-	[ ! $$folder/inputs/final.spef -ot $$folder/inputs/final.v ] \
-		|| { echo "build/$*/final.spef is older than final.v, so the layout is being rebuilt; run again later"; exit 1; }; \
+	for file in $(HANDOFF_INPUTS_$*); do \
+		stamp=$$(dirname $$file)/final.stamp; \
+		[ ! -e $$stamp ] || [ ! $$file -ot $$stamp ] \
+			|| { echo "$$file is older than $$stamp, so the layout is being rebuilt; run again later"; exit 1; }; \
+	done; \
 	( cd $$folder/inputs && for file in *; do \
 		printf '%s  %s  %s\n' "$$(date -u -r $$file '+%Y-%m-%d %H:%M')" "$$(sha256sum < $$file | cut -c1-16)" $$file; \
 	  done ) > $$folder/manifest.txt; \
