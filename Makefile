@@ -178,10 +178,18 @@ ECO_CHECKS = CHECK_TILE_DIR=$(BUILD)/port_tile_eco CHECK_TOP_DIR=$(BUILD)/fabric
 signoff:
 	$(MAKE) views-port_tile views-fabric_plane
 	$(MAKE) views-port_tile_eco views-fabric_plane_eco
-	$(MAKE) -j2 --output-sync=target signoff-port_tile signoff-port_tile_eco
-	$(MAKE) -j2 --output-sync=target signoff-fabric_plane signoff-fabric_plane_eco
+	$(power_sources) --check
+	$(MAKE) -j2 --output-sync=target signoff-only-port_tile signoff-only-port_tile_eco
+	$(MAKE) -j2 --output-sync=target signoff-only-fabric_plane signoff-only-fabric_plane_eco
 	$(MAKE) own-checks $(ECO_CHECKS)
 	$(MAKE) handoff
+
+# A sign-off run alone, on what is built. Side by side, the runs must not
+# reach the build rules, whose stamps two makes would write at once.
+SIGNOFF_ONLY := $(addprefix signoff-only-,port_tile port_tile_eco fabric_plane fabric_plane_eco)
+.PHONY: $(SIGNOFF_ONLY)
+$(SIGNOFF_ONLY): signoff-only-%:
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS)
 
 # The release: the same from a clean clone, with the sign-off's release bars, under
 # which an open item fails
