@@ -10,9 +10,11 @@ patches ``eco/rtl.patch`` and ``eco/bench.patch``. The figures below are from
 the working runs of 2026-12-21 and 22 on the final ECO scripts, with the
 sign-off runs of the ECO configurations made with ``--record``. The tile's run
 passed all 29 checks. The top's passed 29 and failed ``levels``, because the
-working tree had dated the tile's GDS again after the tile's run; a clean build
-signs off the tile first. The release run repeats both (the record Release
-1.1).
+working tree had dated the tile's GDS again after the tile's run. Without a
+valid run of the tile, that run left the tiles' power out, so it recorded
+17.3 mW and an IR drop of 1.27% for the top. The release run, in which the
+tile's run came first, gave 227.5 mW and 1.38%, and the table gives the
+release run's figures for the top (the record Release 1.1).
 
 How the patch is found
 ======================
@@ -135,7 +137,7 @@ Figure                          Tile 1.0      Tile 1.1      Top 1.0       Top 1.
 ==============================  ============  ============  ============  ============
 setup at SS                     +21.0 ps      +24.6 ps      +12.9 ps      +13.0 ps
 hold at FF                      +10.5 ps      +10.5 ps      +10.0 ps      +10.0 ps
-static IR drop, worst net       0.36%         0.36%         1.38%         1.27%
+static IR drop, worst net       0.36%         0.36%         1.38%         1.38%
 DRC on sampled windows          0             0             0             0
 cell area                       4,201.7 um2   4,206.8 um2   5,135.2 um2   5,137.0 um2
 cells added, removed, moved     \-            96, 35, 0     \-            47, 26, 0

@@ -22,7 +22,7 @@ fabric_plane_eco,exceptions,7
 fabric_plane_eco,hold_slack_ns,0.010026
 fabric_plane_eco,max_delays_ns,0.5
 fabric_plane_eco,period_ns,0.888
-fabric_plane_eco,power_mw,17.3456
+fabric_plane_eco,power_mw,227.488
 fabric_plane_eco,setup_slack_ns,0.012961
 fabric_plane_eco,synth_cells,19368
 fabric_plane_eco,timed_endpoints,32325
