@@ -27,6 +27,10 @@ fabric_plane_layout_4/final,2026-12-21,fabric_plane,final and sign-off,0.012927,
 release_1_0/port_tile,2026-12-21,port_tile,final and sign-off,0.020953,0.0,0.010513,1,0,4201.7,make release from a clean clone at c6018e4; SIGNOFF PASS release (28 checks); figures equal to the recorded ones; see runs/release_1_0.rst
 release_1_0/fabric_plane,2026-12-21,fabric_plane,final and sign-off,0.012927,0.0,0.010026,8,0,5135.2,make release from a clean clone at c6018e4; SIGNOFF PASS release (29 checks); own checks 5 of 5; hand-off READY with 21 files; see runs/release_1_0.rst
 eco_1_1/port_tile,2026-12-21,port_tile,ECO and sign-off,0.02456,0.0,0.010513,0,0,4206.8,port enable ECO on release 1.0's tile: 96 cells added 35 removed 0 moved; SIGNOFF PASS (29 checks) recorded; see runs/eco_1_1.rst
-eco_1_1/fabric_plane,2026-12-22,fabric_plane,ECO and sign-off,0.012961,0.0,0.010026,0,0,5137.0,port enable ECO on release 1.0's top: 47 added 26 removed 0 moved; 29 checks passed and levels failed (tile GDS dated again after its run); figures recorded (power without the tiles, recorded again from the release run); flat setup +11.3 ps SS and hold +10.1 ps FF; see runs/eco_1_1.rst
-release_1_1/port_tile_eco,2026-12-22,port_tile,final and sign-off,0.02456,0.0,0.010513,0,0,4206.8,make release from a clean clone at 3116844; SIGNOFF PASS release (29 checks); DEF equal to the working run; see runs/release_1_1.rst
-release_1_1/fabric_plane_eco,2026-12-22,fabric_plane,final and sign-off,0.012961,0.0,0.010026,0,0,5137.0,make release from a clean clone at 3116844; 29 checks passed and record failed on a stale power figure (recorded again: 227.49 mW); own checks 6 of 6 and hand-off of 29 files run by hand after; see runs/release_1_1.rst
+eco_1_1/fabric_plane,2026-12-22,fabric_plane,ECO and sign-off,0.012961,0.0,0.010026,0,0,5137.0,"port enable ECO on release 1.0's top: 47 added 26 removed 0 moved; 29 checks passed and levels failed (tile GDS dated again after its run); figures recorded (power without the tiles, recorded again from the release run); flat setup +11.3 ps SS and hold +10.1 ps FF; see runs/eco_1_1.rst"
+release_1_1_first/port_tile_eco,2026-12-22,port_tile,final and sign-off,0.02456,0.0,0.010513,0,0,4206.8,make release from a clean clone at 3116844; SIGNOFF PASS release (29 checks); DEF equal to the working run; see runs/release_1_1.rst
+release_1_1_first/fabric_plane_eco,2026-12-22,fabric_plane,final and sign-off,0.012961,0.0,0.010026,0,0,5137.0,make release from a clean clone at 3116844; 29 checks passed and record failed on a stale power figure (recorded again: 227.49 mW); own checks 6 of 6 and hand-off of 29 files run by hand after; see runs/release_1_1.rst
+release_1_1/port_tile,2026-12-22,port_tile,final and sign-off,0.020953,0.0,0.010513,1,0,4201.7,make release from a clean clone at 32a5584 (exit 0); release 1.0 tile rebuilt; SIGNOFF PASS release (28 checks); DEF equal to release 1.0; see runs/release_1_1.rst
+release_1_1/port_tile_eco,2026-12-22,port_tile,ECO and sign-off,0.02456,0.0,0.010513,0,0,4206.8,make release from a clean clone at 32a5584 (exit 0); 96 added 35 removed 0 moved; SIGNOFF PASS release (29 checks); see runs/release_1_1.rst
+release_1_1/fabric_plane,2026-12-22,fabric_plane,final and sign-off,0.012927,0.0,0.010026,8,0,5135.2,make release from a clean clone at 32a5584 (exit 0); release 1.0 top rebuilt; SIGNOFF PASS release (29 checks); DEF equal to release 1.0; see runs/release_1_1.rst
+release_1_1/fabric_plane_eco,2026-12-22,fabric_plane,ECO and sign-off,0.012961,0.0,0.010026,0,0,5137.0,make release from a clean clone at 32a5584 (exit 0); 47 added 26 removed 0 moved; SIGNOFF PASS release (30 checks); own checks 6 of 6; hand-off READY with 29 files; see runs/release_1_1.rst
