@@ -132,17 +132,16 @@ equivalence-port_tile: $(PORT_TILE_DIR)/equivalence.pass
 
 # ---------------------------------------------------------------- sign-off
 
-SIGNOFF_LEVELS := port_tile fabric_plane port_tile_eco fabric_plane_eco
+SIGNOFF_LEVELS := port_tile fabric_plane
 CI_STEPS := bench place-port_tile equivalence-port_tile early-port_tile views-port_tile early-fabric_plane check-port_tile \
 	handoff-gds-faults
 
 .PHONY: bench ci
 # Mutants run from the first landing whose bench passed, coverage from RTL freeze on.
-# The ECO's configurations run release 1.1's patched RTL and bench.
 BENCH_CHECKS := lock,design,bench,mutants,coverage
 # One level at a time: each run writes its own folder under build/signoff,
 # and a whole run takes most of the machine
-bench: eco-sources
+bench:
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 		$(SIGNOFF) run signoff/$$level.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench-$$level || status=1; \
@@ -162,31 +161,30 @@ ci:
 -include flow/*/*.mk
 include scripts/checks.mk
 include scripts/handoff.mk
-# The ECO's own synthesis runs the rules above in a make without the ECO's rules
+# A functional ECO's rules, read only while its patch stands in eco/. Its own
+# synthesis runs the rules above in a make without them.
 ifndef ECO_SYNTHESIS
+ifneq ($(wildcard eco/rtl.patch),)
 include eco/eco.mk
+endif
 endif
 
 # ---------------------------------------------------------------- release
 
-# Both levels from a clean checkout to GDS, release 1.0 and then its ECO, the
-# whole sign-off of each, the project's own checks on the ECO's layouts, and
-# every hand-off view. Each tile run must be there before its top's; the two
-# releases' runs of one level go side by side.
-ECO_CHECKS = CHECK_TILE_DIR=$(BUILD)/port_tile_eco CHECK_TOP_DIR=$(BUILD)/fabric_plane_eco SOURCE_ROOT=$(BUILD)/eco/src
+# Both levels from a clean checkout to GDS, the whole sign-off of the tile and
+# then of the top, which needs the tile's PASS, the project's own checks, and
+# every hand-off view.
 .PHONY: signoff release handoff picture congestion-map
 signoff:
 	$(MAKE) views-port_tile views-fabric_plane
-	$(MAKE) views-port_tile_eco views-fabric_plane_eco
 	$(power_sources) --check
-	$(MAKE) -j2 --output-sync=target signoff-only-port_tile signoff-only-port_tile_eco
-	$(MAKE) -j2 --output-sync=target signoff-only-fabric_plane signoff-only-fabric_plane_eco
-	$(MAKE) own-checks $(ECO_CHECKS)
+	$(MAKE) signoff-only-port_tile
+	$(MAKE) signoff-only-fabric_plane
+	$(MAKE) own-checks
 	$(MAKE) handoff
 
-# A sign-off run alone, on what is built. Side by side, the runs must not
-# reach the build rules, whose stamps two makes would write at once.
-SIGNOFF_ONLY := $(addprefix signoff-only-,port_tile port_tile_eco fabric_plane fabric_plane_eco)
+# A sign-off run alone, on what is built
+SIGNOFF_ONLY := $(addprefix signoff-only-,port_tile fabric_plane)
 .PHONY: $(SIGNOFF_ONLY)
 $(SIGNOFF_ONLY): signoff-only-%:
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS)
@@ -207,11 +205,11 @@ HANDOFF_FILES = \
 	doc/budgets.rst doc/bus_plan.rst doc/integration.rst
 
 handoff:
-	$(MAKE) views-port_tile_eco views-fabric_plane_eco
+	$(MAKE) views-port_tile views-fabric_plane
 	$(MAKE) handoff-sdc-port_tile
 	$(MAKE) handoff-sdc-fabric_plane
 	@mkdir -p $(HANDOFF_DIR)
-	{ echo "Hand-off of the fabric plane, release 1.1, at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
+	{ echo "Hand-off of the fabric plane, release 1.2, at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
 	  echo "bytes  sha256  file"; \
 	  for file in $(HANDOFF_FILES); do \
 		test -s $$file || { echo "missing hand-off file $$file" >&2; exit 1; }; \

@@ -1,11 +1,14 @@
-# ---------------------------------------------------------------- release 1.1: port enable ECO
+# ---------------------------------------------------------------- functional ECO
 #
-# Release 1.0's RTL and flow stay frozen. The change is a patch that is applied
-# to a copy of the sources, and a script at each level that starts from that
-# level's routed release 1.0 database.
+# The released RTL and flow stay frozen. The change is a patch (eco/rtl.patch,
+# and eco/bench.patch where the bench changes) that is applied to a copy of the
+# sources, and a script at each level that starts from that level's routed
+# database. Release 1.1's port enable was made this way (runs/eco_1_1.rst); the
+# sign-off configurations signoff/port_tile_eco.toml and fabric_plane_eco.toml
+# are written for each ECO, with a [frozen] table against the released DEF.
 
 ECO_SRC := $(BUILD)/eco/src
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/bench.patch)
 ECO_TREES := rtl tb model models tests
 ECO_TREE_FILES := $(sort $(shell find $(ECO_TREES) -type f 2>/dev/null))
 
@@ -35,7 +38,7 @@ PORT_TILE_ECO_DIR := $(BUILD)/port_tile_eco
 $(PORT_TILE_ECO_DIR)/synth/synth.v: $(ECO_SRC)/applied FORCE
 	$(MAKE) --no-print-directory $@ ECO_SYNTHESIS=1 PORT_TILE_DIR=$(PORT_TILE_ECO_DIR) PORT_TILE_RTL="$(ECO_TILE_RTL)"
 
-# Where the patched synthesis differs from release 1.0's, by equivalence
+# Where the patched synthesis differs from the release's, by equivalence
 $(PORT_TILE_ECO_DIR)/points.stamp: $(PORT_TILE_DIR)/synth/synth.v $(PORT_TILE_ECO_DIR)/synth/synth.v tools/tools.mk \
 		tools/equiv_points.py FORCE
 	$(call stamp,$(KIT_SLOW_LIBS) $(SRAM_LIBS))
@@ -69,8 +72,8 @@ $(PORT_TILE_ECO_DIR)/final.def $(PORT_TILE_ECO_DIR)/final.v $(PORT_TILE_ECO_DIR)
 synth-port_tile_eco: $(PORT_TILE_ECO_DIR)/synth/synth.v
 eco-port_tile_eco: $(PORT_TILE_ECO_DIR)/final.odb
 
-# Views, one corner in each session, as for release 1.0. The abstract must
-# equal release 1.0's, so that the top keeps its tile placements.
+# Views, one corner in each session, as for the release. The abstract must
+# equal the release's, so that the top keeps its tile placements.
 PORT_TILE_ECO_VIEWS := $(PORT_TILE_ECO_DIR)/views
 
 $(PORT_TILE_ECO_DIR)/views.stamp: $(PORT_TILE_ECO_DIR)/final.odb flow/port_tile/views.tcl eco/port_tile_views.tcl \
@@ -85,9 +88,9 @@ $(PORT_TILE_ECO_VIEWS)/READY: $(PORT_TILE_ECO_DIR)/views.stamp $(PORT_TILE_VIEWS
 		$(PNR_RUN) -log $(PORT_TILE_ECO_VIEWS)/$$corner.log eco/port_tile_views.tcl > /dev/null \
 			|| { tail -20 $(PORT_TILE_ECO_VIEWS)/$$corner.log; exit 1; }; \
 	done
-	diff $(PORT_TILE_VIEWS)/port_tile.lef $(PORT_TILE_ECO_VIEWS)/port_tile.lef > $(PORT_TILE_ECO_VIEWS)/lef_against_1_0.diff \
-		|| { echo "the ECO's abstract differs from release 1.0's:"; head -20 $(PORT_TILE_ECO_VIEWS)/lef_against_1_0.diff; exit 1; }
-	@echo "the ECO's abstract equals release 1.0's: $$(sha256sum < $(PORT_TILE_ECO_VIEWS)/port_tile.lef | cut -c1-16)"
+	diff $(PORT_TILE_VIEWS)/port_tile.lef $(PORT_TILE_ECO_VIEWS)/port_tile.lef > $(PORT_TILE_ECO_VIEWS)/lef_against_release.diff \
+		|| { echo "the ECO's abstract differs from the release's:"; head -20 $(PORT_TILE_ECO_VIEWS)/lef_against_release.diff; exit 1; }
+	@echo "the ECO's abstract equals the release's: $$(sha256sum < $(PORT_TILE_ECO_VIEWS)/port_tile.lef | cut -c1-16)"
 	{ echo "Views of the port tile after the ECO, from $(PORT_TILE_ECO_DIR)/final.odb"; \
 	  cd $(@D) && sha256sum port_tile.lef port_tile_slow.lib port_tile_typical.lib port_tile_fast.lib ../final.gds; } > $@
 
@@ -103,7 +106,7 @@ ECO_TILE_LIBS := $(KIT_SLOW_LIBS) $(SRAM_LIBS) $(FABRIC_PLANE_TILE_LIB)
 
 $(ECO_TILE_SLOW_LIB) $(ECO_TILE_FAST_LIB) $(PORT_TILE_ECO_VIEWS)/port_tile.lef: $(PORT_TILE_ECO_VIEWS)/READY ;
 
-# The tiles stay boxes of release 1.0's view here: their pins have not changed
+# The tiles stay boxes of the release's view here: their pins have not changed
 $(FABRIC_PLANE_ECO_DIR)/synth/synth.v: $(ECO_SRC)/applied FORCE
 	$(MAKE) --no-print-directory $@ ECO_SYNTHESIS=1 FABRIC_PLANE_DIR=$(FABRIC_PLANE_ECO_DIR) \
 		FABRIC_PLANE_RTL="$(ECO_TOP_RTL)"
@@ -143,7 +146,7 @@ $(FABRIC_PLANE_ECO_DIR)/final.def $(FABRIC_PLANE_ECO_DIR)/final.v $(FABRIC_PLANE
 synth-fabric_plane_eco: $(FABRIC_PLANE_ECO_DIR)/synth/synth.v
 eco-fabric_plane_eco: $(FABRIC_PLANE_ECO_DIR)/final.odb
 
-# Hand-off views of the top after the ECO, by release 1.0's own view script
+# Hand-off views of the top after the ECO, by the release's view script
 FABRIC_PLANE_ECO_VIEWS := $(FABRIC_PLANE_ECO_DIR)/views
 
 $(FABRIC_PLANE_ECO_DIR)/views.stamp: $(FABRIC_PLANE_ECO_DIR)/final.odb $(PORT_TILE_ECO_DIR)/final.odb $(FABRIC_PLANE_SDC) \

@@ -60,9 +60,10 @@ module ahb_slave
     end
   end
 
-  // Address check, one cycle after capture. The counters follow the last group word.
+  // Address check, one cycle after capture. The counters follow the last group word,
+  // and the port control word follows the counters.
   assign word = address[9:2];
-  assign word_exists = word < CONFIG_ADDRESS_BITS'(COUNTER_BASE + COUNTERS);
+  assign word_exists = word <= CONFIG_ADDRESS_BITS'(COUNTER_BASE + COUNTERS);
   a_counters_follow_groups: assert property (@(posedge clk) GROUPS == COUNTER_BASE);
 
   assign bad_access = address[15:13] != 3'b000 || address[1:0] != 2'b00 || size != WORD_SIZE || !word_exists;

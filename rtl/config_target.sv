@@ -1,8 +1,9 @@
 // Config target.
-// A request is registered at the pins and answered exactly once: counter and unmapped
-// words at once, group entries after the table access, which waits for a cycle without
-// a head read. A write is answered when it is done, with zero data, and a write to a
-// counter clears it.
+// A request is registered at the pins and answered exactly once: counter, control and
+// unmapped words at once, group entries after the table access, which waits for a cycle
+// without a head read. A write is answered when it is done, with zero data, and a write
+// to a counter clears it. The control word holds the port enable, which the tile's reset
+// clears and which takes effect in the cycle in which the write is answered.
 module config_target
   import fabric_pkg::*;
 #(
@@ -33,11 +34,15 @@ module config_target
 
   // Counters
   input  logic [COUNTERS-1:0][CONFIG_DATA_BITS-1:0] counter_value,
-  output logic [COUNTERS-1:0]                       counter_clear
+  output logic [COUNTERS-1:0]                       counter_clear,
+
+  // Port control
+  output logic                                      port_enable
 );
 
   localparam int COUNTER_WORD = COUNTER_BASE / COUNTERS;
   localparam int COUNTER_BITS = $clog2(COUNTERS);
+  localparam int CONTROL_WORD = COUNTER_BASE + COUNTERS;
 
   logic                           request_valid;
   logic                           request_write;
@@ -46,6 +51,7 @@ module config_target
   logic                           table_read_capture;
   logic                           table_word;
   logic                           counter_word;
+  logic                           control_word;
   logic                           answer_now;
   logic [CONFIG_DATA_BITS-1:0]    counter_data;
 
@@ -74,6 +80,7 @@ module config_target
   assign table_word = request_address[CONFIG_ADDRESS_BITS-1:GROUP_BITS] == '0;
   assign counter_word = request_address[CONFIG_ADDRESS_BITS-1:COUNTER_BITS]
                      == (CONFIG_ADDRESS_BITS-COUNTER_BITS)'(COUNTER_WORD);
+  assign control_word = request_address == CONFIG_ADDRESS_BITS'(CONTROL_WORD);
 
   // Group table access
   assign table_write = request_write;
@@ -103,6 +110,15 @@ module config_target
   assign counter_data = (counter_word && !request_write)
                       ? counter_value[request_address[COUNTER_BITS-1:0]] : '0;
 
+  // Port control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_enable <= 1'b0;
+    end else if (request_valid && request_write && control_word) begin
+      port_enable <= request_data[0];
+    end
+  end
+
   // Answer
   assign answer_now = (request_valid && !table_word) || (table_granted && request_write);
 
@@ -114,6 +130,8 @@ module config_target
       config_read_valid <= answer_now || table_read_capture;
       if (table_read_capture) begin
         config_read_data <= CONFIG_DATA_BITS'(table_read_data);
+      end else if (request_valid && control_word && !request_write) begin
+        config_read_data <= CONFIG_DATA_BITS'(port_enable);
       end else if (request_valid && !table_word) begin
         config_read_data <= counter_data;
       end else begin

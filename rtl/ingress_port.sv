@@ -3,7 +3,9 @@
 // fourth beat from reset on starts a cell. The ready register is computed one cycle
 // ahead for the beat that will be offered next: it drops when no input queue entry is
 // free for a new cell, or when that beat's bank is read for payload in the cycle in
-// which the beat would be written.
+// which the beat would be written. While the port enable is low no first beat is taken,
+// and the enable gates the ready output as the reset does, so a change shows at the pin
+// in the cycle in which the enable register changes.
 module ingress_port
   import fabric_pkg::*;
 #(
@@ -17,6 +19,9 @@ module ingress_port
   output logic                  ingress_ready,
   input  logic [BEAT_BITS-1:0]  ingress_data,
   input  logic [GROUP_BITS-1:0] ingress_group,
+
+  // Port control
+  input  logic                  port_enable,
 
   // Input queue state
   input  logic [1:0]            bank_read_soon,
@@ -35,6 +40,7 @@ module ingress_port
   logic                queue_full;
   logic                ready_if_idle;
   logic                ready_if_taken;
+  logic                cell_open;
   logic                accept;
 
   // Entries taken by cells whose first beat is in
@@ -47,8 +53,11 @@ module ingress_port
   assign ready_if_taken = !bank_read_soon[!next_index[0]]
                        && (next_index != 2'd3 || !queue_full);
 
+  // A cell that has begun goes on to its fourth beat whatever the enable does
+  assign cell_open = port_enable || next_index != 2'd0;
+
   // The late valid only selects between the two precomputed values
-  assign accept = ingress_valid && ready_q;
+  assign accept = ingress_valid && ready_q && cell_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -76,7 +85,7 @@ module ingress_port
     beat_group <= ingress_group;
   end
 
-  // Ready falls in the very cycle in which the tile enters reset
-  assign ingress_ready = ready_q && rst_n;
+  // Ready falls in the very cycle in which the tile enters reset or the enable falls
+  assign ingress_ready = ready_q && cell_open && rst_n;
 
 endmodule

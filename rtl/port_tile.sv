@@ -100,6 +100,7 @@ module port_tile
   logic [COUNTERS-1:0]                     event_pulse;
   logic [COUNTERS-1:0]                     counter_clear;
   logic [COUNTERS-1:0][CONFIG_DATA_BITS-1:0] counter_value;
+  logic                                    port_enable;
 
   // Slot phase
   always_ff @(posedge clk) begin
@@ -130,6 +131,7 @@ module port_tile
     .ingress_ready  (ingress_ready),
     .ingress_data   (ingress_data),
     .ingress_group  (ingress_group),
+    .port_enable    (port_enable),
     .bank_read_soon (bank_read_soon),
     .free_pointer   (free_pointer),
     .beat_valid     (beat_valid),
@@ -226,7 +228,8 @@ module port_tile
     .table_granted     (table_granted),
     .table_read_data   (table_read_data),
     .counter_value     (counter_value),
-    .counter_clear     (counter_clear)
+    .counter_clear     (counter_clear),
+    .port_enable       (port_enable)
   );
 
   port_counters u_port_counters (

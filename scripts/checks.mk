@@ -3,8 +3,8 @@
 include tools/check_tools.mk
 
 CHECKS_DIR := build/checks
-# The layouts under check: release 1.0's by default, the ECO's in make signoff.
-# SOURCE_ROOT names the patched copy of the sources that goes with them.
+# The layouts under check. After a functional ECO, SOURCE_ROOT names the
+# patched copy of the sources that goes with its layouts.
 CHECK_TILE_DIR ?= build/port_tile
 CHECK_TOP_DIR ?= build/fabric_plane
 export SOURCE_ROOT

@@ -24,11 +24,10 @@ handoff_libs_fast = $(KIT_FAST_LIBS) $(SRAM_LIBS)
 
 # What each level reads, copied first because the layouts may be rebuilt meanwhile.
 # A layout step updates its stamp before it writes, so an input older than the
-# stamp beside it is being rebuilt. (The ECO writes its SPEF before its netlist,
-# so the release 1.0 test of SPEF against netlist does not serve.)
-# Release 1.1 hands off the layouts after the port enable ECO
-HANDOFF_TILE_DIR ?= build/port_tile_eco
-HANDOFF_TOP_DIR ?= build/fabric_plane_eco
+# stamp beside it is being rebuilt. (An ECO writes its SPEF before its netlist,
+# so a test of SPEF against netlist does not serve.)
+HANDOFF_TILE_DIR ?= build/port_tile
+HANDOFF_TOP_DIR ?= build/fabric_plane
 HANDOFF_INPUTS_port_tile := $(HANDOFF_TILE_DIR)/final.v $(HANDOFF_TILE_DIR)/final.spef
 HANDOFF_INPUTS_fabric_plane := $(HANDOFF_TOP_DIR)/final.v $(HANDOFF_TOP_DIR)/final.spef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_DIR)/views/port_tile_$(corner).lib) \

@@ -7,7 +7,7 @@ module reset_x_tb;
   localparam int RESET_CYCLES = 16;
   // Two synchronizer stages, the reset pipeline and one cycle for the gated output registers
   localparam int SETTLE_CYCLES = 2 + RESET_PIPE_DEPTH + 1;
-  localparam int RUN_CYCLES = 4 * SLOT_CYCLES;
+  localparam int RUN_CYCLES = 8 * SLOT_CYCLES;
 
   logic clk;
   logic rst_n;
@@ -17,6 +17,10 @@ module reset_x_tb;
   logic [PORTS-1:0] egress_reset;
   logic [BEAT_BITS-1:0] egress_data [PORTS];
   logic [LABEL_BITS-1:0] egress_label [PORTS];
+  logic ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic [31:0] ahb_hwdata;
   logic ahb_hready;
   logic ahb_hreadyout;
   logic ahb_hresp;
@@ -46,12 +50,12 @@ module reset_x_tb;
     `RESET_X_PORT(5)
     `RESET_X_PORT(6)
     `RESET_X_PORT(7)
-    .ahb_hsel      (1'b0),
-    .ahb_haddr     (16'd0),
-    .ahb_htrans    (2'b00),
-    .ahb_hwrite    (1'b0),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (1'b1),
     .ahb_hsize     (3'd2),
-    .ahb_hwdata    (32'd0),
+    .ahb_hwdata    (ahb_hwdata),
     .ahb_hready    (ahb_hready),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
@@ -86,16 +90,53 @@ module reset_x_tb;
   int errors;
   int first_known;
 
+  // ENABLE is written at every port after reset, so that ingress_ready shows its ready register
+  // and not only the cleared enable. One write at a time, each with its own data phase.
+  bit hready_unknown;
+  bit data_phase;
+  int enabled_ports;
+  int enable_errors;
+
+  always_comb ahb_hready = hready_unknown ? 1'bx : data_phase ? ahb_hreadyout : 1'b1;
+
+  task automatic bus_step(int cycle);
+    if (ahb_hsel && ahb_hready === 1'b1) begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwdata = 32'd1;
+      data_phase = 1'b1;
+    end else if (data_phase && ahb_hreadyout === 1'b1) begin
+      data_phase = 1'b0;
+      if (ahb_hresp !== 1'b0) begin
+        $display("RESET write of ENABLE at port %0d got %b", enabled_ports, ahb_hresp);
+        enable_errors++;
+      end
+      enabled_ports++;
+    end
+    if (!data_phase && !ahb_hsel && cycle > RESET_CYCLES && enabled_ports < PORTS) begin
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = 16'((enabled_ports << 10) | ((COUNTER_BASE + 4) << 2));
+    end
+  endtask
+
   initial begin
     string injected;
     errors = 0;
     first_known = -1;
+    enabled_ports = 0;
+    enable_errors = 0;
+    data_phase = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = 16'd0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = 32'd0;
 
     // An interconnect drives hready high while no transfer is under way. A fault case leaves it unknown.
-    ahb_hready = 1'b1;
+    hready_unknown = 1'b0;
     if ($value$plusargs("inject_x=%s", injected)) begin
       if (injected != "ahb_hready") $fatal(1, "unknown injection %s", injected);
-      ahb_hready = 1'bx;
+      hready_unknown = 1'b1;
       $display("RESET injected X on %s", injected);
     end
 
@@ -104,6 +145,7 @@ module reset_x_tb;
       @(posedge clk);
       #0.2;
       if (cycle == RESET_CYCLES) rst_n = 1'b1;
+      bus_step(cycle);
       if (first_known < 0 && !$isunknown(controls)) first_known = cycle;
       if (cycle >= SETTLE_CYCLES && $isunknown(controls)) begin
         if (errors < 10) $display("cycle %0d%s: unknown:%s", cycle, rst_n ? "" : " (in reset)", unknown_names());
@@ -115,11 +157,17 @@ module reset_x_tb;
              first_known, SETTLE_CYCLES, RESET_CYCLES + RUN_CYCLES - 1, errors);
     $display("RESET at the end: ingress_ready %b, ingress_reset %b, egress_valid %b, egress_reset %b, hreadyout %b, hresp %b",
              ingress_ready, ingress_reset, egress_valid, egress_reset, ahb_hreadyout, ahb_hresp);
-    if (errors == 0 && first_known >= 0) begin
+    $display("RESET port enable written at %0d of %0d ports", enabled_ports, PORTS);
+    if (enabled_ports != PORTS || ingress_ready !== '1) begin
+      $display("RESET enabled ports not all ready");
+      enable_errors++;
+    end
+    if (errors == 0 && enable_errors == 0 && first_known >= 0) begin
       $display("RESET PASS");
     end else begin
       $display("RESET FAIL");
-      $error("control outputs unknown after reset");
+      if (errors != 0 || first_known < 0) $error("control outputs unknown after reset");
+      if (enable_errors != 0) $error("ports not ready once enabled");
     end
     $finish;
   end

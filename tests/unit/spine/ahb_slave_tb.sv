@@ -129,12 +129,13 @@ module ahb_slave_tb;
       .clk(clk), .rst_n(tile_rst_n), .d(answer_bus[s]), .q(answer_bus[s+1]));
   end
 
-  // Tile responders: group words and counters, answer after a set delay
+  // Tile responders: group words, counters and the control word, answer after a set delay
   int errors = 0;
   int answer_delay = 2;
   int requests_seen = 0;
   logic [20:0] group_word [PORTS][GROUPS];
   logic [31:0] counter [PORTS][4];
+  logic control [PORTS];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_tile
     int countdown;
@@ -145,6 +146,7 @@ module ahb_slave_tb;
       tile_answer_data[p] <= 32'hDEAD_0000 + 32'(p);
       if (!tile_rst_n) begin
         countdown = 0;
+        control[p] = 1'b0;
         if (tile_valid && tile_port == 3'(p)) begin
           $error("port %0d: request while the tile is in reset", p);
           errors++;
@@ -165,6 +167,11 @@ module ahb_slave_tb;
             answer = tile_write ? 32'h0 : counter[p][tile_address[1:0]];
             if (tile_write) begin
               counter[p][tile_address[1:0]] = 32'h0;
+            end
+          end else if (tile_address == 8'h44) begin
+            answer = tile_write ? 32'h0 : 32'(control[p]);
+            if (tile_write) begin
+              control[p] = tile_data[0];
             end
           end else begin
             $error("port %0d: request for word %h", p, tile_address);
@@ -397,10 +404,21 @@ module ahb_slave_tb;
     expect_error(1'b0, 16'h0401, 3'd2);
     expect_error(1'b1, 16'h2000, 3'd2);
     expect_error(1'b0, 16'hE004, 3'd2);
-    expect_error(1'b0, 16'h0110, 3'd2);
+    expect_error(1'b0, 16'h0114, 3'd2);
     expect_error(1'b1, 16'h1FFC, 3'd2);
-    expect_error(1'b0, 16'h0D10, 3'd2);
+    expect_error(1'b0, 16'h0D14, 3'd2);
+    expect_error(1'b1, 16'h0D14, 3'd2);
+    expect_error(1'b1, 16'h0D18, 3'd2);
+    expect_error(1'b1, 16'h0D10, 3'd1);
     read_word(3, 'h42, 32'h1000_0000 + 32'(3 * 16 + 2));
+
+    // The port control word, the last word that exists
+    read_word(3, 'h44, 32'h0);
+    write_word(3, 'h44, 32'hFFFF_FFFF);
+    read_word(3, 'h44, 32'h1);
+    access(1'b0, 16'h0D10, 3'd2, '0, 1'b0, 1'b1, 32'h1);
+    write_word(0, 'h44, 32'h0000_0001);
+    read_word(0, 'h44, 32'h1);
 
     // Back to back: the second address phase sits in the last data cycle of the first
     answer_delay = 1;

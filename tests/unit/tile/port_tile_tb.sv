@@ -462,6 +462,15 @@ module tb;
           $sformatf("counter %0d reads %0d, expected %0d", index, result, expected));
   endtask
 
+  // Port control word: ENABLE in bit 0, the other bits ignored and read as zero
+  task automatic control_write(input logic enable);
+    logic [31:0] result;
+    config_access(1, COUNTER_BASE + 4, {31'($urandom), enable}, result);
+    check(result == '0, "control write answered with data");
+    config_access(0, COUNTER_BASE + 4, '0, result);
+    check(result == 32'(enable), $sformatf("control word reads %h, expected %0d", result, enable));
+  endtask
+
   task automatic counters_check();
     counter_check(0, model_accepted);
     counter_check(1, model_sent);
@@ -509,6 +518,7 @@ module tb;
   // Test sequence
   initial begin
     logic [31:0] result;
+    int accepted_before_enable;
 
     tile_reset(5);
     wait_cycles(5);
@@ -525,6 +535,12 @@ module tb;
       table_check(group);
     end
     counters_check();
+
+    // The port takes cells once it is enabled, after its groups are written
+    config_access(0, COUNTER_BASE + 4, '0, result);
+    check(result == '0, "control word set after reset");
+    control_write(0);
+    control_write(1);
 
     // Random load with partial acknowledgments and light backpressure
     $display("random load");
@@ -628,6 +644,14 @@ module tb;
     end
     tile_reset(3);
     wait_cycles(2);
+
+    // Reset clears the enable, so the beats offered now wait until it is set again
+    accepted_before_enable = accepted_beats;
+    wait_cycles(2 * SLOT_CYCLES);
+    check(driving && accepted_beats == accepted_before_enable, "port took beats after reset before it was enabled");
+    config_access(0, COUNTER_BASE + 4, '0, result);
+    check(result == '0, "control word set after reset");
+    control_write(1);
     wait_cycles(30 * SLOT_CYCLES);
     drain();
     counters_check();
