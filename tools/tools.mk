@@ -13,6 +13,8 @@ SIGNOFF := signoff
 SYNTH_RUN = $(SYNTH) tools/synthesis.tcl
 PNR_RUN   = $(PNR) -no_init -no_splash -exit -threads $(FLOW_THREADS)
 SIM_RUN   = $(SIM) sim
+# Unit benches run one thread each, beside other jobs
+SIM_UNIT_RUN = $(SIM) sim --threads 1
 EQUIV_RUN = $(EQUIV) --config
 
 # Equivalence of a netlist with the RTL, in functional mode.
