@@ -702,6 +702,83 @@ has 16 chains, each a spine segment followed by one tile chain. Clock gates
 take ``scan_en`` as their test enable. Every SRAM's clock is gated off in
 cycles in which it is not accessed.
 
+Clock gating
+============
+
+Release 1.2 clocks most stored state only in the cycles that load it. Every
+register group of at least 8 bits that shares one load condition is clocked
+through its own ``clock_gate`` instance, and the hold multiplexer in front of
+it is gone. Each gate's test enable is ``scan_en``, as in the SRAM wrappers, so
+every gated register shifts in scan mode. The function at every port and
+register is exactly that of release 1.1.
+
+Gated groups
+------------
+
+=====================  ======================================  ==========  =====  ============================================
+Unit                   Group                                   Bits        Gates  Enable
+=====================  ======================================  ==========  =====  ============================================
+``output_queue``       label entry of a bank                   10          256    ``allocate`` of the bank and
+                                                                                  ``allocate_pointer`` equal to the entry
+``output_queue``       egress buffer word                      64          16     ``capture_valid`` of the bank and
+                                                                                  ``capture_word`` equal to the word
+``output_queue``       front and back label of a bank          10 each     8      their load conditions (``front_load``,
+                                                                                  ``back_load``)
+``lane_receiver``      word register                           64          4      ``word_load``, registered one cycle ahead
+``input_queue``        read register ``payload_beat``          64          1      ``capture_valid``
+``head_of_line``       head priority and label                 13          1      head taken, or reset
+``head_of_line``       remaining mask                          8           1      head taken, acknowledgment phase, or reset
+``head_of_line``       payload entry and label                 17          1      delivery, or reset
+``port_counters``      one counter                             32          4      event, clear, or reset
+``switch_element``     reserved owners of all links            16          24     ``reserve_strobe``, or reset
+``switch_element``     payload owners of all links             16          24     ``idle_strobe``, or reset
+``switch_element``     link register ``flit_out``              16          96     link owned, or reset
+``expansion_element``  S1 link register                        16          32     link owned, or reset
+=====================  ======================================  ==========  =====  ============================================
+
+A tile has 292 gates of its own besides the seven SRAM gates, and the
+network has 176. The counts are for ``ACCEPT_LANES`` at 4.
+
+Rules
+-----
+
+A register with a synchronous reset behind a gate has ``!rst_n`` in the gate's
+enable, because the reset would not reach it otherwise. The link registers of
+S1 to S4 carry their flit to a reader that qualifies nothing else: a tile's
+lane receiver reads the header bit at phase 8 from whatever S4 delivers. These
+registers therefore have a reset to zero, so neither a reset in mid-traffic
+nor the state at power-up leaves a flit behind. A link without an owner
+carries zero, and ownership changes only in the idle flit cycle, in which the
+owner's flit is zero, so a link register that loses its owner already holds
+zero when its gate closes.
+
+The gate's clock pin is clocked earlier than the registers behind it, by the
+gate's own delay and its subtree, because the clock tree balances gated
+registers with ungated ones. An enable is therefore timed to that earlier pin,
+about 60 to 100 ps ahead of the registers' clock plus 55 to 71 ps of gate
+setup at SS. Enables come from registers through a few gates, and an enable
+decoded from the phase vector (``word_load``) is registered one cycle ahead.
+
+Groups under 8 bits keep their hold multiplexers, because a gate's own clock
+pin costs about what it saves there: an order-queue entry (2 bits), an input
+queue group register (6 bits), the owner bits of an expansion element and the
+lookup group of the head of line.
+
+These registers are never gated, so that the port budgets and the clock
+arrival at the port registers keep their basis:
+
+- a register that a port feeds directly or that drives a port: the tile's
+  stream, network and config pin registers, the egress output and skid
+  registers (whose load follows ``egress_ready``), and the top's registers that
+  face the tile pins;
+- the AHB slave, whose address-phase registers load on ``ahb_hready`` (the
+  worst input path of release 1.1) and whose read-data register drives
+  ``ahb_hrdata``;
+- the slot timer, the phase registers and the reset pipelines, whose loads
+  follow every cycle;
+- the bus stations, whose valid bits arrive over long wires and leave no
+  margin for a gate's earlier clock pin.
+
 Area and power
 ==============
 

@@ -15,6 +15,7 @@ module expansion_element
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic reserve_strobe,
   input  logic idle_strobe,
   input  logic [INPUTS-1:0][MASK_IN_BITS-1:0] tag_mask,
@@ -128,9 +129,38 @@ module expansion_element
 
     always_ff @(posedge clk) begin
       link_priority <= priority_next;
-      flit_out <= flit_next;
+    end
+
+    // A link without an owner carries zero. Its flit register is clocked only
+    // while the link is owned, and it is reset to zero, so no flit stays behind
+    // after a reset or at power-up. Ownership changes in the idle flit cycle, in
+    // which the owner's flit is zero.
+    for (genvar o = 0; o < OUTPUTS; o++) begin : g_flit
+      logic flit_clk;
+
+      clock_gate u_flit_gate (
+        .clk         (clk),
+        .enable      ((|payload_owner[o]) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (flit_clk)
+      );
+
+      logic [FLIT_BITS-1:0] flit_q;
+
+      always_ff @(posedge flit_clk) begin
+        if (!rst_n) begin
+          flit_q <= '0;
+        end else begin
+          flit_q <= flit_next[o];
+        end
+      end
+
+      assign flit_out[o] = flit_q;
     end
   end else begin : g_direct
+    logic unused_scan_en;
+
+    assign unused_scan_en = scan_en;
     assign link_mask = mask_next;
     assign link_priority = priority_next;
     assign flit_out = flit_next;

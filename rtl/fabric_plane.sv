@@ -300,6 +300,7 @@ module fabric_plane
   switch_network u_network (
     .clk(clk),
     .rst_n(spine_rst_n),
+    .scan_en(scan_en),
     .phase(phase),
     .rotation(rotation),
     .reserve_valid(reserve_valid),

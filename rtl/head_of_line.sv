@@ -13,6 +13,7 @@ module head_of_line
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic [SLOT_CYCLES-1:0]   phase,
 
   // Network pins
@@ -76,6 +77,9 @@ module head_of_line
   logic [PRIORITY_BITS-1:0] head_priority;
   logic [LABEL_BITS-1:0]    head_label;
   logic                     tag_sent;
+  logic                     take_head;
+  logic                     head_clk;
+  logic                     remaining_clk;
 
   logic                     acknowledge_now;
   logic [MASK_BITS-1:0]     delivered;
@@ -85,6 +89,7 @@ module head_of_line
 
   logic [ENTRY_BITS-1:0]    payload_entry;
   logic                     payload_read_next;
+  logic                     payload_clk;
   logic                     free_advance;
 
   // Acknowledgment pin registers
@@ -160,28 +165,57 @@ module head_of_line
   assign complete = acknowledge_now && still_wanted == '0;
 
   // Head cell
+  assign take_head = promote && !drop;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid    <= 1'b0;
-      head_pointer  <= '0;
-      remaining     <= '0;
-      head_priority <= '0;
-      head_label    <= '0;
+      head_valid   <= 1'b0;
+      head_pointer <= '0;
     end else begin
-      if (promote && !drop) begin
-        head_valid    <= 1'b1;
-        remaining     <= prefetch_mask;
-        head_priority <= prefetch_view[MASK_BITS +: PRIORITY_BITS];
-        head_label    <= prefetch_view[MASK_BITS + PRIORITY_BITS +: LABEL_BITS];
-      end else if (acknowledge_now) begin
-        remaining <= still_wanted;
-        if (complete) begin
-          head_valid <= 1'b0;
-        end
+      if (take_head) begin
+        head_valid <= 1'b1;
+      end else if (complete) begin
+        head_valid <= 1'b0;
       end
       if (drop || complete) begin
         head_pointer <= head_pointer + 1'b1;
       end
+    end
+  end
+
+  // The head's fields and its remaining mask are clocked through gates only when
+  // they load, and in reset
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (take_head || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      head_priority <= '0;
+      head_label    <= '0;
+    end else begin
+      head_priority <= prefetch_view[MASK_BITS +: PRIORITY_BITS];
+      head_label    <= prefetch_view[MASK_BITS + PRIORITY_BITS +: LABEL_BITS];
+    end
+  end
+
+  clock_gate u_remaining_gate (
+    .clk         (clk),
+    .enable      (take_head || acknowledge_now || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (remaining_clk)
+  );
+
+  always_ff @(posedge remaining_clk) begin
+    if (!rst_n) begin
+      remaining <= '0;
+    end else if (take_head) begin
+      remaining <= prefetch_mask;
+    end else begin
+      remaining <= still_wanted;
     end
   end
 
@@ -205,19 +239,32 @@ module head_of_line
   // Payload reads of beats 0 to 3 at phases 16, 2, 6 and 10
   assign payload_read_next = payload_busy && (phase[1] || phase[5] || phase[9]);
 
+  clock_gate u_payload_gate (
+    .clk         (clk),
+    .enable      (deliver_now || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    if (!rst_n) begin
+      payload_entry <= '0;
+      payload_label <= '0;
+    end else begin
+      payload_entry <= head_pointer[ENTRY_BITS-1:0];
+      payload_label <= head_label;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       payload_busy  <= 1'b0;
-      payload_entry <= '0;
-      payload_label <= '0;
       read_valid    <= 1'b0;
       read_bank     <= 1'b0;
       read_address  <= '0;
     end else begin
       if (deliver_now) begin
         payload_busy  <= 1'b1;
-        payload_entry <= head_pointer[ENTRY_BITS-1:0];
-        payload_label <= head_label;
       end else if (phase[10]) begin
         payload_busy <= 1'b0;
       end

@@ -2,7 +2,7 @@
 // Holds 128 cells in two 256x64 SRAM banks, beat b of entry e in bank b[0] at address
 // {e, b[1]}, and each cell's group in registers. Ingress writes the beat registered at
 // the pin, and payload reads come from registered requests in cycles that ingress has
-// left free. The read beat is registered before the serializer.
+// left free. The read beat is registered before the serializer, through a clock gate.
 module input_queue
   import fabric_pkg::*;
 #(
@@ -86,10 +86,17 @@ module input_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      payload_beat <= bank_read_data[capture_bank];
-    end
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (capture_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    payload_beat <= bank_read_data[capture_bank];
   end
 
 endmodule

@@ -2,12 +2,13 @@
 // The lane is registered at the pin, and a header flit shows there at phase 8. Three
 // flits are shifted into a staging register and joined with the fourth into the word
 // register at phases 12, 16, 2 and 6 (word_load), and the output queue writes it one
-// cycle later.
+// cycle later. The word register is clocked through a clock gate in those cycles only.
 module lane_receiver
   import fabric_pkg::*;
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   word_load,
   input  logic [FLIT_BITS-1:0]   lane_data,
   output logic                   header_valid,
@@ -32,9 +33,19 @@ module lane_receiver
   // Word assembly
   always_ff @(posedge clk) begin
     staging <= {lane_q, staging[BEAT_BITS-FLIT_BITS-1:FLIT_BITS]};
-    if (word_load) begin
-      word <= {lane_q, staging};
-    end
+  end
+
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= {lane_q, staging};
   end
 
 endmodule

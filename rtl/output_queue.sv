@@ -4,7 +4,8 @@
 // its complete cells in order into its own four-word egress buffer in cycles without a
 // write, and frees a cell when its last word is in the buffer. Egress follows the order
 // queue of bank numbers, which keeps slot order and lane order within a slot. Labels are
-// kept in registers beside each bank.
+// kept in registers beside each bank. Label entries, label holders and buffer words are
+// clocked through their own clock gates, only in the cycles that load them.
 module output_queue
   import fabric_pkg::*;
 #(
@@ -280,18 +281,44 @@ module output_queue
       end
     end
 
-    // Egress buffer
-    always_ff @(posedge clk) begin
-      if (capture_valid[bank]) begin
-        buffer[bank][capture_word[bank]] <= bank_read_data[bank];
+    // Egress buffer, one clock gate a word
+    for (genvar word = 0; word < BEATS_PER_CELL; word++) begin : g_buffer_word
+      logic word_clk;
+
+      clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (capture_valid[bank] && capture_word[bank] == 2'(word)),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      logic [BEAT_BITS-1:0] stored;
+
+      always_ff @(posedge word_clk) begin
+        stored <= bank_read_data[bank];
       end
+
+      assign buffer[bank][word] = stored;
     end
 
-    // Labels
-    always_ff @(posedge clk) begin
-      if (allocate[bank]) begin
-        labels[bank][allocate_pointer[bank]] <= allocate_label[bank];
+    // Labels, one clock gate an entry
+    for (genvar entry = 0; entry < BANK_CELLS; entry++) begin : g_label
+      logic label_clk;
+
+      clock_gate u_label_gate (
+        .clk         (clk),
+        .enable      (allocate[bank] && allocate_pointer[bank] == CELL_BITS'(entry)),
+        .test_enable (scan_en),
+        .gated_clk   (label_clk)
+      );
+
+      logic [LABEL_BITS-1:0] stored;
+
+      always_ff @(posedge label_clk) begin
+        stored <= allocate_label[bank];
       end
+
+      assign labels[bank][entry] = stored;
     end
 
     // Labels leave the array when a cell's first word is read, which is before its bank
@@ -319,17 +346,47 @@ module output_queue
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic front_load;
+    logic back_load;
+    logic front_clk;
+    logic back_clk;
+
+    assign front_load = (label_pop[bank] && label_back_valid[bank])
+                     || (label_start[bank] && (label_pop[bank] || !label_front_valid[bank]));
+    assign back_load = label_start[bank] && label_front_valid[bank]
+                    && !(label_pop[bank] && !label_back_valid[bank]);
+
+    clock_gate u_front_gate (
+      .clk         (clk),
+      .enable      (front_load),
+      .test_enable (scan_en),
+      .gated_clk   (front_clk)
+    );
+
+    clock_gate u_back_gate (
+      .clk         (clk),
+      .enable      (back_load),
+      .test_enable (scan_en),
+      .gated_clk   (back_clk)
+    );
+
+    logic [LABEL_BITS-1:0] front_stored;
+    logic [LABEL_BITS-1:0] back_stored;
+
+    always_ff @(posedge front_clk) begin
       if (label_pop[bank] && label_back_valid[bank]) begin
-        label_front[bank] <= label_back[bank];
-      end else if (label_start[bank] && (label_pop[bank] || !label_front_valid[bank])) begin
-        label_front[bank] <= labels[bank][read_cell_pointer[bank][CELL_BITS-1:0]];
-      end
-      if (label_start[bank] && label_front_valid[bank]
-          && !(label_pop[bank] && !label_back_valid[bank])) begin
-        label_back[bank] <= labels[bank][read_cell_pointer[bank][CELL_BITS-1:0]];
+        front_stored <= label_back[bank];
+      end else begin
+        front_stored <= labels[bank][read_cell_pointer[bank][CELL_BITS-1:0]];
       end
     end
+
+    always_ff @(posedge back_clk) begin
+      back_stored <= labels[bank][read_cell_pointer[bank][CELL_BITS-1:0]];
+    end
+
+    assign label_front[bank] = front_stored;
+    assign label_back[bank] = back_stored;
   end
 
   // Ready for a cell

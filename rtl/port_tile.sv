@@ -160,6 +160,7 @@ module port_tile
   head_of_line u_head_of_line (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .phase             (phase),
     .reserve_valid     (reserve_valid),
     .reserve_mask      (reserve_mask),
@@ -235,18 +236,28 @@ module port_tile
   port_counters u_port_counters (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .event_pulse (event_pulse),
     .clear       (counter_clear),
     .count       (counter_value)
   );
 
-  // Egress side, with lane words complete at phases 13, 17, 3 and 7
-  assign word_load = phase[12] || phase[16] || phase[2] || phase[6];
+  // Egress side, with lane words complete at phases 13, 17, 3 and 7. The load at
+  // phases 12, 16, 2 and 6 enables the word registers' clock gates, so it is
+  // registered from the next phase, which is phase 2 after slot_start_q.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_load <= 1'b0;
+    end else begin
+      word_load <= slot_start_q || phase[11] || phase[15] || phase[1] || phase[5];
+    end
+  end
 
   for (genvar lane = 0; lane < ACCEPT_LANES; lane++) begin : g_lane
     lane_receiver u_lane_receiver (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .word_load    (word_load),
       .lane_data    (lane_data[lane*FLIT_BITS +: FLIT_BITS]),
       .header_valid (header_valid[lane]),

@@ -15,6 +15,7 @@ module switch_element
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic reserve_strobe,
   input  logic idle_strobe,
   input  logic [5:0] tie_order,
@@ -112,24 +113,44 @@ module switch_element
     end
   end
 
+  // The ownership registers of all links load together, each set through its own
+  // clock gate at its strobe and in reset
+  logic reserve_clk;
+  logic payload_clk;
+
+  clock_gate u_reserve_gate (
+    .clk         (clk),
+    .enable      (reserve_strobe || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (reserve_clk)
+  );
+
+  clock_gate u_payload_gate (
+    .clk         (clk),
+    .enable      (idle_strobe || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (payload_clk)
+  );
+
   // Ownership and payload crossbar of the links that exist
   for (genvar o = 0; o < 4; o++) begin : g_link
     if (LINKS[o]) begin : g_present
       logic [3:0] payload_owner;
       logic [FLIT_BITS-1:0] flit_next;
+      logic flit_clk;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge reserve_clk) begin
         if (!rst_n) begin
           reserved_owner[o] <= '0;
-        end else if (reserve_strobe) begin
+        end else begin
           reserved_owner[o] <= grant[o];
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge payload_clk) begin
         if (!rst_n) begin
           payload_owner <= '0;
-        end else if (idle_strobe) begin
+        end else begin
           payload_owner <= reserved_owner[o];
         end
       end
@@ -143,9 +164,28 @@ module switch_element
         end
       end
 
-      always_ff @(posedge clk) begin
-        flit_out[o] <= flit_next;
+      // A link without an owner carries zero. Its register is clocked only while
+      // the link is owned, and it is reset to zero, so no flit stays behind after
+      // a reset or at power-up. Ownership changes in the idle flit cycle, in which
+      // the owner's flit is zero.
+      clock_gate u_flit_gate (
+        .clk         (clk),
+        .enable      ((|payload_owner) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (flit_clk)
+      );
+
+      logic [FLIT_BITS-1:0] flit_q;
+
+      always_ff @(posedge flit_clk) begin
+        if (!rst_n) begin
+          flit_q <= '0;
+        end else begin
+          flit_q <= flit_next;
+        end
       end
+
+      assign flit_out[o] = flit_q;
     end else begin : g_absent
       logic unused_link;
 

@@ -10,6 +10,7 @@ module switch_network
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [PHASE_BITS-1:0] phase,
   input  logic [ROTATION_BITS-1:0] rotation,
   input  logic [PORTS-1:0] reserve_valid,
@@ -178,6 +179,7 @@ module switch_network
     ) u_element (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .reserve_strobe(reserve_strobe[0]),
       .idle_strobe(idle_strobe[0]),
       .tag_mask(input_mask[e]),
@@ -216,6 +218,7 @@ module switch_network
     ) u_element (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .reserve_strobe(reserve_strobe[0]),
       .idle_strobe(idle_strobe[0]),
       .tag_mask(s1_in_mask[e]),
@@ -257,6 +260,7 @@ module switch_network
     ) u_element (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .reserve_strobe(reserve_strobe[1]),
       .idle_strobe(idle_strobe[1]),
       .tie_order(tie_order[0]),
@@ -302,6 +306,7 @@ module switch_network
     ) u_element (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .reserve_strobe(reserve_strobe[2]),
       .idle_strobe(idle_strobe[2]),
       .tie_order(tie_order[1]),
@@ -387,6 +392,7 @@ module switch_network
     ) u_element (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .reserve_strobe(reserve_strobe[3]),
       .idle_strobe(idle_strobe[3]),
       .tie_order(tie_order[2]),

@@ -1,4 +1,6 @@
 rtl/fabric_pkg.sv
+rtl/clock_gate.sv
+tb/models/icg_model.sv
 rtl/bus_station.sv
 rtl/slot_timer.sv
 rtl/expansion_element.sv

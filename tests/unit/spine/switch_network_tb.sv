@@ -57,6 +57,7 @@ module switch_network_tb;
   ) u_network (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .phase(phase),
     .rotation(rotation),
     .reserve_valid(reserve_valid),
