@@ -58,7 +58,8 @@ PORT_TILE_UNITS := port_tile ingress_port input_queue group_table head_of_line \
                    port_counters config_target sram_256x64 sram_64x21 clock_gate
 PORT_TILE_RTL ?= rtl/fabric_pkg.sv $(wildcard $(foreach unit,$(PORT_TILE_UNITS),rtl/$(unit).sv))
 PORT_TILE_SDC := constraints/port_tile.sdc
-PORT_TILE_FLOW := $(wildcard flow/common/*.tcl) flow/port_tile/setup.tcl
+# The Vt recovery stage script is an input of that stage alone
+PORT_TILE_FLOW := $(filter-out flow/common/vt_recovery.tcl,$(wildcard flow/common/*.tcl)) flow/port_tile/setup.tcl
 
 port_tile_synth_env = \
 	SYNTH_TOP=port_tile SYNTH_OUT=$(PORT_TILE_DIR)/synth SYNTH_THREADS=$(FLOW_THREADS) \
@@ -111,7 +112,7 @@ check-port_tile: $(PORT_TILE_DIR)/place.odb
 	$(PORT_TILE_CHECK) --def $(PORT_TILE_DIR)/place.def
 	! $(PORT_TILE_CHECK) --def tests/cases/floorplan_bad.def > $(PORT_TILE_DIR)/check_bad_case.log
 	@echo "the bad case fails as it should: $$(tail -1 $(PORT_TILE_DIR)/check_bad_case.log)"
-	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 233586 68040 ) ;/' $(PORT_TILE_DIR)/place.def > $(PORT_TILE_DIR)/place_old_outline.def
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 228618 66960 ) ;/' $(PORT_TILE_DIR)/place.def > $(PORT_TILE_DIR)/place_old_outline.def
 	! python3 scripts/check_floorplan.py --settings tests/cases/port_tile_old_outline.tcl --lef $(KIT_CELL_LEFS) $(SRAM_LEFS) \
 		--netlist $(PORT_TILE_DIR)/synth/synth.v --def $(PORT_TILE_DIR)/place_old_outline.def > $(PORT_TILE_DIR)/check_old_outline.log
 	grep -E '^FAIL  utilization' $(PORT_TILE_DIR)/check_old_outline.log
@@ -133,7 +134,7 @@ equivalence-port_tile: $(PORT_TILE_DIR)/equivalence.pass
 # ---------------------------------------------------------------- sign-off
 
 SIGNOFF_LEVELS := port_tile fabric_plane
-CI_STEPS := bench place-port_tile equivalence-port_tile early-port_tile views-port_tile early-fabric_plane check-port_tile \
+CI_STEPS := bench unit-tests place-port_tile equivalence-port_tile early-port_tile views-port_tile early-fabric_plane check-port_tile \
 	handoff-gds-faults
 
 .PHONY: bench ci
@@ -160,6 +161,7 @@ ci:
 
 -include flow/*/*.mk
 include scripts/checks.mk
+include tests/unit/unit.mk
 include scripts/handoff.mk
 # A functional ECO's rules, read only while its patch stands in eco/. Its own
 # synthesis runs the rules above in a make without them.
