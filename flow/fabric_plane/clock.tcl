@@ -64,6 +64,16 @@ foreach net $trunk_nets {
   set_net_routing -layers M6 [get_nets $net]
 }
 
+# Network clock gates
+# Each drives its 16 link or owner flops directly, on an x2 gate, so that the
+# gated flops are clocked with the rest rather than a buffer later.
+set gate_x2 [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" && [string match u_network.* [$inst getName]]} {
+    $inst swapMaster $gate_x2
+  }
+}
+
 # Tree
 # The same buffers as the tile's own tree, so that the top's branches scale with the tile's
 # insertion delay from SS to FF. The tree counts that delay at the tile clock pins.

@@ -5,7 +5,7 @@ FABRIC_PLANE_UNITS := fabric_plane switch_network switch_element expansion_eleme
                       bus_station ahb_slave reset_synchronizer clock_gate
 FABRIC_PLANE_RTL ?= rtl/fabric_pkg.sv $(sort $(wildcard $(foreach unit,$(FABRIC_PLANE_UNITS),rtl/$(unit).sv) rtl/switch_*.sv))
 FABRIC_PLANE_SDC := constraints/fabric_plane.sdc
-FABRIC_PLANE_FLOW := $(wildcard flow/common/*.tcl) flow/fabric_plane/setup.tcl
+FABRIC_PLANE_FLOW := $(filter-out flow/common/vt_recovery.tcl,$(wildcard flow/common/*.tcl)) flow/fabric_plane/setup.tcl
 
 # The tile's views, written by the tile's back end. The top always runs on them, so in a
 # clean tree make builds the tile first.
@@ -112,11 +112,20 @@ $(FABRIC_PLANE_DIR)/eco.odb: $(FABRIC_PLANE_DIR)/eco.stamp
 		|| { grep -E "ERROR|Error" $(FABRIC_PLANE_DIR)/eco.log | head; exit 1; }
 	@cat $(FABRIC_PLANE_DIR)/reports/eco_corners.rpt
 
+# Vt recovery by master swaps alone, as at the tile
+$(FABRIC_PLANE_DIR)/vt.stamp: $(FABRIC_PLANE_DIR)/eco.odb $(FABRIC_PLANE_BACKEND) flow/common/vt_recovery.tcl FORCE
+	$(call stamp,$(FLOW_THREADS) $(KIT_FAST_LIBS))
+
+$(FABRIC_PLANE_DIR)/vt.odb: $(FABRIC_PLANE_DIR)/vt.stamp
+	VT_LEVEL=fabric_plane $(PNR_RUN) -log $(FABRIC_PLANE_DIR)/vt.log flow/common/vt_recovery.tcl > /dev/null \
+		|| { grep -E "ERROR|Error" $(FABRIC_PLANE_DIR)/vt.log | head; exit 1; }
+	@sed -n '1,31p' $(FABRIC_PLANE_DIR)/reports/vt_recovery.rpt
+
 # The tile's GDS is merged into the top's stream
 FABRIC_PLANE_TILE_GDS := $(PORT_TILE_DIR)/final.gds
 export FABRIC_PLANE_TILE_GDS
 
-$(FABRIC_PLANE_DIR)/final.stamp: $(FABRIC_PLANE_DIR)/eco.odb $(FABRIC_PLANE_BACKEND) $(FABRIC_PLANE_TILE_GDS) \
+$(FABRIC_PLANE_DIR)/final.stamp: $(FABRIC_PLANE_DIR)/vt.odb $(FABRIC_PLANE_BACKEND) $(FABRIC_PLANE_TILE_GDS) \
 		flow/fabric_plane/finish.tcl FORCE
 	$(call stamp,$(FLOW_THREADS) $(KIT_FAST_LIBS))
 
@@ -130,10 +139,11 @@ $(FABRIC_PLANE_DIR)/final.odb: $(FABRIC_PLANE_DIR)/final.stamp
 $(FABRIC_PLANE_DIR)/final.def $(FABRIC_PLANE_DIR)/final.gds $(FABRIC_PLANE_DIR)/final.v \
 	$(FABRIC_PLANE_DIR)/final.png: $(FABRIC_PLANE_DIR)/final.odb ;
 
-.PHONY: cts-fabric_plane route-fabric_plane eco-fabric_plane final-fabric_plane signoff-fabric_plane
+.PHONY: cts-fabric_plane route-fabric_plane eco-fabric_plane vt-fabric_plane final-fabric_plane signoff-fabric_plane
 cts-fabric_plane: $(FABRIC_PLANE_DIR)/cts.odb
 route-fabric_plane: $(FABRIC_PLANE_DIR)/route.odb
 eco-fabric_plane: $(FABRIC_PLANE_DIR)/eco.odb
+vt-fabric_plane: $(FABRIC_PLANE_DIR)/vt.odb
 final-fabric_plane: $(FABRIC_PLANE_DIR)/final.odb
 
 # A whole run takes most of the machine, and the top's levels check reads the tile's own run:

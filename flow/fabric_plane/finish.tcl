@@ -12,7 +12,7 @@ foreach lib [concat $::env(KIT_SLOW_LIBS) $::env(SRAM_LIBS) $::env(FABRIC_PLANE_
 foreach lib [concat $::env(KIT_FAST_LIBS) $::env(SRAM_LIBS) $::env(FABRIC_PLANE_TILE_FAST_LIB)] {
   read_liberty -corner fast $lib
 }
-read_db $build/eco.odb
+read_db $build/vt.odb
 set_dont_use $::env(FABRIC_PLANE_DONT_USE)
 set ::clock_tree_built 1
 read_sdc_checked $::env(FABRIC_PLANE_SDC)

@@ -33,7 +33,18 @@ $(PORT_TILE_DIR)/eco.odb: $(PORT_TILE_DIR)/eco.stamp
 		|| { tail -20 $(PORT_TILE_DIR)/eco.log; exit 1; }
 	@cat $(PORT_TILE_DIR)/reports/eco_corners.rpt
 
-$(PORT_TILE_DIR)/final.stamp: $(PORT_TILE_DIR)/eco.odb $(PORT_TILE_SDC) $(PORT_TILE_FLOW) \
+# Vt recovery: LVT cells with setup slack to spare become RVT, by master swaps
+# alone, so no cell moves and no wire changes
+$(PORT_TILE_DIR)/vt.stamp: $(PORT_TILE_DIR)/eco.odb $(PORT_TILE_SDC) $(PORT_TILE_FLOW) \
+		flow/common/vt_recovery.tcl FORCE
+	$(call stamp,$(FLOW_THREADS) $(KIT_FAST_LIBS))
+
+$(PORT_TILE_DIR)/vt.odb: $(PORT_TILE_DIR)/vt.stamp
+	VT_LEVEL=port_tile $(PNR_RUN) -log $(PORT_TILE_DIR)/vt.log flow/common/vt_recovery.tcl > /dev/null \
+		|| { tail -20 $(PORT_TILE_DIR)/vt.log; exit 1; }
+	@sed -n '1,31p' $(PORT_TILE_DIR)/reports/vt_recovery.rpt
+
+$(PORT_TILE_DIR)/final.stamp: $(PORT_TILE_DIR)/vt.odb $(PORT_TILE_SDC) $(PORT_TILE_FLOW) \
 		flow/port_tile/finish.tcl FORCE
 	$(call stamp,$(FLOW_THREADS) $(KIT_FAST_LIBS))
 
@@ -60,10 +71,11 @@ $(PORT_TILE_VIEWS)/READY: $(PORT_TILE_DIR)/views.stamp
 	{ echo "Views of the routed port tile, from $(PORT_TILE_DIR)/final.odb"; \
 	  cd $(@D) && sha256sum port_tile.lef port_tile_slow.lib port_tile_typical.lib port_tile_fast.lib ../final.gds; } > $@
 
-.PHONY: cts-port_tile route-port_tile eco-port_tile final-port_tile views-port_tile signoff-port_tile
+.PHONY: cts-port_tile route-port_tile eco-port_tile vt-port_tile final-port_tile views-port_tile signoff-port_tile
 cts-port_tile: $(PORT_TILE_DIR)/cts.odb
 route-port_tile: $(PORT_TILE_DIR)/route.odb
 eco-port_tile: $(PORT_TILE_DIR)/eco.odb
+vt-port_tile: $(PORT_TILE_DIR)/vt.odb
 final-port_tile: $(PORT_TILE_DIR)/final.odb
 views-port_tile: $(PORT_TILE_VIEWS)/READY
 

@@ -19,6 +19,22 @@ read_db $build_dir/place.odb
 load_constraints
 file mkdir $build_dir/reports
 
+# Clock gates sized by their load
+# A register group's gate drives its flops directly. An x1 gate behind a
+# buffer made the gated flops about 13 ps later than the rest and moved the
+# mean arrival, from which every port budget counts, by 14 ps.
+set gate_x2 [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
+set gate_x4 [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+  set sinks [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+  if {$sinks > 24} {
+    $inst swapMaster $gate_x4
+  } elseif {$sinks > 4} {
+    $inst swapMaster $gate_x2
+  }
+}
+
 # Clock wires
 # The kit's clock estimate (51 ohm/um) is far above the layers that the
 # tree is routed on, which would make the tree deeper than it needs to be.
@@ -50,7 +66,9 @@ report_clock_skew -digits 1 > $build_dir/reports/cts_skew_before_repair.rpt
 set setup_margin 10
 set hold_margin 10
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
+# Logic may be rebuilt here: the reset's paths from rst_n to the stream
+# outputs share the reset tree's buffers and need their cones remapped.
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 improve_placement

@@ -13,7 +13,7 @@ foreach lib [concat $::env(KIT_SLOW_LIBS) $::env(SRAM_LIBS)] {
 foreach lib [concat $::env(KIT_FAST_LIBS) $::env(SRAM_LIBS)] {
   read_liberty -corner fast $lib
 }
-read_db $build_dir/eco.odb
+read_db $build_dir/vt.odb
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]

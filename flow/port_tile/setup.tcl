@@ -5,12 +5,12 @@ set build_dir build/port_tile
 set flow_sdc constraints/port_tile.sdc
 
 # Outline (um): the frozen netlist's cells, SRAMs and taps fill 53% of the
-# core (226.458 x 64.8 um, 240 rows), in a die of 228.618 x 66.96 um. Half
+# core (219.258 x 62.1 um, 230 rows), in a die of 221.418 x 64.26 um. Half
 # the die width lies on an M3 track (0.009 + n x 0.036 um), so the clock pin
 # sits on a track at the middle of the bottom edge. See the specification,
 # Tile outline.
-set die_width 228.618
-set die_height 66.96
+set die_width 221.418
+set die_height 64.26
 set core_margin 1.08
 set utilization_target 53
 set utilization_tolerance 0.5
@@ -24,9 +24,9 @@ set macros {
   {*input_queue*bank*0* 0.0 MY}
   {*input_queue*bank*1* 36.72 R0}
   {*group_table* 53.44 MY}
-  {*output_queue*bank*0* 94.878 MY}
-  {*output_queue*bank*1* 143.964 R0}
-  {*output_queue*bank*2* 160.684 MY}
+  {*output_queue*bank*0* 92.478 MY}
+  {*output_queue*bank*1* 139.164 R0}
+  {*output_queue*bank*2* 155.884 MY}
   {*output_queue*bank*3* east R0}
 }
 set macro_orientations {R0 MY}
@@ -40,9 +40,9 @@ set network_pins {slot_start reserve_* acknowledge_* uplink_data* lane_data* lan
 set config_pins {config_*}
 set control_pins {rst_n scan_*}
 set ingress_span {0.0 55.0}
-set egress_span {95.0 228.618}
-set network_span {145.0 227.0}
-set control_span {117.0 137.0}
+set egress_span {92.5 221.418}
+set network_span {140.2 219.8}
+set control_span {113.4 133.4}
 
 # Layers and power
 set min_routing_layer M2

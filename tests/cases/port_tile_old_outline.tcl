@@ -1,7 +1,7 @@
-# Bad case for the tile's floorplan check: the outline before the resize to
-# 53% (233.586 x 68.04 um die), with the present settings otherwise. The
-# check-port_tile target moves the placed tile's die edge to this outline
-# and expects the utilization line to fail (about 51%).
+# Bad case for the tile's floorplan check: release 1.1's outline (228.618 x
+# 66.96 um die), which the gated netlist fills to about 49%, with the present
+# settings otherwise. The check-port_tile target moves the placed tile's die
+# edge to this outline and expects the utilization line to fail.
 source flow/port_tile/setup.tcl
-set die_width 233.586
-set die_height 68.04
+set die_width 228.618
+set die_height 66.96
