@@ -143,8 +143,10 @@ proc report_clock_balance {file} {
   return $worst
 }
 
-# Offsets at one corner against the latest tile's registers: one for each tile, and one for
-# each cluster of top registers, named by the cluster's driver
+# Offsets at one corner against the tiles' mean register arrival: one for each tile, and one
+# for each cluster of top registers, named by the cluster's driver. Padding against the
+# latest tile instead moved the plane's mean arrival 55 ps later once the network's
+# registers were gated, because the tree leaves the tile pins 30 ps apart.
 proc clock_offsets {scene} {
   global tiles
   set lib [dict get [dict create slow $::env(FABRIC_PLANE_TILE_LIB) fast $::env(FABRIC_PLANE_TILE_FAST_LIB)] $scene]
@@ -155,7 +157,7 @@ proc clock_offsets {scene} {
     set slew [get_property $pin [expr {$scene eq "fast" ? "slew_min_rise" : "slew_max_rise"}]]
     dict set tile_arrivals $name [expr {[clock_arrival_at $pin $scene] + [tile_insertion $lib $slew]}]
   }
-  set target [tcl::mathfunc::max {*}[dict values $tile_arrivals]]
+  set target [expr {[tcl::mathop::+ {*}[dict values $tile_arrivals]] / [dict size $tile_arrivals]}]
   set offsets [dict map {name arrival} $tile_arrivals { expr {$arrival - $target} }]
 
   set clusters {}
@@ -197,8 +199,8 @@ proc check_built_endpoints {} {
 }
 
 # One round of padding
-# Every tile and every register cluster that is early against the latest tile's registers at
-# SS gets delay buffers of the tree's own family in front of its clock pin or its driver, and
+# Every tile and every register cluster that is early against the tiles' mean at SS gets
+# delay buffers of the tree's own family in front of its clock pin or its driver, and
 # a cluster that is late gets a stronger driver. The caller legalizes and times again.
 proc pad_clock_round {} {
   set block [ord::get_db_block]
@@ -211,7 +213,8 @@ proc pad_clock_round {} {
     if {[[$inst getMaster] isBlock]} {
       set input_pin [get_pins -of_objects [get_cells $name] -filter "name == clk"]
     } else {
-      set input_pin [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+      # A clock gate is padded on its clock input alone
+      set input_pin [get_pins -of_objects [get_cells $name] -filter "direction == input && name != ENA && name != SE"]
     }
     for {set pad 0} {$pad < int(round(-$offset / $pad_delay))} {incr pad} {
       insert_buffer -load_pins $input_pin -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clock_pad -net_name clock_pad
