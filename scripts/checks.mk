@@ -18,7 +18,7 @@ export CHECK_SIM_LIST
 export CHECK_SIM_CACHE := $(CHECKS_DIR)/sim_cache
 export CELL_MODELS = $(CHECKS_DIR)/models/cells.v $(CHECKS_DIR)/models/physical.v
 
-.PHONY: own-checks own-checks-faults flat-timing scan-shift reset-x design-targets latency-netlist
+.PHONY: own-checks own-checks-faults flat-timing scan-shift reset-x design-targets latency-netlist tile-arrivals power-split
 
 # Kit cell models, and empty ones for the physical cells
 $(CHECKS_DIR)/models/cells.v: tools/check_tools.mk
@@ -150,6 +150,11 @@ own-checks-faults: $(CHECKS_DIR)/models/cells.v
 	sed -f tests/cases/power_sources_extra_point.sed signoff/fabric_plane.common.toml > $(FAULTS_DIR)/power_sources.toml; \
 	expect_failure power_sources 'differs from' python3 scripts/power_sources.py --floorplan $(FABRIC_PLANE_DIR)/power_sources.txt \
 		--config $(FAULTS_DIR)/power_sources.toml --check; \
+	expect_failure power_split 'fields, the header has' python3 scripts/power_split.py --tsv tests/cases/power_split_bad.tsv \
+		--netlist $(CHECK_TILE_DIR)/final.v; \
+	expect_failure clock_arrivals 'unparsed line' python3 scripts/clock_arrivals.py \
+		--before tests/cases/clock_arrivals_unparsed.txt $(ARRIVALS_DIR)/port_tile/slow/port_registers.txt \
+		--after $(ARRIVALS_DIR)/port_tile/slow/arrivals.txt $(ARRIVALS_DIR)/port_tile/slow/port_registers.txt; \
 	if $(MAKE) --no-print-directory plane-view-timing-fault > $(FAULTS_DIR)/plane_view.log 2>&1; then \
 		caught=$$((caught + 1)); echo "plane_view: $$(tail -1 $(FAULTS_DIR)/plane_view.log)"; \
 	else \
@@ -157,3 +162,32 @@ own-checks-faults: $(CHECKS_DIR)/models/cells.v
 	fi; \
 	echo "$$caught faults caught, $$missed missed"; \
 	test $$missed -eq 0
+
+# Clock arrival at the tile alone, at SS and FF, for the mean arrival and the
+# port registers' offsets; the top's come from flat-timing
+ARRIVALS_DIR ?= $(CHECKS_DIR)/arrivals
+tile-arrivals:
+	@status=0; \
+	for corner in slow fast; do \
+		folder=$(ARRIVALS_DIR)/port_tile/$$corner; rm -rf $$folder; mkdir -p $$folder; \
+		libs="$$([ $$corner = slow ] && echo '$(call flat_libs,slow)' || echo '$(call flat_libs,fast)')"; \
+		FLAT_MODE=func FLAT_CORNER=$$corner FLAT_OUT=$$folder FLAT_TILES=none FLAT_TOP=port_tile \
+		FLAT_TOP_NETLIST=$(CHECK_TILE_DIR)/final.v FLAT_TOP_SPEF=$(CHECK_TILE_DIR)/final.spef \
+		FLAT_SDC=constraints/port_tile_func.sdc FLAT_LIBS="$$libs" FLAT_THREADS=$(TOOL_THREADS) FLAT_ARRIVALS=1 \
+		FLAT_PERIOD_PS=$(FLAT_PERIOD_PS) \
+		$(call check_timing_run,$$folder/session.log,scripts/flat_timing.tcl) > $$folder/session.out 2>&1 \
+			|| status=1; \
+		test -s $$folder/arrivals.txt -a -s $$folder/port_registers.txt || status=1; \
+		head -3 $$folder/summary.txt 2>/dev/null || tail -3 $$folder/session.out; \
+	done; \
+	exit $$status
+
+# Power split of each level's sign-off power run, by unit, category and register group
+POWER_SPLIT_DIR := $(CHECKS_DIR)/power
+power-split:
+	@mkdir -p $(POWER_SPLIT_DIR)
+	python3 scripts/power_split.py build/signoff/port_tile --title "port_tile, sign-off power at TT" \
+		> $(POWER_SPLIT_DIR)/port_tile.txt
+	python3 scripts/power_split.py build/signoff/fabric_plane --title "fabric_plane, own cells, sign-off power at TT" \
+		> $(POWER_SPLIT_DIR)/fabric_plane.txt
+	@head -30 $(POWER_SPLIT_DIR)/port_tile.txt

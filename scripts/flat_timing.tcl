@@ -211,6 +211,24 @@ if {[setting FLAT_ARRIVALS 0]} {
     }
   }
   close $handle
+
+  # Registers on port paths: those that an input reaches and those that reach an
+  # output. Clock gates that an input enables are not registers here.
+  set registers [dict create]
+  foreach cell [all_registers -edge_triggered] {
+    dict set registers [get_full_name $cell] 1
+  }
+  set handle [open $out/port_registers.txt w]
+  foreach {side pins} [list in [get_fanout -from [all_inputs -no_clocks] -flat -endpoints_only] \
+                            out [get_fanin -to [all_outputs] -flat -startpoints_only]] {
+    foreach pin $pins {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $registers $name]} {
+        puts $handle "$side $name"
+      }
+    }
+  }
+  close $handle
 }
 
 puts $summary [expr {$failed ? "FAIL" : "PASS"}]
