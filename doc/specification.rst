@@ -878,38 +878,41 @@ Tile outline
 Each tile holds six 256x64 macros (16.72 x 42.0 um) and one 64x21 macro
 (5.51 x 11.2 um), 4,275 um2 in all. The tile's outline is set at 53%
 utilization of the frozen netlist, counted as the floorplan check counts it:
-the synthesized netlist's cells and macros at their LEF sizes, 7,709 um2 for
-24,128 instances, plus the 2,222 taps (65 um2) of the layout, 7,773 um2 in all.
-That needs a core of 14,667 um2.
+the synthesized netlist's cells and macros at their LEF sizes plus the taps
+of the layout. Release 1.2's RTL, frozen at commit ``ddc8796``, synthesizes
+to 16,655 instances of 7,158 um2, and with the 2,024 taps (59 um2) that is
+7,217 um2, so the core needs 13,617 um2. Clock gating removed a hold
+multiplexer from every gated bit, which is why the netlist is 7% smaller in
+area than release 1.1's (7,773 um2 with taps, 24,128 instances).
 
 The height comes first. The 42 um macros stand along the outer edge, and the
 network pins sit on the bottom edge, so the rows between them carry the
-logic that faces the spine. A core of 240 rows (64.8 um) leaves 84 rows
-(22.8 um) there, four fewer than the earlier outline had, and 14,667 um2 over
-64.8 um is a core 226.34 um wide. We round the width
-so that half the die width lies on an M3 track (0.009 um plus a multiple of
-0.036 um), which keeps the clock pin on a track at the middle of the bottom
-edge in every orientation. With the 1.08 um core margin this gives:
+logic that faces the spine. A core of 230 rows (62.1 um) keeps the aspect
+near 3.4:1 and leaves 74 rows (20.0 um) below the macros, and 13,617 um2 over
+62.1 um is a core 219.27 um wide. We round the width so that half the die
+width lies on an M3 track (0.009 um plus a multiple of 0.036 um), which keeps
+the clock pin on a track at the middle of the bottom edge in every
+orientation. With the 1.08 um core margin this gives:
 
 =======================  ======================================
 Item                     Value
 =======================  ======================================
-Die                      228.618 x 66.96 um, 15,308 um2
-Core                     226.458 x 64.8 um, 14,675 um2
-Rows                     240, of 4,193 sites each
-Aspect                   3.41:1, the long side on the spine
-Utilization at freeze    52.97% (7,773 um2 over the core)
-Rows under the macros    84 (22.8 um)
+Die                      221.418 x 64.26 um, 14,228 um2
+Core                     219.258 x 62.1 um, 13,616 um2
+Rows                     230, of 4,060 sites each
+Aspect                   3.45:1, the long side on the spine
+Utilization at freeze    53.00% (7,217 um2 over the core)
+Rows under the macros    74 (20.0 um)
 =======================  ======================================
 
 The macros stand in four columns from west to east, with the pin edges of each
 pair facing a shared channel: input queue banks 0 (MY) and 1 (R0) at 0 and
 36.72 um from the core's west edge, the group table (MY) against bank 1 at
-53.44 um, and output queue banks 0 (MY), 1 (R0), 2 (MY) and 3 (R0) at 94.878,
-143.964, 160.684 um and flush east. The channels between the column pairs are
-20.0, 35.9, 32.4 and 32.3 um wide. Against the earlier 233.586 x 68.04 um
-outline (51.0% at freeze), the 4.97 um of width comes evenly out of the three
-channels beside the output queue.
+53.44 um, and output queue banks 0 (MY), 1 (R0), 2 (MY) and 3 (R0) at 92.478,
+139.164, 155.884 um and flush east, as release 1.0 placed them. Against
+release 1.1's 228.618 x 66.96 um outline, the 7.2 um of width comes evenly
+out of the three channels beside the output queue, which are now 33.5, 30.0
+and 29.9 um wide. Release 1.1's outline leaves the frozen netlist at 49.2%.
 
 Static IR drop
 --------------

@@ -5,6 +5,12 @@ patience = 3
 [vars]
 tile = "build/port_tile/views"
 
+# Release 1.2: workload power, each tile copy at its own run's figure, at most
+# 85% of release 1.1's 227.49 mW
+[[goal]]
+figure = "power_mw"
+max = 193.4
+
 [files]
 synth = "build/fabric_plane/synth/synth.v"
 def = "build/fabric_plane/final.def"

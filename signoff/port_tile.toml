@@ -5,3 +5,8 @@ design = "designs/port_tile.json"
 synth = "build/port_tile/synth/synth.v"
 def = "build/port_tile/final.def"
 gds = "build/port_tile/final.gds"
+
+# Release 1.2: workload power at most 85% of release 1.1's 26.27 mW
+[[goal]]
+figure = "power_mw"
+max = 22.3
