@@ -61,7 +61,7 @@ flat-timing:
 	exit $$status
 
 # Scan shift through every chain, the tile alone and the top as laid out
-SCAN_MODELS = $(CELL_MODELS) tb/models/icg_model.sv models/fakeram_256x64.v models/fakeram7_64x21.v
+SCAN_MODELS = $(CELL_MODELS) tb/models/icg_model.sv models/icg_sizes.sv models/fakeram_256x64.v models/fakeram7_64x21.v
 SCAN_TOP_NETLIST ?= $(CHECK_TOP_LAYOUT)
 scan_shift = python3 scripts/scan_shift.py --models $(SCAN_MODELS) --simulate $(CHECK_SIM_LIST)
 

@@ -94,13 +94,40 @@ set handle [open $out/annotation.rpt w]
 puts $handle $annotation
 close $handle
 set unannotated 0
+set open_outputs 0
 if {[regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
-  set unannotated $count
+  # An output that drives nothing (a full adder's unused carry) has no wire to annotate
+  set names {}
+  set listing 0
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+      set listing 1
+    } elseif {[string match Found* $line] || [string trim $line] eq ""} {
+      set listing 0
+    } elseif {$listing} {
+      lappend names [string trim $line]
+    }
+  }
+  foreach name $names {
+    set pin [get_pins -quiet [string trim $name]]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        incr open_outputs
+        continue
+      }
+    }
+    incr unannotated
+  }
+  if {$unannotated + $open_outputs != $count} {
+    puts "FLAT FAIL the annotation report lists [expr {$unannotated + $open_outputs}] of its $count drivers"
+    exit 1
+  }
 } elseif {![regexp {Found \d+ partially unannotated} $annotation] && ![regexp -nocase {annotated} $annotation]} {
   puts "FLAT FAIL the annotation report could not be read"
   exit 1
 }
-puts $summary "unannotated drivers $unannotated (limit $unannotated_limit)"
+puts $summary "unannotated drivers with loads $unannotated (limit $unannotated_limit), outputs that drive nothing $open_outputs"
 
 # Slack, whole design and across the tile boundary
 set checks {max setup}

@@ -23,7 +23,7 @@ if [ "$level" = netlist ]; then
   for file in "$top_netlist" "$tile_netlist" $CELL_MODELS; do
     [ -f "$file" ] || { echo "reset: missing file $file"; exit 1; }
   done
-  { echo "+incdir+${src}rtl"; echo "${src}rtl/fabric_pkg.sv"; echo "${src}tb/models/icg_model.sv"
+  { echo "+incdir+${src}rtl"; echo "${src}rtl/fabric_pkg.sv"; echo "${src}tb/models/icg_model.sv"; echo "${src}models/icg_sizes.sv"
     echo "${src}models/fakeram_256x64.v"; echo "${src}models/fakeram7_64x21.v"
     for file in $CELL_MODELS "$top_netlist" "$tile_netlist"; do echo "$file"; done; } > "$list"
 fi

@@ -69,6 +69,7 @@ list=$out/latency.f
     echo "${src}rtl/fabric_pkg.sv"
   fi
   echo "${src}tb/models/icg_model.sv"
+  echo "${src}models/icg_sizes.sv"
   echo "${src}models/fakeram_256x64.v"
   echo "${src}models/fakeram7_64x21.v"
   for file in $CELL_MODELS; do echo "$file"; done

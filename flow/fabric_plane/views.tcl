@@ -53,10 +53,23 @@ read_spef $build/final.spef
 foreach port {0 1 2 3 4 5 6 7} {
   read_spef -path "g_port\[$port\].u_tile" $::env(FABRIC_PLANE_TILE_SPEF)
 }
-# The top's input ports are the only drivers that no SPEF covers
-with_output_to_variable annotation {report_parasitic_annotation}
-if {[regexp {Found (\d+) unannotated drivers} $annotation -> count] && $count > 20} {
-  error "flat view: $count drivers without parasitics"
+# The top's input ports are the only drivers with loads that no SPEF covers. An
+# output that drives nothing (a full adder's unused carry in the tiles) has no
+# wire to annotate.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set count 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
+  }
+  incr count
+}
+if {$count > 20} {
+  error "flat view: $count drivers with loads and without parasitics"
 }
 
 write_timing_model -library_name fabric_plane_$corner -cell_name fabric_plane $views_dir/fabric_plane_$corner.lib
