@@ -65,12 +65,15 @@ foreach net $trunk_nets {
 }
 
 # Network clock gates
-# Each drives its 16 link or owner flops directly, on an x2 gate, so that the
-# gated flops are clocked with the rest rather than a buffer later.
-set gate_x2 [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
+# The tree is built on the trunk's last net alone, so a gate gets no tree
+# behind it and drives its 16 link or owner flops, spread over the network,
+# directly. Listing the gated nets too gave them trees that the builder does
+# not balance (145 ps of offset). At TT an x2 gate left 1,243 clock pins above
+# the 60 ps slew limit (129 ps worst), an x4 105 (77 ps), and the x8 none.
+set gate_x8 [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" && [string match u_network.* [$inst getName]]} {
-    $inst swapMaster $gate_x2
+    $inst swapMaster $gate_x8
   }
 }
 
