@@ -10,7 +10,9 @@ Rows 1 to 14 are from that review. Rows S1 to S5 are from a second review of
 the revised plan, done the same way. Rows C1 to C6 are faults found in the
 specification while it was completed, and rows L1 to L5 faults that the
 first layouts showed. Rows E1 to E7, marked 1.1, are the hazards of the port
-enable of release 1.1, which is made as an ECO on release 1.0's layouts.
+enable of release 1.1, which is made as an ECO on release 1.0's layouts. Rows
+P1 to P4, marked 1.2, are from a review of the clock gating of release 1.2,
+the power revision.
 
 Severity is serious when the case loses or corrupts cells, hangs a port or
 misses a target, and minor otherwise.
@@ -378,3 +380,59 @@ misses a target, and minor otherwise.
        0x44 are ignored on write and read as zero.
      - bench ``ahb`` run (words 0x45, 0xFF and one between, byte and
        halfword writes, random upper bits); AHB slave unit bench
+   * - P1 (1.2)
+     - The S4 link registers (``flit_out``) have no reset and are gated by
+       their owner bits. Started from all ones, they load 0xFFFF at the first
+       reset edge and then their gate stays shut, so each tile's lane word
+       reads header valid at phase 8 of every slot and every port sends cells
+       that no input sent. A reset in mid-traffic leaves a passing flit
+       behind the same way.
+     - serious
+     - Every link register of S1 to S4 is reset to zero with ``!rst_n`` in
+       its gate's enable. Ownership changes only in the idle flit cycle, so a
+       register that loses its owner already holds zero.
+     - sign-off ``gatesim`` (every run from three random starts and from all
+       ones, on the synthesized and the final netlist); bench ``reset`` runs
+       in mid-traffic; the four-state reset check; the spine unit bench
+       ``gated_links`` (three resets, then quiet slots with noise on every
+       uplink and zero at every S4 output), which fails when the reset is
+       taken out of one gate's enable
+   * - P2 (1.2)
+     - The AHB address-phase registers (21 bits on ``ahb_hready``) qualify
+       for a gate. Balanced, the gate's enable from ``ahb_hready`` (490 ps
+       budget, +11.3 ps flat in release 1.1) ends 55 to 80 ps short. As a
+       sink, the registers sit 88 to 98 ps late and fail the port register
+       arrival rule.
+     - serious
+     - No register that a port feeds or that drives a port is gated, and no
+       gate takes its enable from a port. The AHB slave keeps no gate at all.
+     - top sign-off ``slack`` and ``clocks``; flat timing
+   * - P3 (1.2)
+     - With the gates as sinks of the register tree, 3,984 of the tile's
+       6,254 flops are clocked about 57 ps later, the mean arrival moves about
+       36 ps, the ungated port registers fall outside 30 ps of it and the
+       tile's +24.6 ps input path fails. The top moves about 45 ps the same
+       way.
+     - serious
+     - The tree balances gated registers with ungated ones. At the tile each
+       gate is sized by its load (x2 above 4 flops, x4 above 24), which the
+       first layout needed: with x1 gates behind a buffer the mean moved 14 ps.
+       At the top the padding aims at the tiles' mean register arrival, where
+       aiming at the latest tile moved the plane's mean 55 ps, and the
+       network's gates are x8 cells for the clock pin slew limit. Enables are
+       registers or a few gates behind them. The tile's mean stays within
+       4 ps of release 1.1's. The plane's is 39 ps earlier at SS (24 at FF),
+       because the faster gated branches shortened the whole tree; this
+       stays open (README, Open items).
+     - ``make tile-arrivals`` and flat timing's arrival files, compared by
+       ``scripts/clock_arrivals.py`` with release 1.1's at SS and FF (run
+       record of the power revision); sign-off ``clocks``; flat timing
+   * - P4 (1.2)
+     - The 8-bit floor left out groups that the examples named (2-bit
+       order-queue entries, 6-bit group registers, owner fields), where a
+       gate's own clock pin costs about what it saves.
+     - minor
+     - The rule is stated once in the specification (Clock gating) and the
+       examples follow it: groups under 8 bits keep their hold multiplexers.
+     - the power split per unit and register group before and after
+       (``make power-split``, run record of the power revision)

@@ -927,28 +927,28 @@ and 0.4 mW per 64x21, which is 10.0 mW per tile before its logic.
 Floorplan
 =========
 
-The die is 959.472 x 170.64 um, set from the tile. The tiles stand in two rows
+The die is 930.096 x 165.24 um, set from the tile. The tiles stand in two rows
 of four along a spine band in the middle, with thin bands at the edges.
 
 ==============  ===========================================================
 Item            Plan
 ==============  ===========================================================
-Die             959.472 x 170.64 um (163,724 um2)
+Die             930.096 x 165.24 um (153,689 um2)
 West band       12.1 um: clock and reset entry, reset synchronizer, AHB front
                 end, scan ports
-Tile columns    at x = 12.096, 250.56, 489.024 and 727.488 um, 228.618 um
-                wide, 9.846 um channels
-East band       3.366 um
-North row       ports 0 to 3, west to east, in R0, R0, MY, MY, at y = 100.44
-Spine band      30.24 um between the rows (y = 70.2 to 100.44)
+Tile columns    at x = 12.096, 243.216, 474.336 and 705.456 um, 221.418 um
+                wide, 9.702 um channels
+East band       3.222 um
+North row       ports 0 to 3, west to east, in R0, R0, MY, MY, at y = 97.74
+Spine band      30.24 um between the rows (y = 67.5 to 97.74)
 South row       ports 4 to 7, west to east, in MX, MX, R180, R180, at y = 3.24
 Edge bands      3.24 um at the north and south edges, port buffers only
 ==============  ===========================================================
 
 Across the die, the west band, four tiles, three channels and the east band
-add up to 12.096 + 4 x 228.618 + 3 x 9.846 + 3.366 = 959.472 um. Up the die,
-two tile rows, the spine band and the two edge bands come to 3.24 + 2 x 66.96 +
-30.24 + 3.24 = 170.64 um. The floorplan step derives every figure from the
+add up to 12.096 + 4 x 221.418 + 3 x 9.702 + 3.222 = 930.096 um. Up the die,
+two tile rows, the spine band and the two edge bands come to 3.24 + 2 x 64.26 +
+30.24 + 3.24 = 165.24 um. The floorplan step derives every figure from the
 tile's LEF: positions snap to 0.432 um across (the site and M5 pitch together)
 and to the 0.27 um row height up the die, and the channel is the widest that
 keeps the tile pitch on that grid and at most 10 um.
@@ -963,10 +963,9 @@ the east end, MY moves them to the west end for the east half, and MX and R180
 turn the bottom edge north for the south row. The stream pins always face the
 die edge, and the clock pin stays at the middle of the spine side.
 
-The spine band holds the network at mid-strip, 189 um of it (x = 389.6 to
-578.6 um), sized for 50% density before placement, with the slot timer and the
-common config and reset stations beside it. Placed, the network fills 58.9% of
-that guide. Each tile's stations sit in the band right below its network pins.
+The spine band holds the network at mid-strip, 193 um of it (x = 373.0 to
+565.9 um), sized for 50% density before placement, with the slot timer and the
+common config and reset stations beside it. Each tile's stations sit in the band right below its network pins.
 Channels between tiles are at most 10 um wide and hold no logic.
 
 The band is 30.24 um deep rather than the 26 um first planned. About 1,400
@@ -1009,6 +1008,25 @@ The 30 ps must hold at both corners, so the top branches are built from the
 same buffer family as the tile's tree, with a similar share of wire delay.
 Clock pin slew stays within 60 ps at the typical corner. Scan shift uses the
 same tree at 10 ns.
+
+The clock gates of release 1.2 sit in both trees. Each gate drives its own
+flops, and the tree places its clock pin early by the gate's delay, so gated
+and ungated registers end at the same mean. To make that delay small and
+even, the tile sizes each gate by its load (x2 above 4 flops, x4 above 24).
+With x1 gates and a buffer behind each, the tile's gated flops came 13 ps
+after the others. The top's tree is built on the trunk's last net alone, so
+a network gate has no tree behind it and drives its 16 flops across the
+network directly. It is the kit's x8 gate, because smaller gates leave those
+clock pins above the 60 ps slew limit at TT. The top pads its branches towards
+the tiles' mean register arrival rather than the latest tile's.
+
+The tile's mean arrival stays within 4 ps of release 1.1's at SS and FF. The
+plane's is 39 ps earlier at SS and 24 ps earlier at FF, because the tree
+balances every branch to its slowest, and the x8 gates made the network's
+gated branches faster than release 1.1's slowest. Port budgets count from
+the mean, and every top register stays within 30 ps of the tile registers'
+mean. The clock arrivals of both releases are set side by side in the run
+record of the power revision.
 
 Verification models
 ===================
