@@ -65,9 +65,9 @@ clock pin at SS and 430 ps at FF, which cost a path into a tile about 65 ps of
 setup at SS and 45 ps of hold at FF. The first whole sign-off of the top failed
 exactly there, on every ``egress_ready`` pin (setup -7.9 ps at SS, hold
 -19.9 ps at FF), so the stream inputs take 385 + 65 = 450 ps late and
-0 - 45 = -45 ps early. On the present layout the tile registers' mean
-arrival is 625.5 ps at SS and 395.6 ps at FF (flat timing), so the derate
-takes about 63 ps and 40 ps, and the budgets keep a few picoseconds in hand. The tile
+0 - 45 = -45 ps early. On the release 1.2 layout the tile registers' mean
+arrival is 626.9 ps at SS and 389.5 ps at FF (flat timing), so the derate
+takes about 63 ps and 39 ps, and the budgets keep a few picoseconds in hand. The tile
 then has 861 - 450 = 411 ps from an ingress pin to its first register, and
 holds its stream inputs 45 ps beyond the mean arrival. The stream outputs
 keep 385 ps, since they leave registers and have room to spare at the top.
@@ -81,7 +81,7 @@ Network and config ports
 
 Each network bus has a station in the spine band between the tile's network
 pins and mid-strip (the bus plan, Route). For an end tile the station sits
-halfway, so the wire between a tile pin and its station is up to about 180 um
+halfway, so the wire between a tile pin and its station is up to about 175 um
 long, and for an inner tile it is shorter. Both ends of such a path are
 registers (the tile registers every network output and every network input),
 so a path needs only a clock-to-output, the wire with its repeaters and a
@@ -152,8 +152,8 @@ pins. The floorplan keeps that station in every copy: the outer tiles' stations
 sit in guides of their own in the spine band below their pins, and the inner
 tiles' pins face the network at mid-strip. Mirroring moves the pins but not
 their distance to the band, and the stream pins face the die edge in every
-orientation, so the eight copies meet one set of budgets. The resize from
-233.6 x 68.0 um to 228.6 x 67.0 um changed no budget.
+orientation, so the eight copies meet one set of budgets. The release 1.2
+outline of 221.4 x 64.3 um (228.6 x 67.0 um before) changed no budget.
 
 Checking the budgets
 ====================
@@ -164,25 +164,25 @@ top's flat timing is what shows whether the two levels agree, since neither
 level's own sign-off compares its budgets with the other's. It reads the top's
 netlist with the eight tile netlists linked in, each under the tile's own
 parasitics, and gives for every copy the worst path into its input pins and
-out of its output pins. On the present layouts (``make flat-timing``, top
-layout 4), in ps:
+out of its output pins. On the release 1.2 layouts (``make flat-timing``),
+in ps:
 
 ========  ===========  ==========  ==========  ==========  ==========
 Copy      Place        Setup in    Setup out   Hold in     Hold out
                        (func SS)   (func SS)   (func FF)   (func FF)
 ========  ===========  ==========  ==========  ==========  ==========
-port 0    north R0     +46.5       +180.5      +44.5       +43.2
-port 1    north R0     +48.1       +122.2      +47.6       +48.3
-port 2    north MY     +56.7       +107.6      +40.2       +64.1
-port 3    north MY     +44.1       +130.2      +45.0       +42.5
-port 4    south MX     +52.7       +150.1      +39.4       +61.3
-port 5    south MX     +43.4       +108.0      +49.8       +48.0
-port 6    south R180   +25.3       +25.3       +39.8       +71.1
-port 7    south R180   +43.4       +131.8      +45.0       +42.7
+port 0    north R0     +35.8       +94.7       +43.2       +50.1
+port 1    north R0     +46.0       +90.4       +43.5       +49.6
+port 2    north MY     +61.5       +63.4       +40.0       +65.1
+port 3    north MY     +28.1       +80.3       +37.1       +71.4
+port 4    south MX     +48.3       +87.4       +43.8       +49.6
+port 5    south MX     +46.1       +90.2       +43.5       +49.5
+port 6    south R180   +57.0       +93.3       +38.5       +61.0
+port 7    south R180   +28.5       +55.9       +37.1       +71.5
 ========  ===========  ==========  ==========  ==========  ==========
 
-The shift mode gives the same hold figures and setup slack of 5.7 ns or more
-on every copy. Port 6's worst path, into and out of the tile at 25.3 ps, is
-the combinational reset path of the Reset section: from the last reset
-pipeline register in the spine band through the tile's ``rst_n`` and
-``ingress_ready`` to ``ingress6_ready`` at the die edge.
+The shift mode gives the same hold figures and setup slack of 5.1 ns or more
+on every copy. The least margin is on ports 3 and 7, at 28.1 and 28.5 ps into
+the tile. Both paths run from ``egress3_ready`` or ``egress7_ready`` at the die
+edge through the tile's ``egress_ready`` to the load enable of an egress skid
+register (``skid_data[43]``).

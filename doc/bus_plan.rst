@@ -24,13 +24,13 @@ same way back, and every hop is one cycle with room to spare.
 ==========  =====================  ====================  =====================
 Tiles       Network pins at x      Station at x          Network guide at x
 ==========  =====================  ====================  =====================
-0 and 4     157 to 239 um (R0,     313 to 337 um         390 to 579 um
+0 and 4     152 to 232 um (R0,     303 to 327 um         373 to 566 um
             MX)
-1 and 5     396 to 478 um (R0,     in the network guide  390 to 579 um
+1 and 5     383 to 463 um (R0,     in the network guide  373 to 566 um
             MX)
-2 and 6     491 to 573 um (MY,     in the network guide  390 to 579 um
+2 and 6     476 to 555 um (MY,     in the network guide  373 to 566 um
             R180)
-3 and 7     729 to 811 um (MY,     631 to 655 um         390 to 579 um
+3 and 7     707 to 787 um (MY,     612 to 636 um         373 to 566 um
             R180)
 ==========  =====================  ====================  =====================
 
@@ -66,19 +66,19 @@ Bus                        Bits    Direction  Stations  Cycles  Schedule
 ``slot_start``             1       to tile    1         2       slot timer register, station,
                                                                 tile pin at phase 0
 config request             45      to tile    2         3       front end register, station
-                                                                at x = 200 um, station at the
-                                                                network's west edge (390 um),
+                                                                at x = 193 um, station at the
+                                                                network's west edge (373 um),
                                                                 tile register
 config answer              33      to spine   2         3       tile register, station at the
                                                                 network's west edge (after the
                                                                 OR of eight tiles), station
-                                                                between 230 and 375 um, front
+                                                                between 280 and 362 um, front
                                                                 end register
 reset pipeline             1       to tile    3         3       synchronizer output, three
                                                                 registers that placement puts
-                                                                along the way (all near
-                                                                x = 140 um for port 0), tile
-                                                                ``rst_n`` pin
+                                                                along the way (for port 0 one
+                                                                at x = 14 um and two near
+                                                                x = 127 um), tile ``rst_n`` pin
 AHB port registers         90      both       0         0       west edge pins to registers in
                                                                 the west band, and back
 =========================  ======  =========  ========  ======  ===============================
@@ -94,7 +94,7 @@ The config request is one trunk with the port number in it, and each tile
 picks its own requests after the second station. Only the tile that was asked
 answers, so the eight answers are merged by OR before the first station. The
 config trunk and the reset pipelines run along the spine band on M6 from the
-west band to mid-strip, about 470 um in two hops. The spine's own reset
+west band to mid-strip, about 460 um in two hops. The spine's own reset
 pipeline ends at mid-strip and is buffered out from there to the network, the
 stations, the slot timer and the front end's request registers.
 
@@ -106,12 +106,12 @@ like every other top register.
 Tracks
 ======
 
-M6 runs east and west at a 64 nm pitch, which gives about 1,040 tracks over a
-67 um tile row. The widest bundle over a row is the 106 network signals of an
-end tile (tiles 0, 3, 4 and 7) crossing its neighbour, about 10% of the tracks
+M6 runs east and west at a 64 nm pitch, which gives about 1,000 tracks over a
+64 um tile row. The widest bundle over a row is the 106 network signals of an
+end tile (tiles 0, 3, 4 and 7) crossing its neighbour, about 11% of the tracks
 before the power vias. M7 runs north and south at the same pitch and gives
-about 2,950 tracks over the 189 um of the network guide, of which the 848
-network signals of the eight tiles use about 29%. The config trunk and the
+about 3,010 tracks over the 193 um of the network guide, of which the 848
+network signals of the eight tiles use about 28%. The config trunk and the
 reset pipelines take about 90 of the spine band's 470 M6 tracks. The band is
 30.24 um deep because the wiring across mid-strip, the network's own and the
 inner tiles' buses, needs the band's M2 and M4 tracks as well (the

@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-The fabric plane is one hard block of 959.472 x 170.64 um, placed 16 times in
+The fabric plane is one hard block of 930.096 x 165.24 um, placed 16 times in
 the switch ASIC between the ingress and egress port-group blocks. Each copy is
 an eight-port multicast cell switch on one clock, ``clk``, signed off at
 1.125 GHz at SS (0.63 V, 100 C). Inside it, eight copies of the hardened
@@ -16,27 +16,27 @@ Outline
 
 The tile origins and orientations below are those of the routed top
 (``build/fabric_plane/final.def``) and agree with the specification,
-Floorplan. Each tile is 228.618 x 66.96 um, and the stream pins of every copy
+Floorplan. Each tile is 221.418 x 64.26 um, and the stream pins of every copy
 face the die edge.
 
 ====  ===========  ===========  =================
 Port  Row          Orientation  Tile origin (um)
 ====  ===========  ===========  =================
-0     north        R0           12.096, 100.44
-1     north        R0           250.56, 100.44
-2     north        MY           489.024, 100.44
-3     north        MY           727.488, 100.44
+0     north        R0           12.096, 97.74
+1     north        R0           243.216, 97.74
+2     north        MY           474.336, 97.74
+3     north        MY           705.456, 97.74
 4     south        MX           12.096, 3.24
-5     south        MX           250.56, 3.24
-6     south        R180         489.024, 3.24
-7     south        R180         727.488, 3.24
+5     south        MX           243.216, 3.24
+6     south        R180         474.336, 3.24
+7     south        R180         705.456, 3.24
 ====  ===========  ===========  =================
 
 Across the die there is a 12.096 um west band (clock and reset entry, the
-reset synchronizer, the AHB front end), four tile columns with 9.846 um
-channels between them, and a 3.366 um east band. Up the die there is a
+reset synchronizer, the AHB front end), four tile columns with 9.702 um
+channels between them, and a 3.222 um east band. Up the die there is a
 3.24 um band at each edge for the port buffers, the two tile rows, and the
-30.24 um spine band between them (y = 70.2 to 100.44 um).
+30.24 um spine band between them (y = 67.5 to 97.74 um).
 
 Pins
 ====
@@ -55,29 +55,32 @@ mirror the north row's R0 and MY about the die's horizontal centre line.
 ========  =====  ===============  =====  ====
 Group     Edge   x span (um)      Layer  Pins
 ========  =====  ===============  =====  ====
-ingress0  north  40.401-48.825    M3     73
-egress0   north  140.337-191.673  M3     77
-ingress1  north  278.865-287.289  M3     73
-egress1   north  378.801-430.137  M3     77
-egress2   north  538.065-589.401  M3     77
-ingress2  north  680.913-689.337  M3     73
-egress3   north  776.529-827.865  M3     77
-ingress3  north  919.377-927.801  M3     73
-ingress4  south  40.401-48.825    M3     73
-egress4   south  140.337-191.673  M3     77
-ingress5  south  278.865-287.289  M3     73
-egress5   south  378.801-430.137  M3     77
-egress6   south  538.065-589.401  M3     77
-ingress6  south  680.913-689.337  M3     73
-egress7   south  776.529-827.865  M3     77
-ingress7  south  919.377-927.801  M3     73
+ingress0  north  40.617-48.825    M3     73
+egress0   north  104.625-193.185  M3     77
+ingress1  north  271.737-279.945  M3     73
+egress1   north  335.745-424.305  M3     77
+egress2   north  514.665-603.225  M3     77
+ingress2  north  659.025-667.233  M3     73
+egress3   north  745.785-834.345  M3     77
+ingress3  north  890.145-898.353  M3     73
+ingress4  south  40.617-48.825    M3     73
+egress4   south  104.625-193.185  M3     77
+ingress5  south  271.737-279.945  M3     73
+egress5   south  335.745-424.305  M3     77
+egress6   south  514.665-603.225  M3     77
+ingress6  south  659.025-667.233  M3     73
+egress7   south  745.785-834.345  M3     77
+ingress7  south  890.145-898.353  M3     73
 ========  =====  ===============  =====  ====
 
 An ingress group is ``ingress<p>_valid``, ``_ready``, ``_data[63:0]``,
 ``_group[5:0]`` and ``_reset``. An egress group is ``egress<p>_valid``,
-``_ready``, ``_data[63:0]``, ``_label[9:0]`` and ``_reset``. Within each group
-the 64 data pins lie together, and the other pins sit at the end of the group
-nearer the middle of the tile.
+``_ready``, ``_data[63:0]``, ``_label[9:0]`` and ``_reset``. In an ingress
+group the 64 data pins lie together, and the other pins sit at the end of the
+group nearer the middle of the tile. In an egress group the data and label pins
+are mixed over one stretch of 50.8 um. ``_valid`` and ``_ready`` sit at the end
+of that stretch nearer the middle of the tile, and ``_reset`` lies another
+32.9 um beyond them.
 
 The AHB-Lite slave, the clock and reset, and scan all sit on the west edge,
 from south to north in that order, except that ``clk`` stands among the write
@@ -86,32 +89,32 @@ data pins at the middle of the edge.
 =================  =====  ===============  =====  ====
 AHB-Lite           Edge   y span (um)      Layer  Pins
 =================  =====  ===============  =====  ====
-``ahb_haddr``      west   4.332-24.060     M4     16
-``ahb_hrdata``     west   25.404-66.204    M4     32
-``ahb_hready``     west   67.548           M4     1
-``ahb_hreadyout``  west   68.844           M4     1
-``ahb_hresp``      west   70.188           M4     1
-``ahb_hsel``       west   71.484           M4     1
-``ahb_hsize``      west   72.828-75.420    M4     3
-``ahb_htrans``     west   76.764-78.060    M4     2
-``ahb_hwdata``     west   79.404-121.548   M4     32
-``ahb_hwrite``     west   122.844          M4     1
-total              west   4.332-122.844    M4     90
+``ahb_haddr``      west   4.284-23.388     M4     16
+``ahb_hrdata``     west   24.636-64.140    M4     32
+``ahb_hready``     west   65.436           M4     1
+``ahb_hreadyout``  west   66.684           M4     1
+``ahb_hresp``      west   67.980           M4     1
+``ahb_hsel``       west   69.228           M4     1
+``ahb_hsize``      west   70.524-73.068    M4     3
+``ahb_htrans``     west   74.364-75.612    M4     2
+``ahb_hwdata``     west   76.908-117.660   M4     32
+``ahb_hwrite``     west   118.908          M4     1
+total              west   4.284-118.908    M4     90
 =================  =====  ===============  =====  ====
 
 ===============  =====  ===========  =====  ====
 Clock and reset  Edge   y (um)       Layer  Pins
 ===============  =====  ===========  =====  ====
-``clk``          west   85.308       M4     1
-``rst_n``        west   124.188      M4     1
+``clk``          west   82.620       M4     1
+``rst_n``        west   120.204      M4     1
 ===============  =====  ===========  =====  ====
 
 ============  =====  ===============  =====  ====
 Scan          Edge   y span (um)      Layer  Pins
 ============  =====  ===============  =====  ====
-``scan_en``   west   125.484          M4     1
-``scan_in``   west   126.828-146.556  M4     16
-``scan_out``  west   147.900-167.628  M4     16
+``scan_en``   west   121.452          M4     1
+``scan_in``   west   122.748-141.852  M4     16
+``scan_out``  west   143.148-162.252  M4     16
 ============  =====  ===============  =====  ====
 
 With ``VDD`` and ``VSS`` the LEF has 1,327 pins. The supply pins are the M9
@@ -194,12 +197,12 @@ neighbours' clocks.
 ====================================  ========  =========  ========  ======================
 Insertion delay (ps)                  SS        TT         FF        Run
 ====================================  ========  =========  ========  ======================
-tile, its own clock pin to the mean   222.9     167.1      135.2     tile sign-off
+tile, its own clock pin to the mean   224.8     165.4      131.8     tile sign-off
 of its registers
-plane, ``clk`` to the mean of all     625.2     478.9      394.9     flat timing, func mode
-56,513 flop and SRAM clock pins
-plane, mean of the tile registers     625.5     479.4      395.6     flat timing, func mode
-plane, mean of the top registers      622.3     473.5      388.7     flat timing, func mode
+plane, ``clk`` to the mean of all     627.1     475.8      389.4     flat timing, func mode
+56,529 flop and SRAM clock pins
+plane, mean of the tile registers     626.9     475.8      389.5     flat timing, func mode
+plane, mean of the top registers      628.7     475.9      388.9     flat timing, func mode
 ====================================  ========  =========  ========  ======================
 
 The tile figures are ``clock_arrival_clk_func_{SS,TT,FF}_ns`` in
@@ -207,17 +210,16 @@ The tile figures are ``clock_arrival_clk_func_{SS,TT,FF}_ns`` in
 early and late arrival of each clock pin in
 ``build/checks/flat/func/{slow,typical,fast}/arrivals.txt``, written by
 ``make flat-timing`` from the top's netlist with the eight tile netlists
-linked in, each under the tile's parasitics. The 56,513 pins are the 56,457
-flops and the 56 SRAM clocks. At SS every one of them lies between 599.5 and
-641.9 ps, at TT between 454.1 and 491.3 ps, and at FF between 371.0 and
-405.3 ps. The figures come from the release 1.0 layouts; the TT session was
-added to flat timing after the release run and run on that run's layouts
-(``runs/release_1_0.rst``).
+linked in, each under the tile's parasitics. The 56,529 pins are the 56,473
+flops and the 56 SRAM clocks. The clock gates are not counted. At SS every one
+of them lies between 602.9 and 653.8 ps, at TT between 453.0 and 497.1 ps, and
+at FF between 366.4 and 409.3 ps. The figures come from the release 1.2
+layouts.
 
 The typical Liberty view (``build/fabric_plane/views/fabric_plane_typical.lib``)
-has clock tree path arcs on ``clk``, which give 436.3 ps (minimum) and
-487.6 ps (maximum) for a rising edge at zero input transition, and bracket the
-measured TT mean of 478.9 ps.
+has clock tree path arcs on ``clk``, which give 434.4 ps (minimum) and
+494.3 ps (maximum) for a rising edge at zero input transition, and bracket the
+measured TT mean of 475.8 ps.
 
 Reset
 =====
@@ -271,7 +273,7 @@ The plane's grid has M1 and M2 rails, M5 strap pairs every 10.8 um in the
 bands, and M6 and M7 straps under an M8 and M9 mesh over the whole die. The
 tiles take their supply through vias from the top's M6 straps onto their own
 M5 straps. On M9, straps 1.6 um wide run the full height of the die every
-10.8 um for each net, VDD and VSS alternating 5.4 um apart, 89 straps per net.
+10.8 um for each net, VDD and VSS alternating 5.4 um apart, 86 straps per net.
 These straps are the plane's supply pins. The LEF also lists the ends of the
 M1 and M2 rails and of the M6 and M8 straps at the west and east edges, but
 the plane is fed only on M9.
@@ -280,23 +282,23 @@ The supply comes from bumps over the plane. Each bump is a 16 um pad centred
 on one of its own net's M9 straps, and the sign-off feeds it at ten points
 along that strap, 1.6 um apart, over the length that the pad covers. Each
 net's bumps stand 43.2 um apart along four rows, and alternate rows are offset
-by 10.8 um. That makes 90 bumps and 900 feed points per net. The bump
+by 10.8 um. That makes 88 bumps and 880 feed points per net. The bump
 centres are:
 
 =====  ===========  =============  =============  ==============
 Row    y (um)       VDD x (um)     VSS x (um)     Bumps per net
 =====  ===========  =============  =============  ==============
-1      21.3         6.4-956.8      1.0-951.4      23
-2      64.0         17.2-924.4     11.8-919.0     22
-3      106.7        6.4-956.8      1.0-951.4      23
-4      149.3        17.2-924.4     11.8-919.0     22
+1      20.7         6.4-913.6      1.0-908.2      22
+2      62.0         17.2-924.4     11.8-919.0     22
+3      103.3        6.4-913.6      1.0-908.2      22
+4      144.6        17.2-924.4     11.8-919.0     22
 =====  ===========  =============  =============  ==============
 
 The sign-off models only the feed points, which all lie on the straps inside
 the die. Note that a full 16 um pad on the first bumps of rows 1 and 3 would
 reach past the west edge (7.0 um for VSS at x = 1.0, 1.6 um for VDD at
-x = 6.4), and one on the last VDD bumps of those rows 5.3 um past the east
-edge.
+x = 6.4), and one on the last VDD bumps of rows 2 and 4 (x = 924.4) 2.3 um
+past the east edge.
 
 The 3% static IR drop on each rail is split into 0.75% inside the tile and
 2.25% at the top (the specification, Static IR drop). Both analyses take
@@ -307,16 +309,16 @@ the chip may add no drop of its own up to them. The measured drops are:
 =====  ===================  ===================  ================
 Rail   Tile (0.75%)         Top (2.25%)          Sum (3%)
 =====  ===================  ===================  ================
-VDD    0.34% (2.35 mV)      1.38% (9.66 mV)      1.72%
-VSS    0.36% (2.52 mV)      1.20% (8.39 mV)      1.56%
+VDD    0.72% (5.07 mV)      1.83% (12.78 mV)     2.55%
+VSS    0.71% (4.98 mV)      1.20% (8.41 mV)      1.91%
 =====  ===================  ===================  ================
 
 The tile figures come from the tile's sign-off and the top figures from the
 top's (``checks.ir`` in ``build/signoff/port_tile/report.json`` and
 ``build/signoff/fabric_plane/report.json``). The sum is a bound, since the
 worst points of the two runs need not lie on one path. The top's sign-off
-puts the plane at 227.6 mW (func, TT, workload test), with each tile counted
-at the 26.3 mW of its own run.
+puts the plane at 170.8 mW (func, TT, workload test), with each tile counted
+at the 19.7 mW of its own run.
 
 Scan
 ====
@@ -325,28 +327,24 @@ The plane has 16 scan chains. Chain ``j`` runs from ``scan_in[j]`` through a
 segment of spine flops and then through chain ``j mod 2`` of tile ``j / 2``
 (rounded down), whose ``scan_out`` drives the plane's ``scan_out[j]``. Each
 spine segment is ordered so that it ends beside its tile's ``scan_in`` pin.
-The chains of the routed top of release 1.1, as ``make scan-shift`` traced
+The chains of the routed top of release 1.2, as ``make scan-shift`` traced
 them (``build/checks/scan/fabric_plane``), are:
 
 ==============================  ============  ==========  ======  ============
 Chains                          Spine flops   Tile flops  Length  ``scan_out``
 ==============================  ============  ==========  ======  ============
-0, 2, 4, 6, 8, 10, 12, 14       351           3,178       3,529   inverted
-1, 3, 5, 7, 11, 13, 15          352           3,177       3,529   inverted
-9                               351           3,177       3,528   as shifted
+0, 2, 4, 6, 8, 9, 10, 12, 14    351           3,178       3,529   inverted
+1, 3, 5, 7, 11, 13, 15          352           3,178       3,530   as shifted
 ==============================  ============  ==========  ======  ============
 
-The ECO of release 1.1 stitched the port enable register into each tile's
-chain 0, which grew from 3,177 to 3,178 flops, so the top's even chains grew
-by one and their ``scan_out`` turned from as shifted to inverted. In release
-1.0 chains 0, 2, 4, 6, 8, 9, 10, 12 and 14 were 3,528 long and as shifted, and
-the odd ones other than 9 were 3,529 long and inverted.
+Both chains of the tile hold 3,178 flops, so the plane's chains differ only in
+their spine segments. Chain 9 has a segment of 351 flops, like the even chains.
 
 The scan flops have only an inverting output, so each chain inverts at every
 stage. The scan check counts every inversion from ``scan_in`` to
 ``scan_out``. An odd count means that the bit read at ``scan_out[j]`` is the
 complement of the bit shifted in, as the last column shows. All
-56,465 registers are on chains except the synchronizer's two flops, which
+56,473 registers are on chains except the synchronizer's two flops, which
 have an asynchronous clear and no scan twin. The check shifts a pattern
 through all 16 chains in simulation of the routed netlist, with no mismatch.
 
@@ -354,8 +352,9 @@ Shift mode runs ``clk`` at 100 MHz with ``scan_en`` high. ``scan_en``,
 ``scan_in`` and ``scan_out`` are timed in shift mode with a 2 ns budget at
 their west-edge pins, counted like the others from the mean register
 arrival. ``scan_en`` must be low in function mode, where the constraints hold
-it at 0. The only gated clocks are the SRAMs', and their clock gates take ``scan_en``
-as their test enable, so every SRAM is clocked during shift.
+it at 0. Every clock gate, those of the SRAMs and those of the gated register
+groups alike, takes ``scan_en`` as its test enable, so every register and
+every SRAM is clocked during shift.
 
 SRAM models
 ===========
@@ -370,7 +369,7 @@ that depends on them is an estimate:
   standard cells.
 - SRAM power rests on the Liberty view and on a fixed figure per macro,
   1.6 mW per 256x64 and 0.4 mW per 64x21 (the specification, Static IR
-  drop). The tile's sign-off puts 13.6 mW of its 26.3 mW (func, TT,
+  drop). The tile's sign-off puts 13.6 mW of its 19.7 mW (func, TT,
   workload test) in the macros.
 - The SRAMs' share of the IR drop, at both levels, rests on that power.
 - Both GDS files hold no layout for the SRAMs, because the fakeram macros have
@@ -380,28 +379,28 @@ that depends on them is an estimate:
 Hand-off views
 ==============
 
-Release 1.1 hands off the layouts after its ECO. ``make handoff`` builds the
-views of both ECO layouts and the hand-off SDCs, and lists every file below
-with its size and checksum in ``build/handoff/READY``.
+Release 1.2 hands off the routed layouts of both levels. ``make handoff``
+builds the views of both layouts and the hand-off SDCs, and lists every file
+below with its size and checksum in ``build/handoff/READY``.
 
 ===========  =======================================================  ======================================================
 View         Port tile                                                Fabric plane
 ===========  =======================================================  ======================================================
-LEF          ``build/port_tile_eco/views/port_tile.lef``,             ``build/fabric_plane_eco/views/fabric_plane.lef``,
-             obstructions on M1 to M5, equal to release 1.0's         obstructions on M1 to M9
+LEF          ``build/port_tile/views/port_tile.lef``,                 ``build/fabric_plane/views/fabric_plane.lef``,
+             obstructions on M1 to M5                                 obstructions on M1 to M9
 Liberty      ``port_tile_{slow,typical,fast}.lib`` beside the         ``fabric_plane_{slow,typical,fast}.lib`` beside
              LEF, SS, TT and FF                                       the LEF, SS, TT and FF
-GDS          ``build/port_tile_eco/final.gds``                        ``build/fabric_plane_eco/final.gds``, with the tile's
+GDS          ``build/port_tile/final.gds``                            ``build/fabric_plane/final.gds``, with the tile's
                                                                       GDS merged into every copy
-netlist      ``build/port_tile_eco/final.v``                          ``build/fabric_plane_eco/final.v``, with
+netlist      ``build/port_tile/final.v``                              ``build/fabric_plane/final.v``, with
                                                                       ``port_tile`` as a cell
-SPEF         ``build/port_tile_eco/final.spef``                       ``build/fabric_plane_eco/final.spef``, the top only
+SPEF         ``build/port_tile/final.spef``                           ``build/fabric_plane/final.spef``, the top only
 SDC          ``build/handoff/port_tile/``                             ``build/handoff/fabric_plane/``
              ``port_tile_{func,shift}_{slow,typical,fast}.sdc``       ``fabric_plane_{func,shift}_{slow,typical,fast}.sdc``
 ===========  =======================================================  ======================================================
 
-``make views-fabric_plane_eco`` writes the plane's LEF and its three Liberty
-views with release 1.0's view script. Each Liberty view is written in a
+``make views-fabric_plane`` writes the plane's LEF and its three Liberty
+views. Each Liberty view is written in a
 session with only its corner loaded, from the top's netlist with the eight
 tile netlists linked in and every copy under its own parasitics, so the arcs
 carry the tiles' real clock arrivals. The views leave out the multicycle
@@ -462,12 +461,12 @@ session of the same mode and corner:
   otherwise, as the timer takes them.
 - The ``rst_n`` bound ignores clock latency, while the view folds the
   synchronizer's latency into its ``rst_n`` arc. The wrapper shortens the
-  bound by the early latency of that flop beyond the plane's pin (575.0 ps at
-  SS, 362.2 ps at FF).
+  bound by the early latency of that flop beyond the plane's pin (595.7 ps at
+  SS, 367.5 ps at FF).
 - The view can't give an output the credit for the clock path that its
   launching register shares with the reference register. We compare with the
   routed plane timed without that credit. With it, the routed outputs gain up
-  to 66.7 ps at SS and 42.6 ps at FF.
+  to 44.8 ps at SS and 29.7 ps at FF.
 
 The view's check arcs carry the plane's derates, but its clock-to-output arcs
 carry none. The chip's own cell derate must therefore apply to the plane cell,
@@ -518,11 +517,10 @@ A group can be off by the sum of the terms on its paths. The largest sum is
 the egress inputs stay under 2 ps, and the AHB, ``scan_en`` and ``scan_out``
 ports under 5 ps. The check allows 6 ps for every group, mode and corner.
 
-Figures of release 1.0
+Figures of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-On the release 1.0 layouts and views (the record Release 1.0: make release
-from a clean clone), ``make plane-view-timing`` passes. The difference is the
+On the release 1.2 layouts and views, ``make plane-view-timing`` passes. The difference is the
 slack through the view less the routed slack, so a negative figure means that
 the view is the more pessimistic.
 
@@ -530,20 +528,21 @@ the view is the more pessimistic.
 Mode    Corner  Pairs  Largest difference (ps)   Worst setup, view     Worst hold, view
                                                  (ps)                  (ps)
 ======  ======  =====  ========================  ====================  ==================
-func    SS      69     -1.8, egress1 out hold    -6.6, ingress6 out    +48.6, ahb in
-func    FF      69     -0.8, egress6 out setup   +177.1, ahb out       +14.4, ahb in
-shift   SS      73     -1.8, egress1 out hold    +459.6, reset         +48.6, ahb in
-shift   FF      73     +1.2, scan in hold        +480.1, reset         +14.4, ahb in
+func    SS      69     +2.3, egress0 out setup   +2.8, ahb in          +56.7, ahb in
+func    FF      69     +2.3, egress6 out setup   +175.0, ahb in        +22.8, ahb in
+shift   SS      73     +2.3, egress0 out setup   +459.9, reset         +56.7, ahb in
+shift   FF      73     +2.3, egress6 out setup   +480.1, reset         +22.8, ahb in
 ======  ======  =====  ========================  ====================  ==================
 
 The inputs agree to within 0.5 ps except the scan inputs (1.3 ps), and
-``rst_n`` to within 0.2 ps. ``make plane-view-timing-fault`` fails on
-``ingress3`` in all four sessions, for example by -8114.3 ps in output setup
-at SS.
+``rst_n`` to within 0.2 ps. The largest differences are all on the egress
+outputs, where the view is up to 2.3 ps optimistic. ``make
+plane-view-timing-fault`` has not been run on the release 1.2 views. On
+release 1.0 it failed on ``ingress3`` in all four sessions, for example by
+-8114.3 ps in output setup at SS.
 
-``ingress6_ready`` is the reset path of the Port tile: port budgets document
-(Checking the budgets). The routed plane meets its 355 ps budget at SS in func
-by 60.5 ps, but only through 66.7 ps of credit for the clock path that the
-last reset pipeline register shares with the reference register. The view
-carries no such credit, so a chip that times the plane against the same budget
-sees -6.6 ps there.
+Every port meets its budget through the view, so a chip that times the plane
+against the same budgets sees no negative slack. The least setup slack at SS
+is 2.8 ps on the AHB inputs (``ahb_hwdata[1]``). ``ingress6_ready``, which
+release 1.0's view put at -6.6 ps, has 54.2 ps routed without the common-path
+credit and 54.0 ps through the view.
