@@ -86,6 +86,7 @@ module tb;
   ingress_cell_t drive_cell;
   int            drive_beat = 0;
   int            cell_serial = 0;
+  int            pause_beat = -1;
 
   // Head of line model
   bit                       head_bound = 0;
@@ -198,6 +199,7 @@ module tb;
   // that ends their cycle and inputs are driven for the next cycle.
   always @(posedge clk) begin
     int next_phase;
+    bit offer;
     cycle++;
 
     // Control outputs are known from the first reset edge on
@@ -372,7 +374,13 @@ module tb;
         end
         drive_cell.group = GROUP_BITS'(group_choice[$urandom % group_choice.size()]);
       end
-      if (driving && (ingress_valid || ($urandom % 100) < 80)) begin
+      // A paused cell offers its next beat from the cycle after the enable falls
+      if (driving && drive_beat == pause_beat) begin
+        offer = !dut.port_enable;
+      end else begin
+        offer = driving && (ingress_valid || ($urandom % 100) < 80);
+      end
+      if (offer) begin
         ingress_valid <= 1'b1;
         ingress_data <= drive_cell.beats[drive_beat];
         ingress_group <= drive_beat == 0 ? drive_cell.group : GROUP_BITS'($urandom);
@@ -508,17 +516,26 @@ module tb;
           "queues not drained");
   endtask
 
+  // The reset changes at the falling edge, because a bench write at the rising edge
+  // races the counters' gated clocks in Verilator
   task automatic tile_reset(input int length);
-    rst_n <= 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
     wait_cycles(length);
     clear_models();
-    rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
   endtask
 
   // Test sequence
   initial begin
     logic [31:0] result;
     int accepted_before_enable;
+    int cells_before;
+    int beats_before;
+    int sent_before;
+    int cells_at_set;
+    int limit;
 
     tile_reset(5);
     wait_cycles(5);
@@ -630,6 +647,50 @@ module tb;
     race_active = 0;
     $display("racing write: taken %0d times, missed %0d times", race_took_new, race_took_old);
     counters_check();
+
+    // Enable cleared after one, two and three beats of a cell
+    $display("enable cleared in mid-cell");
+    ack_mode = ACK_ALL;
+    group_choice = '{0};
+    for (int beat = 1; beat < BEATS_PER_CELL; beat++) begin
+      cells_before = model_accepted;
+      sent_before = model_sent;
+      pause_beat = beat;
+      ingress_rate = 100;
+      while (!driving) begin
+        @(posedge clk);
+      end
+      ingress_rate = 0;
+      while (drive_beat != beat) begin
+        @(posedge clk);
+      end
+
+      // The started cell takes its other beats with the enable clear
+      control_write(0);
+      limit = 0;
+      while (model_accepted == cells_before && limit < 2 * SLOT_CYCLES) begin
+        @(posedge clk);
+        limit++;
+      end
+      check(model_accepted == cells_before + 1,
+            $sformatf("cell stopped after beat %0d when the enable was cleared", beat));
+      pause_beat = -1;
+
+      // No first beat is taken until the enable is set again
+      beats_before = accepted_beats;
+      ingress_rate = 100;
+      wait_cycles(2 * SLOT_CYCLES);
+      ingress_rate = 0;
+      check(driving && accepted_beats == beats_before, "port took a new cell with the enable clear");
+      cells_at_set = model_accepted;
+      control_write(1);
+      drain();
+      check(model_accepted == cells_at_set + 1, "no cell taken after the enable was set again");
+      check(model_sent - sent_before == model_accepted - cells_before,
+            $sformatf("%0d cells sent of %0d taken", model_sent - sent_before,
+                      model_accepted - cells_before));
+      counters_check();
+    end
 
     // Reset in mid-cell on both streams
     $display("reset in mid-cell");
