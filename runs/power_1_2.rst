@@ -1,6 +1,6 @@
-============================================
+=============================================
 Release 1.2: power revision, before and after
-============================================
+=============================================
 
 Release 1.2 clocks every register group of 8 bits or more with one load
 condition through its own clock gate (the specification, Clock gating), and

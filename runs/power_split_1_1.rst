@@ -64,19 +64,19 @@ Register groups
 
 The largest groups at TT, by the register's name with its indices taken off:
 
-=======================================  =====  ======  ==================
-Tile group                               Flops  mW      Load condition
-=======================================  =====  ======  ==================
-``u_output_queue.labels``                2,560  3.451   label entry
-``u_output_queue.buffer``                1,024  1.360   egress buffer word
-``u_input_queue.groups``                 768    1.004   6-bit entry
-``u_output_queue.order``                 512    0.673   2-bit entry
-``g_lane*.u_lane_receiver.word``         256    0.350   word load
-``g_lane*.u_lane_receiver.staging``      192    0.293   every cycle
-``u_port_counters.count``                128    0.173   event or clear
-``u_input_queue.payload_beat``           64     0.091   capture
-``u_output_queue.label_back``, ``front`` 80     0.109   label holders
-=======================================  =====  ======  ==================
+===========================================  =====  ======  ==================
+Tile group                                   Flops  mW      Load condition
+===========================================  =====  ======  ==================
+``u_output_queue.labels``                    2,560  3.451   label entry
+``u_output_queue.buffer``                    1,024  1.360   egress buffer word
+``u_input_queue.groups``                     768    1.004   6-bit entry
+``u_output_queue.order``                     512    0.673   2-bit entry
+``g_lane*.u_lane_receiver.word``             256    0.350   word load
+``g_lane*.u_lane_receiver.staging``          192    0.293   every cycle
+``u_port_counters.count``                    128    0.173   event or clear
+``u_input_queue.payload_beat``               64     0.091   capture
+``u_output_queue.label_back`` and ``front``  80     0.109   label holders
+===========================================  =====  ======  ==================
 
 =====================================================  =====  =====
 Top group                                              Flops  mW
