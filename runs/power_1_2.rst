@@ -127,7 +127,7 @@ single registers (the phase register, ``payload_busy`` and the serializer's
 earlier at SS and 24.0 ps earlier at FF. The port register groups' offsets
 moved by up to 20 ps (the stations' valid bits) and the AHB slave's by 8 to
 9 ps, and every top register stays within 30 ps of the tile registers' mean
-(24.8 ps at SS at worst).
+(27.1 ps at SS at worst, flat timing).
 
 Four layouts of the top were tried. Padding every branch up to the latest
 tile, as release 1.1 did, moved the mean 55 ps later, because the gated

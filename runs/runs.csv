@@ -34,3 +34,11 @@ release_1_1/port_tile,2026-12-22,port_tile,final and sign-off,0.020953,0.0,0.010
 release_1_1/port_tile_eco,2026-12-22,port_tile,ECO and sign-off,0.02456,0.0,0.010513,0,0,4206.8,make release from a clean clone at 32a5584 (exit 0); 96 added 35 removed 0 moved; SIGNOFF PASS release (29 checks); see runs/release_1_1.rst
 release_1_1/fabric_plane,2026-12-22,fabric_plane,final and sign-off,0.012927,0.0,0.010026,8,0,5135.2,make release from a clean clone at 32a5584 (exit 0); release 1.0 top rebuilt; SIGNOFF PASS release (29 checks); DEF equal to release 1.0; see runs/release_1_1.rst
 release_1_1/fabric_plane_eco,2026-12-22,fabric_plane,ECO and sign-off,0.012961,0.0,0.010026,0,0,5137.0,make release from a clean clone at 32a5584 (exit 0); 47 added 26 removed 0 moved; SIGNOFF PASS release (30 checks); own checks 6 of 6; hand-off READY with 29 files; see runs/release_1_1.rst
+port_tile_gated_1,2026-12-22,port_tile,final,-0.0165,-0.0387,0.0080,,,,gated RTL at ddc8796 on a 218.826 x 64.26 um trial outline; x1 clock gates behind buffers moved the mean clock arrival 14 ps; rst_n to ingress_ready -16.5 ps after the tree; see runs/power_1_2.rst
+port_tile_gated_2,2026-12-22,port_tile,final and sign-off,0.023758,0.0,0.007177,16,0,3764.2,221.418 x 64.26 um outline at 53.00%; gates sized by load; remap in the setup repair after the tree; Vt recovery 840 cells; SIGNOFF OPEN (die area goal only); 19.66 mW
+fabric_plane_gated_1,2026-12-22,fabric_plane,final,0.0083,0.0,0.0100,,,,x2 network gates; padding to the latest tile moved the plane's mean clock arrival 55 ps later
+fabric_plane_gated_2,2026-12-22,fabric_plane,final and partial sign-off,0.0045,0.0,0.0100,,,,padding to the tiles' mean; mean within 6 ps of release 1.1; clocks failed: 1243 clock pins over the 60 ps slew limit at TT
+fabric_plane_gated_3,2026-12-22,fabric_plane,final,0.0038,0.0,0.0026,,,,trees behind the network gates; 145.7 ps worst offset from the tile mean; dropped
+fabric_plane_gated_4,2026-12-22,fabric_plane,final and sign-off,0.017313,0.0,0.006535,1,0,5334.0,x8 network gates; SIGNOFF OPEN (levels only); 170.81 mW; mean clock arrival 38.6 ps earlier than release 1.1 at SS
+release_1_2_signoff/port_tile,2026-12-22,port_tile,final and sign-off,0.023758,0.0,0.007177,16,0,3764.2,make signoff from a clean clone at 442a883 (exit 0); SIGNOFF OPEN with the die area goal alone open; DEF equal to the working run; see runs/signoff_1_2.rst
+release_1_2_signoff/fabric_plane,2026-12-22,fabric_plane,final and sign-off,0.017313,0.0,0.006535,1,0,5334.0,make signoff from a clean clone at 442a883 (exit 0); SIGNOFF OPEN with levels alone open; own checks 6 of 6; hand-off READY with 29 files; see runs/signoff_1_2.rst
