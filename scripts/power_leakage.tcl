@@ -1,23 +1,8 @@
-# Power of one level at a chosen corner, in the sign-off power check's own way, so that
-# the leakage (and the dynamic power) at SS can be set beside sign-off's TT figures.
-#
-#   openroad -no_init -no_splash -exit scripts/power_leakage.tcl
-#
-# with these environment variables:
-#   POWER_LIBS      Liberty files of the corner, separated by spaces (cells, then macros;
-#                   a hardened block's Liberty of that corner at the top)
-#   POWER_ODB       the level's final database (build/LEVEL/final.odb)
-#   POWER_SPEF      parasitics (optional; the sign-off folder's parasitics/CORNER.spef)
-#   POWER_ACTIVITY  the sign-off run's activity script (OUT/activity/activity.tcl): every
-#                   pin's toggle rate and duty from the workload on the final netlist
-#   POWER_PORTS     the ports' drivers and loads (OUT/power/ports.sdc)
-#   POWER_OUT       the instance table to write (same columns as power/instances.tsv)
-#
-# As in sign-off, no clock is defined: all activity, clock pins included, is the
-# simulation's, so gated clocks count as gated. Leakage does not depend on activity or
-# parasitics; they are read so that the TT run of this script can be checked against
-# sign-off's total, not only its leakage.
+# Sign-off's power session again at another corner, for the leakage at SS
 
+# No clock is defined, as in sign-off, so the simulated activity of every pin,
+# clock pins included, counts and gated clocks count as gated. Activity and
+# parasitics are read so that a TT run can be held against sign-off's total.
 foreach name {POWER_LIBS POWER_ODB POWER_ACTIVITY POWER_PORTS POWER_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "power_leakage.tcl: set $name" }
 }

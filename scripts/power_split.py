@@ -1,54 +1,12 @@
 #!/usr/bin/env python3
-"""Split one level's sign-off power by unit, by category and by register group.
+"""Split one level's sign-off power by unit, by category and by register group."""
 
-    scripts/power_split.py OUT                       # OUT: a sign-off folder (signoff run ... --out OUT)
-    scripts/power_split.py OUT --tsv OTHER.tsv       # another instance table (e.g. the SS session's)
-    scripts/power_split.py --tsv FILE --netlist final.v
-
-It reads OUT/power/instances.tsv (instance, cell, internal_w, switching_w,
-leakage_w, total_w: OpenSTA's sta::instance_power of every leaf instance, as the
-sign-off power check writes it), the level's final netlist OUT/layout/final.v (for
-the clock network, below) and, when present, OUT/power/clocks.log (the sign-off's
-own clock/sequential grouping, compared here) and OUT/report.json (the recorded
-figures, reconciled here).
-
-Categories. Each instance lands in exactly one of them; its dynamic power
-(internal + switching) is counted there, and its leakage in the leakage column, so
-that clock + sequential + combinational + SRAM/macro + leakage = the file's total.
-
-  clock       the clock network: every cell that drives a clock net. Clock nets are
-              found in the netlist by tracing from the clock ports (the CLOCK lines
-              of clocks.log, else the input port "clk") through buffers and
-              inverters (BUF*/INV*/HB*/CKINV*, pin A -> Y) and through integrated clock
-              gates (ICG*, pin CLK -> GCLK; at this project every clock_gate wrapper
-              is one ICGx1 cell, u_clock_gate.u_cell). So CTS buffers (clkbuf_*,
-              nets clknet_*), the ICGs of the SRAM clock_gates and any buffer that a
-              repair step put on a clock net count here, whatever their names. A
-              register's or a macro's clock pin ends the trace. A gate that takes a
-              clock on another pin is not traced through and is listed as a note.
-              At the top this takes in the trunk (clock_trunk_*) and the padding
-              buffers (clock_pad*) of flow/fabric_plane/clock.tcl. The result is
-              compared with the sign-off's GROUP clock lines (OpenSTA: an output pin
-              with a clock) when clocks.log is there; at release 1.1 they agree on every
-              instance at both levels. Without a netlist, names and cells are used.
-  sequential  flip-flops and latches (cells DFF*, SDF*, ASYNC_DFF*, DHL*, DLL*, not on
-              the clock network): their internal power, which at these flops is mostly
-              the energy of the clock pin on each edge, and the switching of their Q nets.
-  combinational  every other standard cell.
-  macro       instances of cells that are not ASAP7 standard cells (*_ASAP7_75t_*):
-              the fakeram SRAMs in the tile; the port_tile copies at the top.
-  leakage     every instance's leakage, whatever its category.
-
-Units are instance-path prefixes (see UNITS_TILE / UNITS_TOP); what matches none is
-"rest", which is further split by the name's stem (rebuffer*, hold*, clkbuf_*, ...).
-Register groups are flip-flop names without the Yosys suffix ($_DFF...), without
-their bit indices, with generate indices as * (g_lane[2].u_lane_receiver.word[7]
--> g_lane*.u_lane_receiver.word).
-
-The script exits non-zero if the table has no header with the needed columns, a line
-can't be parsed, an instance appears twice, a row's parts don't add to its total, or
-any split (categories, units, register groups) misses the file's total by 0.1% or more.
-"""
+# Every instance lands in one category, its leakage apart, so the categories
+# add up to the instance table's total. The clock network is traced in the
+# netlist from the clock ports through buffers, inverters and clock gates, and
+# is held against sign-off's own clock group where power/clocks.log is there.
+# The script fails on a table that it cannot read whole or whose splits miss
+# its total by 0.1% or more.
 
 import argparse
 import json
