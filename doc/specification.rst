@@ -872,6 +872,35 @@ stations), roughly 1,500 cells. No value comes within 5% of 194,000, and
 fewer lanes halve what one port can take in a slot, so ``ACCEPT_LANES`` stays
 at the planned 4.
 
+Release 1.2 synthesis
+---------------------
+
+Clock gating took the hold multiplexers out of every gated bit, so release
+1.2's synthesis is smaller than the first synthesis above, at the same
+registers:
+
+=========================  ======  ==========  ======
+Unit                       Cells   Area (um2)  Before
+=========================  ======  ==========  ======
+``output_queue``           9,607   4,594       16,548
+``input_queue``            2,822   1,780       2,880
+``head_of_line``           1,014   140         1,016
+``egress_port``            993     150         685
+``lane_receiver``, four    793     165         1,045
+``port_counters``          497     72          490
+``config_target``          198     35          189
+``ingress_port``           137     29          143
+``uplink_serializer``      77      12          78
+``group_table``            9       57          9
+other                      510     33          777
+tile total                 16,657  7,068       23,860
+``switch_network``         16,786  2,571       16,794
+=========================  ======  ==========  ======
+
+The tile's areas include its SRAMs. The top synthesizes to 19,677 cells in
+all, with the tiles as boxes, and sign-off counts 152,836 cells over both
+levels.
+
 Tile outline
 ------------
 
