@@ -536,10 +536,9 @@ shift   FF      73     +2.3, egress6 out setup   +480.1, reset         +22.8, ah
 
 The inputs agree to within 0.5 ps except the scan inputs (1.3 ps), and
 ``rst_n`` to within 0.2 ps. The largest differences are all on the egress
-outputs, where the view is up to 2.3 ps optimistic. ``make
-plane-view-timing-fault`` has not been run on the release 1.2 views. On
-release 1.0 it failed on ``ingress3`` in all four sessions, for example by
--8114.3 ps in output setup at SS.
+outputs, where the view is up to 2.3 ps optimistic. On the
+release 1.2 views ``make plane-view-timing-fault`` fails on ``ingress3`` as
+it should, for example by -8188.7 ps in output setup at SS.
 
 Every port meets its budget through the view, so a chip that times the plane
 against the same budgets sees no negative slack. The least setup slack at SS
