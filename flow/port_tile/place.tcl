@@ -54,10 +54,13 @@ foreach via [$block getVias] {
 # Row pieces stop at the macro halo, and a strap that stands in the halo
 # then gets no via to their rails, which are fed from one end only. The
 # rail is drawn on over such a strap and gets the strap's via stack, copied
-# from a crossing that pdngen made.
+# from a crossing that pdngen made. The stack starts on M2, so the M2 rail
+# above is drawn on with it: left short, it stopped 10 nm before the stack's
+# M2 pad, which the router counted as end-of-line and spacing faults.
 set rail_reach [expr {round(0.7 * $dbu)}]
 set core [$block getCoreArea]
 set m1 [[ord::get_db_tech] findLayer M1]
+set m2 [[ord::get_db_tech] findLayer M2]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set rails {}
@@ -65,6 +68,7 @@ foreach net_name {VDD VSS} {
   set stacks [dict create]
   set via_places {}
   set patches {}
+  set m2_rails [dict create]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
@@ -73,6 +77,8 @@ foreach net_name {VDD VSS} {
         lappend via_places $via_x $via_y
       } elseif {[[$box getTechLayer] getName] eq "M1" && [$box getWireShapeType] eq "FOLLOWPIN"} {
         lappend rails [list $swire $box]
+      } elseif {[[$box getTechLayer] getName] eq "M2" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+        dict set m2_rails [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]] 1
       } elseif {[$box getWireShapeType] eq "DRCFILL"} {
         lappend patches [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       } elseif {[[$box getTechLayer] getName] eq "M5" && [$box getWireShapeType] eq "STRIPE"} {
@@ -116,10 +122,15 @@ foreach net_name {VDD VSS} {
           set template_y $via_y
         }
       }
-      if {$toward eq "east"} {
-        odb::dbSBox_create $swire $m1 [$box xMax] [$box yMin] $strap_right [$box yMax] FOLLOWPIN
-      } else {
-        odb::dbSBox_create $swire $m1 $strap_left [$box yMin] [$box xMin] [$box yMax] FOLLOWPIN
+      if {![dict exists $m2_rails [list [$box xMin] [$box xMax] $y]]} {
+        error "$net_name: the M1 rail from [$box xMin] to [$box xMax] at $y has no M2 rail over it"
+      }
+      foreach layer [list $m1 $m2] {
+        if {$toward eq "east"} {
+          odb::dbSBox_create $swire $layer [$box xMax] [$box yMin] $strap_right [$box yMax] FOLLOWPIN
+        } else {
+          odb::dbSBox_create $swire $layer $strap_left [$box yMin] [$box xMin] [$box yMax] FOLLOWPIN
+        }
       }
       foreach via $template {
         lassign $via via_y block_via tech_via

@@ -49,7 +49,8 @@ set min_routing_layer M2
 set max_routing_layer M5
 set supply_pin_layer M5
 set strap_width 0.12
-set strap_pitch 5.4
+set strap_spacing 0.072
+set strap_pitch 2.7
 set tap_distance 20
 set tap_cell TAPCELL_ASAP7_75t_R
 
