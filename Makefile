@@ -184,7 +184,7 @@ signoff:
 	$(MAKE) signoff-only-port_tile
 	$(MAKE) signoff-only-fabric_plane
 	$(MAKE) own-checks
-	$(MAKE) power-split tile-arrivals
+	$(MAKE) power-split tile-arrivals drop-map
 	$(MAKE) handoff
 
 # A sign-off run alone, on what is built

@@ -18,7 +18,7 @@ export CHECK_SIM_LIST
 export CHECK_SIM_CACHE := $(CHECKS_DIR)/sim_cache
 export CELL_MODELS = $(CHECKS_DIR)/models/cells.v $(CHECKS_DIR)/models/physical.v
 
-.PHONY: own-checks own-checks-faults flat-timing scan-shift reset-x design-targets latency-netlist tile-arrivals power-split
+.PHONY: own-checks own-checks-faults flat-timing scan-shift reset-x design-targets latency-netlist tile-arrivals power-split drop-map
 
 # Kit cell models, and empty ones for the physical cells
 $(CHECKS_DIR)/models/cells.v: tools/check_tools.mk
@@ -191,3 +191,14 @@ power-split:
 	python3 scripts/power_split.py build/signoff/fabric_plane --title "fabric_plane, own cells, sign-off power at TT" \
 		> $(POWER_SPLIT_DIR)/fabric_plane.txt
 	@head -30 $(POWER_SPLIT_DIR)/port_tile.txt
+
+# The tile's static drop on VDD from its sign-off run, drawn over the die with
+# the SRAMs grey, and its worst pins; sign-off's power corner is TT at 0.7 V
+DROP_MAP_DIR := $(CHECKS_DIR)/drop
+tile_die = $(shell awk '$$1 == "set" && $$2 == "die_$(1)" {print $$3}' flow/port_tile/setup.tcl)
+drop-map:
+	@mkdir -p $(DROP_MAP_DIR)
+	python3 scripts/drop_map.py build/signoff/port_tile/ir/VDD.voltage.csv --supply 0.7 \
+		--die $(call tile_die,width) $(call tile_die,height) --scale-mv 2.5 \
+		--def $(CHECK_TILE_DIR)/final.def --lef $(SRAM_LEFS) --png $(DROP_MAP_DIR)/port_tile_vdd.png \
+		| tee $(DROP_MAP_DIR)/port_tile_vdd.txt
