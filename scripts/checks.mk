@@ -155,6 +155,8 @@ own-checks-faults: $(CHECKS_DIR)/models/cells.v
 	expect_failure clock_arrivals 'unparsed line' python3 scripts/clock_arrivals.py \
 		--before tests/cases/clock_arrivals_unparsed.txt $(ARRIVALS_DIR)/port_tile/slow/port_registers.txt \
 		--after $(ARRIVALS_DIR)/port_tile/slow/arrivals.txt $(ARRIVALS_DIR)/port_tile/slow/port_registers.txt; \
+	expect_failure drop_map 'unparsed line' python3 scripts/drop_map.py tests/cases/drop_map_short_row.csv --supply 0.7 \
+		--die 10 10 --scale-mv 1; \
 	if $(MAKE) --no-print-directory plane-view-timing-fault > $(FAULTS_DIR)/plane_view.log 2>&1; then \
 		caught=$$((caught + 1)); echo "plane_view: $$(tail -1 $(FAULTS_DIR)/plane_view.log)"; \
 	else \
