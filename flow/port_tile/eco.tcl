@@ -30,8 +30,21 @@ set report [open $build_dir/reports/eco_corners.rpt w]
 puts $report [format "before the ECO: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
 # Repair only what fails or holds by less than sign-off's extraction may
-# take away, so a clean tile passes on unchanged
-set hold_target 5
+# take away, so a clean tile passes on unchanged.
+# Port budgets count from a reference register (at_mean_arrival). Sign-off
+# launches a port's hold check at that register's early clock arrival, while
+# this session takes the middle of its early and late arrivals, so the ports'
+# hold reads better here by half the register's early-to-late spread at the
+# fast corner (11 ps on the supply revision's layout, where sign-off then
+# found lane_data paths 2 ps short). The target adds that spread.
+set reference [lindex [at_mean_arrival clk] end]
+with_output_to_variable arrival_text [list report_arrival -scene fast $reference]
+if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $arrival_text -> early late]} {
+  error "no rising clock arrival at [get_full_name $reference]: $arrival_text"
+}
+set hold_target [expr {5 + ($late - $early) / 2}]
+puts $report [format "hold target %.1f ps: 5 ps and half of %.1f ps of early-to-late spread at %s, fast corner" \
+  $hold_target [expr {$late - $early}] [get_full_name $reference]]
 if {$setup_slack < 0 || $hold_slack < $hold_target} {
   set block [ord::get_db_block]
   set before [dict create]
