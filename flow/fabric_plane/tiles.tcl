@@ -147,6 +147,10 @@ proc report_clock_balance {file} {
 # for each cluster of top registers, named by the cluster's driver. Padding against the
 # latest tile instead moved the plane's mean arrival 55 ps later once the network's
 # registers were gated, because the tree leaves the tile pins 30 ps apart.
+# Where the top's registers come out late on average, so that padding them cannot help, the
+# target is their mean instead, and the tiles are padded up to it: with a tile whose
+# insertion delay had grown by 14 ps, the tree left the top's registers 28 ps late on average
+# and the network's up to 67 ps.
 proc clock_offsets {scene} {
   global tiles
   set lib [dict get [dict create slow $::env(FABRIC_PLANE_TILE_LIB) fast $::env(FABRIC_PLANE_TILE_FAST_LIB)] $scene]
@@ -158,9 +162,9 @@ proc clock_offsets {scene} {
     dict set tile_arrivals $name [expr {[clock_arrival_at $pin $scene] + [tile_insertion $lib $slew]}]
   }
   set target [expr {[tcl::mathop::+ {*}[dict values $tile_arrivals]] / [dict size $tile_arrivals]}]
-  set offsets [dict map {name arrival} $tile_arrivals { expr {$arrival - $target} }]
 
   set clusters {}
+  set top_latencies [dict values [dict get [::clock_arrival::sinks clk] $scene]]
   dict for {pin latency} [dict get [::clock_arrival::sinks clk] $scene] {
     foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -168,6 +172,8 @@ proc clock_offsets {scene} {
       }
     }
   }
+  set target [expr {max($target, [tcl::mathop::+ {*}$top_latencies] / [llength $top_latencies])}]
+  set offsets [dict map {name arrival} $tile_arrivals { expr {$arrival - $target} }]
   dict for {driver latencies} $clusters {
     dict set offsets $driver [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $target}]
   }
