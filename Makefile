@@ -175,8 +175,8 @@ endif
 
 # Both levels from a clean checkout to GDS, the whole sign-off of the tile and
 # then of the top, which needs the tile's PASS, the project's own checks, the
-# power split and the tile's clock arrivals for the run record, and every
-# hand-off view.
+# power split, the tile's clock arrivals and its drop map for the run records,
+# and every hand-off view.
 .PHONY: signoff release handoff picture congestion-map
 signoff:
 	$(MAKE) views-port_tile views-fabric_plane

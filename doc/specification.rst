@@ -950,8 +950,9 @@ The 3% limit on each rail is split as 0.75% in the tile and 2.25% at the
 top, because the two drops add on the way from the bumps to a tile's cells. The
 top carries the current of all eight tiles and the spine through M8, M9 and
 the via stacks down to the tiles' M5 straps. A tile carries only its own
-current, over M5 and the M1 rails. SRAM power is taken as 1.6 mW per 256x64
-and 0.4 mW per 64x21, which is 10.0 mW per tile before its logic.
+current, over its M5 straps (a pair every 2.7 um) and the M1 and M2 rails.
+SRAM power is taken as 1.6 mW per 256x64 and 0.4 mW per 64x21, which is
+10.0 mW per tile before its logic.
 
 Floorplan
 =========
