@@ -65,9 +65,12 @@ clock pin at SS and 430 ps at FF, which cost a path into a tile about 65 ps of
 setup at SS and 45 ps of hold at FF. The first whole sign-off of the top failed
 exactly there, on every ``egress_ready`` pin (setup -7.9 ps at SS, hold
 -19.9 ps at FF), so the stream inputs take 385 + 65 = 450 ps late and
-0 - 45 = -45 ps early. On the release 1.2 layout the tile registers' mean
-arrival is 626.9 ps at SS and 389.5 ps at FF (flat timing), so the derate
-takes about 63 ps and 39 ps, and the budgets keep a few picoseconds in hand. The tile
+0 - 45 = -45 ps early. On the final release 1.2 layout the tile registers'
+mean arrival is 682.0 ps at SS and 428.2 ps at FF (flat timing), so the derate
+takes about 68 ps and 43 ps: 3 ps more than the late budget allows at SS, and
+2 ps less than the early one at FF. Flat timing still meets every path into a
+tile with 21.5 ps or more at SS (below), because the tile's input paths are
+shorter than their budget. The tile
 then has 861 - 450 = 411 ps from an ingress pin to its first register, and
 holds its stream inputs 45 ps beyond the mean arrival. The stream outputs
 keep 385 ps, since they leave registers and have room to spare at the top.
@@ -171,18 +174,18 @@ in ps:
 Copy      Place        Setup in    Setup out   Hold in     Hold out
                        (func SS)   (func SS)   (func FF)   (func FF)
 ========  ===========  ==========  ==========  ==========  ==========
-port 0    north R0     +35.8       +94.7       +43.2       +50.1
-port 1    north R0     +46.0       +90.4       +43.5       +49.6
-port 2    north MY     +61.5       +63.4       +40.0       +65.1
-port 3    north MY     +28.1       +80.3       +37.1       +71.4
-port 4    south MX     +48.3       +87.4       +43.8       +49.6
-port 5    south MX     +46.1       +90.2       +43.5       +49.5
-port 6    south R180   +57.0       +93.3       +38.5       +61.0
-port 7    south R180   +28.5       +55.9       +37.1       +71.5
+port 0    north R0     +21.7       +26.4       +34.6       +59.7
+port 1    north R0     +24.2       +24.3       +36.6       +50.9
+port 2    north MY     +39.8       +52.2       +42.5       +50.5
+port 3    north MY     +51.9       +32.1       +32.0       +54.1
+port 4    south MX     +21.5       +27.2       +34.7       +53.6
+port 5    south MX     +24.4       +24.0       +36.3       +51.6
+port 6    south R180   +52.0       +51.5       +38.8       +48.2
+port 7    south R180   +50.5       +33.3       +34.9       +54.9
 ========  ===========  ==========  ==========  ==========  ==========
 
-The shift mode gives the same hold figures and setup slack of 5.1 ns or more
-on every copy. The least margin is on ports 3 and 7, at 28.1 and 28.5 ps into
-the tile. Both paths run from ``egress3_ready`` or ``egress7_ready`` at the die
-edge through the tile's ``egress_ready`` to the load enable of an egress skid
-register (``skid_data[43]``).
+The shift mode gives the same hold figures at FF and setup slack of 5.4 ns or
+more on every copy. The least margin is on ports 4 and 0, at 21.5 and 21.7 ps
+into the tile. Both paths run from ``egress4_ready`` or ``egress0_ready`` at
+the die edge through the tile's ``egress_ready`` to the load enable of an
+egress skid register (``skid_data[50]``).

@@ -420,13 +420,21 @@ misses a target, and minor otherwise.
        At the top the padding aims at the tiles' mean register arrival, where
        aiming at the latest tile moved the plane's mean 55 ps, and the
        network's gates are x8 cells for the clock pin slew limit. Enables are
-       registers or a few gates behind them. The tile's mean stays within
-       4 ps of release 1.1's. The plane's is 39 ps earlier at SS (24 at FF),
-       because the faster gated branches shortened the whole tree; this
-       stays open (README, Open items).
+       registers or a few gates behind them. The request that the plane's
+       mean arrival stay within a few picoseconds of release 1.1's was
+       withdrawn: the rules of the specification hold (port budgets count
+       from the mean, every top register within 30 ps of the tiles' mean),
+       and the change is one of the hand-off. The chip's clock tree must be
+       balanced to release 1.2's figures, which the integration notes give
+       (Clock) and the plane's Liberty views carry as the clock tree path
+       arcs of ``clk``. The final layout's plane mean is 682.0 ps at SS and
+       428.1 ps at FF, against release 1.1's 625.4 and 395.1 ps, because
+       the rebuilt tile's tree came out slower and the tile pins were padded
+       up to the top's registers (run record of the tile's supply grid).
      - ``make tile-arrivals`` and flat timing's arrival files, compared by
        ``scripts/clock_arrivals.py`` with release 1.1's at SS and FF (run
-       record of the power revision); sign-off ``clocks``; flat timing
+       record of the power revision); ``make design-targets``; sign-off
+       ``clocks``; flat timing; integration notes, Clock
    * - P4 (1.2)
      - The 8-bit floor left out groups that the examples named (2-bit
        order-queue entries, 6-bit group registers, owner fields), where a

@@ -192,17 +192,29 @@ clock arrival at the registers, which is the ``at_mean_arrival`` convention of
 the port budgets document. The plane's Liberty views give the port timing
 against the ``clk`` pin with the insertion delay included, so chip timing with
 those views needs no figure from this table. The table is for planning the
-neighbours' clocks.
+chip's clock tree and the neighbours' clocks.
+
+The chip's clock tree must be balanced to release 1.2's figures below, not to
+release 1.1's. Release 1.2's tree is longer: its mean arrival is 56.6 ps later
+at SS, 41.5 ps at TT and 33.0 ps at FF. Its tile tree came out 17 ps slower at
+SS, and the top's tree left the top's registers late against the tiles', so
+the tile clock pins were padded up to them to keep every top register within
+30 ps of the tiles' mean (``runs/port_tile_supply_1_2.rst``, Clock arrival).
 
 ====================================  ========  =========  ========  ======================
-Insertion delay (ps)                  SS        TT         FF        Run
+Mean clock arrival (ps)               SS        TT         FF        Run
 ====================================  ========  =========  ========  ======================
-tile, its own clock pin to the mean   224.8     165.4      131.8     tile sign-off
-of its registers
-plane, ``clk`` to the mean of all     627.1     475.8      389.4     flat timing, func mode
-56,529 flop and SRAM clock pins
-plane, mean of the tile registers     626.9     475.8      389.5     flat timing, func mode
-plane, mean of the top registers      628.7     475.9      388.9     flat timing, func mode
+release 1.2, tile, its own clock pin  242.2     179.0      143.7     tile sign-off
+to the mean of its registers
+release 1.2, plane, ``clk`` to the    682.0     520.6      428.1     flat timing, func mode
+mean of all 56,529 flop and SRAM
+clock pins
+release 1.2, plane, the tile          682.0     520.7      428.2     flat timing, func mode
+registers
+release 1.2, plane, the top           682.5     520.0      427.0     flat timing, func mode
+registers
+release 1.1, plane, ``clk`` to the    625.4     479.1      395.1     flat timing on release
+mean of all 56,521 clock pins                                        1.1's layouts
 ====================================  ========  =========  ========  ======================
 
 The tile figures are ``clock_arrival_clk_func_{SS,TT,FF}_ns`` in
@@ -212,14 +224,17 @@ early and late arrival of each clock pin in
 ``make flat-timing`` from the top's netlist with the eight tile netlists
 linked in, each under the tile's parasitics. The 56,529 pins are the 56,473
 flops and the 56 SRAM clocks. The clock gates are not counted. At SS every one
-of them lies between 602.9 and 653.8 ps, at TT between 453.0 and 497.1 ps, and
-at FF between 366.4 and 409.3 ps. The figures come from the release 1.2
-layouts.
+of them lies between 646.0 and 710.1 ps, at TT between 492.6 and 544.2 ps, and
+at FF between 404.4 and 450.9 ps. The release 1.1 figures come from the same
+script on the layouts of ``32a5584`` (``runs/release_1_2.rst``).
 
-The typical Liberty view (``build/fabric_plane/views/fabric_plane_typical.lib``)
-has clock tree path arcs on ``clk``, which give 434.4 ps (minimum) and
-494.3 ps (maximum) for a rising edge at zero input transition, and bracket the
-measured TT mean of 475.8 ps.
+The plane's Liberty views carry the insertion delay as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` in
+``fabric_plane_slow.lib``, ``fabric_plane_typical.lib`` and
+``fabric_plane_fast.lib``. For a rising edge at zero input transition they
+give 619.2 to 707.4 ps at SS, 473.9 to 543.2 ps at TT and 390.8 to 450.8 ps at
+FF, which bracket the measured means above. A chip's clock tree tool that
+reads these arcs balances the plane's registers with its own.
 
 Reset
 =====
@@ -309,8 +324,8 @@ the chip may add no drop of its own up to them. The measured drops are:
 =====  ===================  ===================  ================
 Rail   Tile (0.75%)         Top (2.25%)          Sum (3%)
 =====  ===================  ===================  ================
-VDD    0.72% (5.07 mV)      1.83% (12.78 mV)     2.55%
-VSS    0.71% (4.98 mV)      1.20% (8.41 mV)      1.91%
+VDD    0.13% (0.93 mV)      2.01% (14.08 mV)     2.14%
+VSS    0.14% (0.98 mV)      1.69% (11.8 mV)      1.83%
 =====  ===================  ===================  ================
 
 The tile figures come from the tile's sign-off and the top figures from the
@@ -318,7 +333,7 @@ top's (``checks.ir`` in ``build/signoff/port_tile/report.json`` and
 ``build/signoff/fabric_plane/report.json``). The sum is a bound, since the
 worst points of the two runs need not lie on one path. The top's sign-off
 puts the plane at 170.8 mW (func, TT, workload test), with each tile counted
-at the 19.7 mW of its own run.
+at the 19.5 mW of its own run.
 
 Scan
 ====
@@ -369,7 +384,7 @@ that depends on them is an estimate:
   standard cells.
 - SRAM power rests on the Liberty view and on a fixed figure per macro,
   1.6 mW per 256x64 and 0.4 mW per 64x21 (the specification, Static IR
-  drop). The tile's sign-off puts 13.6 mW of its 19.7 mW (func, TT,
+  drop). The tile's sign-off puts 13.6 mW of its 19.5 mW (func, TT,
   workload test) in the macros.
 - The SRAMs' share of the IR drop, at both levels, rests on that power.
 - Both GDS files hold no layout for the SRAMs, because the fakeram macros have
@@ -461,12 +476,12 @@ session of the same mode and corner:
   otherwise, as the timer takes them.
 - The ``rst_n`` bound ignores clock latency, while the view folds the
   synchronizer's latency into its ``rst_n`` arc. The wrapper shortens the
-  bound by the early latency of that flop beyond the plane's pin (595.7 ps at
-  SS, 367.5 ps at FF).
+  bound by the early latency of that flop beyond the plane's pin (638.9 ps at
+  SS, 397.0 ps at FF).
 - The view can't give an output the credit for the clock path that its
   launching register shares with the reference register. We compare with the
   routed plane timed without that credit. With it, the routed outputs gain up
-  to 44.8 ps at SS and 29.7 ps at FF.
+  to 47.9 ps at SS and 30.6 ps at FF.
 
 The view's check arcs carry the plane's derates, but its clock-to-output arcs
 carry none. The chip's own cell derate must therefore apply to the plane cell,
@@ -528,20 +543,24 @@ the view is the more pessimistic.
 Mode    Corner  Pairs  Largest difference (ps)   Worst setup, view     Worst hold, view
                                                  (ps)                  (ps)
 ======  ======  =====  ========================  ====================  ==================
-func    SS      69     +2.3, egress0 out setup   +2.8, ahb in          +56.7, ahb in
-func    FF      69     +2.3, egress6 out setup   +175.0, ahb in        +22.8, ahb in
-shift   SS      73     +2.3, egress0 out setup   +459.9, reset         +56.7, ahb in
-shift   FF      73     +2.3, egress6 out setup   +480.1, reset         +22.8, ahb in
+func    SS      69     -2.4, egress7 out hold    -2.4, egress5 out     +52.1, ahb in
+func    FF      69     +2.9, egress2 out setup   +174.1, ahb in        +16.8, ahb in
+shift   SS      73     -2.4, egress7 out hold    +460.8, reset in      +52.1, ahb in
+shift   FF      73     +2.9, egress2 out setup   +480.9, reset in      +16.8, ahb in
 ======  ======  =====  ========================  ====================  ==================
 
-The inputs agree to within 0.5 ps except the scan inputs (1.3 ps), and
-``rst_n`` to within 0.2 ps. The largest differences are all on the egress
-outputs, where the view is up to 2.3 ps optimistic. On the
-release 1.2 views ``make plane-view-timing-fault`` fails on ``ingress3`` as
-it should, for example by -8188.7 ps in output setup at SS.
+The inputs agree to within 0.5 ps, and the largest differences are all on the
+egress outputs, where the view is up to 2.9 ps optimistic at FF and up to
+2.4 ps pessimistic at SS. On the release 1.2 views ``make
+plane-view-timing-fault`` fails on ``ingress3`` as it should.
 
-Every port meets its budget through the view, so a chip that times the plane
-against the same budgets sees no negative slack. The least setup slack at SS
-is 2.8 ps on the AHB inputs (``ahb_hwdata[1]``). ``ingress6_ready``, which
-release 1.0's view put at -6.6 ps, has 54.2 ps routed without the common-path
-credit and 54.0 ps through the view.
+Without the common-path credit, three stream outputs miss their budget at SS
+by a few picoseconds, in the routed plane as through the view: the egress data
+of ports 1 and 5 (-2.6 and -2.9 ps routed, -2.2 and -2.4 ps through the view)
+and of port 0 (-0.5 and -0.0 ps). Sign-off and flat timing, which give the
+credit, meet them with 37.6 ps or more (routed, with the credit), and the
+least setup slack of any other port through the view is +0.8 ps (``egress4``
+outputs). A chip that times the plane through its views without the credit
+will see these misses. They come from the longer clock tree of the final
+layout (Clock above), whose derate on the launching tile registers' clock path
+the view has to count in full.
