@@ -12,6 +12,11 @@ sign-off with ``--record``, flat timing, the Vt recovery reports and
 ``scripts/power_split.py``. The "before" figures are release 1.1's split
 (``runs/power_split_1_1.rst``).
 
+These are the first layouts of release 1.2. The tile's supply grid was
+changed after them, and the final layouts' figures differ a little (tile
+19.55 mW, plane 170.78 mW) and in the clock arrival
+(``runs/port_tile_supply_1_2.rst``, ``runs/release_1_2.rst``).
+
 Power goals
 ===========
 

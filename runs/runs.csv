@@ -42,3 +42,11 @@ fabric_plane_gated_3,2026-12-22,fabric_plane,final,0.0038,0.0,0.0026,,,,trees be
 fabric_plane_gated_4,2026-12-22,fabric_plane,final and sign-off,0.017313,0.0,0.006535,1,0,5334.0,x8 network gates; SIGNOFF OPEN (levels only); 170.81 mW; mean clock arrival 38.6 ps earlier than release 1.1 at SS
 release_1_2_signoff/port_tile,2026-12-22,port_tile,final and sign-off,0.023758,0.0,0.007177,16,0,3764.2,make signoff from a clean clone at 442a883 (exit 0); SIGNOFF OPEN with the die area goal alone open; DEF equal to the working run; see runs/signoff_1_2.rst
 release_1_2_signoff/fabric_plane,2026-12-22,fabric_plane,final and sign-off,0.017313,0.0,0.006535,1,0,5334.0,make signoff from a clean clone at 442a883 (exit 0); SIGNOFF OPEN with levels alone open; own checks 6 of 6; hand-off READY with 29 files; see runs/signoff_1_2.rst
+port_tile_grid_1,2026-12-22,port_tile,final and sign-off,0.040104,0.0,0.002265,,0,,trial (7 threads): M5 straps every 2.7 um on M1 rails; SIGNOFF PASS in a worktree without the lock; IR 0.294%; see runs/port_tile_supply_1_2.rst
+port_tile_grid_2,2026-12-22,port_tile,final and sign-off,0.022499,0.0,0.008356,,240,,trial (7 threads): M1 and M2 rails and straps every 2.7 um; 240 router faults where the M2 rail was not drawn on to a halo strap; IR 0.248%; see runs/port_tile_supply_1_2.rst
+port_tile_grid_3,2026-12-22,port_tile,final and sign-off,0.037815,0.0,-0.002156,,0,3789.1,M1 and M2 rails drawn on together; IR 0.140%; hold -2.2 ps at FF on lane_data inputs; see runs/port_tile_supply_1_2.rst
+port_tile_grid_4,2026-12-22,port_tile,final and sign-off,0.037824,0.0,0.007943,,0,3895.5,ECO hold target with half the reference register's spread (16.4 ps); SIGNOFF PASS (28 checks) recorded; IR 0.14%; 19.55 mW; mean clock arrival 242.2 ps at SS
+fabric_plane_grid_1,2026-12-22,fabric_plane,final,0.0095,0.0,0.0101,,,,on the rebuilt tile; top registers 47.0 ps from the tiles' mean after the ECO (rule 30 ps); dropped
+fabric_plane_grid_2,2026-12-22,fabric_plane,final and sign-off,0.004156,0.0,0.008633,,0,5238.4,tile pins padded up to the top registers' mean; worst offset 24.5 ps; SIGNOFF PASS but for the stale levels row; recorded; IR 2.01%; 170.78 mW; plane mean arrival 682.0 ps at SS
+release_1_2/port_tile,2026-12-22,port_tile,final and sign-off,0.037824,0.0,0.007943,,0,3895.5,make release from a clean clone at 6d00594 (exit 0); SIGNOFF PASS release (28 checks); DEF equal to the working run; see runs/release_1_2.rst
+release_1_2/fabric_plane,2026-12-22,fabric_plane,final and sign-off,0.004156,0.0,0.008633,,0,5238.4,make release from a clean clone at 6d00594 (exit 0); SIGNOFF PASS release (29 checks); own checks 6 of 6; hand-off READY with 29 files; see runs/release_1_2.rst
