@@ -171,9 +171,9 @@ Clock arrival
 
 The rebuilt tile's register tree came out slower: the mean clock arrival at
 the tile's registers is 242.1 ps at SS and 143.6 ps at FF, against 224.8 and
-131.8 ps before. The trial layouts on the same grid gave 226.1 and 220.2 ps
-at SS, so the change is the tree builder's, on a placement that moved a
-little, rather than the grid's. The top's tree then left the top's registers
+131.8 ps before. The trial with the same grid gave 226.1 ps at SS (and the
+one with straps alone 220.2 ps), so the change is the tree builder's, on a
+placement that moved a little, rather than the grid's. The top's tree then left the top's registers
 28 ps late on average against the tiles' registers, and the routed top ended
 47 ps out against the 30 ps rule. The top's padding now aims at the later of
 the two means, and pads the tile clock pins where the top's registers are
