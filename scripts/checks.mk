@@ -106,8 +106,16 @@ PLANE_VIEW_SPEF := $(CHECK_TOP_DIR)/final.spef
 PLANE_VIEW_VIEWS := $(CHECK_TOP_DIR)/views
 PLANE_VIEW_TILE_VIEWS := $(CHECK_TILE_DIR)/views
 
+# Port groups without common-path credit, from the sessions of plane-view-timing
+NO_CREDIT_DIR := $(CHECKS_DIR)/no_credit_ports
+NO_CREDIT_SESSIONS := func/slow func/fast shift/slow shift/fast
+
+.PHONY: no-credit-ports
+no-credit-ports:
+	python3 scripts/no_credit_ports.py --dir $(PLANE_VIEW_DIR) --sessions $(NO_CREDIT_SESSIONS) --out $(NO_CREDIT_DIR)
+
 # Every check runs, so a failure early leaves the later figures in place
-OWN_CHECKS := flat-timing scan-shift reset-x design-targets latency-netlist plane-view-timing
+OWN_CHECKS := flat-timing scan-shift reset-x design-targets latency-netlist plane-view-timing no-credit-ports
 
 own-checks:
 	@passed=0; failed=0; \
@@ -157,6 +165,11 @@ own-checks-faults: $(CHECKS_DIR)/models/cells.v
 		--after $(ARRIVALS_DIR)/port_tile/slow/arrivals.txt $(ARRIVALS_DIR)/port_tile/slow/port_registers.txt; \
 	expect_failure drop_map 'unparsed line' python3 scripts/drop_map.py tests/cases/drop_map_short_row.csv --supply 0.7 \
 		--die 10 10 --scale-mv 1; \
+	mkdir -p $(FAULTS_DIR)/no_credit/func; \
+	cp -r $(PLANE_VIEW_DIR)/func/fast $(FAULTS_DIR)/no_credit/func/ \
+		&& sed -i -f tests/cases/no_credit_short_hold.sed $(FAULTS_DIR)/no_credit/func/fast/plane/groups.txt; \
+	expect_failure no_credit '^FAIL func fast ingress6 out hold: ' python3 scripts/no_credit_ports.py \
+		--dir $(FAULTS_DIR)/no_credit --sessions func/fast --out $(FAULTS_DIR)/no_credit/check; \
 	if $(MAKE) --no-print-directory plane-view-timing-fault > $(FAULTS_DIR)/plane_view.log 2>&1; then \
 		caught=$$((caught + 1)); echo "plane_view: $$(tail -1 $(FAULTS_DIR)/plane_view.log)"; \
 	else \
