@@ -165,9 +165,15 @@ own-checks-faults: $(CHECKS_DIR)/models/cells.v
 		--after $(ARRIVALS_DIR)/port_tile/slow/arrivals.txt $(ARRIVALS_DIR)/port_tile/slow/port_registers.txt; \
 	expect_failure drop_map 'unparsed line' python3 scripts/drop_map.py tests/cases/drop_map_short_row.csv --supply 0.7 \
 		--die 10 10 --scale-mv 1; \
+	for corner in slow fast; do \
+		awk -f tests/cases/arrivals_late_100ps.awk $(FLAT_DIR)/func/$$corner/arrivals.txt > $(FAULTS_DIR)/arrivals_late_$$corner.txt || true; \
+	done; \
+	expect_failure mean_arrival '^plane mean register arrival, (slow|fast) +at most [0-9.]+ ps +[0-9.]+ ps +FAIL' \
+		$(design_targets) --only mean --arrivals slow=$(FAULTS_DIR)/arrivals_late_slow.txt \
+		fast=$(FAULTS_DIR)/arrivals_late_fast.txt --out $(FAULTS_DIR)/mean_arrival.txt; \
 	mkdir -p $(FAULTS_DIR)/no_credit/func; \
 	cp -r $(PLANE_VIEW_DIR)/func/fast $(FAULTS_DIR)/no_credit/func/ \
-		&& sed -i -f tests/cases/no_credit_short_hold.sed $(FAULTS_DIR)/no_credit/func/fast/plane/groups.txt; \
+		&& sed -i -f tests/cases/no_credit_short_hold.sed $(FAULTS_DIR)/no_credit/func/fast/plane/groups.txt || true; \
 	expect_failure no_credit '^FAIL func fast ingress6 out hold: ' python3 scripts/no_credit_ports.py \
 		--dir $(FAULTS_DIR)/no_credit --sessions func/fast --out $(FAULTS_DIR)/no_credit/check; \
 	if $(MAKE) --no-print-directory plane-view-timing-fault > $(FAULTS_DIR)/plane_view.log 2>&1; then \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Design targets that sign-off does not measure: utilization, Vt mix, clock arrival of the top registers and bus stations."""
+"""Design targets that sign-off does not measure: utilization, Vt mix, clock arrival and bus stations."""
 
 import argparse
 import csv
@@ -10,6 +10,7 @@ import sys
 from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from clock_arrivals import read_arrivals  # noqa: E402
 from scan_shift import read_netlist  # noqa: E402
 
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
@@ -194,6 +195,28 @@ def clock_targets(results, args):
                     f"top skew {spread:.1f} ps over {len(top):,}, worst at {worst_pin}")
 
 
+def mean_arrival_targets(results, args):
+    limits = dict(entry.partition("=")[::2] for entry in args.mean_arrival_ps)
+    given = dict(entry.partition("=")[::2] for entry in args.arrivals)
+    for corner in list(given) + [corner for corner in limits if corner not in given]:
+        target = f"plane mean register arrival, {corner}"
+        if corner not in limits:
+            results.fail(target, "none given", f"no --mean-arrival-ps for corner {corner}")
+            continue
+        limit = f"at most {float(limits[corner]):g} ps"
+        if corner not in given:
+            results.fail(target, limit, f"no arrival report for corner {corner}")
+            continue
+        try:
+            arrivals, mean, _ = read_arrivals(given[corner], "")
+        except (OSError, ValueError) as error:
+            results.fail(target, limit, str(error) if given[corner] in str(error) else f"{given[corner]}: {error}")
+            continue
+        mean *= 1000.0 if args.arrival_unit == "ns" else 1.0
+        results.add(target, limit, f"{mean:.1f} ps", mean <= float(limits[corner]),
+                    f"mean of early and late over {len(arrivals):,} flop and SRAM clock pins, tile copies included")
+
+
 def plan_counts(path):
     """Station counts of the buses table in the bus plan, by the first name in each row."""
     counts = {}
@@ -277,6 +300,8 @@ def main():
     parser.add_argument("--lef", nargs="+", default=[])
     parser.add_argument("--arrivals", nargs="*", default=[], help="CORNER=FILE from the flat timing")
     parser.add_argument("--arrival-unit", default="ps")
+    parser.add_argument("--mean-arrival-ps", nargs="*", default=["slow=600", "fast=377"],
+                        help="CORNER=PS, the most the plane's mean register arrival may be")
     parser.add_argument("--tile-pattern", default=r"g_port\[\d\]\.u_tile/")
     parser.add_argument("--bus-plan", default="doc/bus_plan.rst")
     parser.add_argument("--stations", default="tests/cases/bus_plan_stations.csv")
@@ -286,13 +311,13 @@ def main():
     parser.add_argument("--slvt", type=float, default=28.0)
     parser.add_argument("--skew-ps", type=float, default=30.0)
     parser.add_argument("--copies", type=int, default=8)
-    parser.add_argument("--only", choices=["utilization", "vt", "clock", "stations"], nargs="*")
+    parser.add_argument("--only", choices=["utilization", "vt", "clock", "mean", "stations"], nargs="*")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     args.station_netlists = [entry.partition("=")[::2] for entry in args.station_netlists_raw]
 
     results = Results()
-    only = set(args.only or ["utilization", "vt", "clock", "stations"])
+    only = set(args.only or ["utilization", "vt", "clock", "mean", "stations"])
     if "utilization" in only:
         utilization(results, args, lef_sizes(args.lef))
     if "vt" in only:
@@ -301,6 +326,8 @@ def main():
         if not args.arrivals:
             results.fail("top register arrival", f"within {args.skew_ps:.0f} ps", "no arrival report given")
         clock_targets(results, args)
+    if "mean" in only:
+        mean_arrival_targets(results, args)
     if "stations" in only:
         station_targets(results, args)
 
