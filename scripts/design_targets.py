@@ -4,13 +4,14 @@
 import argparse
 import csv
 import gzip
+import hashlib
 import os
 import re
 import sys
 from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from clock_arrivals import read_arrivals  # noqa: E402
+from clock_arrivals import group_of, read_arrivals, read_ports  # noqa: E402
 from scan_shift import read_netlist  # noqa: E402
 
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
@@ -217,6 +218,130 @@ def mean_arrival_targets(results, args):
                     f"mean of early and late over {len(arrivals):,} flop and SRAM clock pins, tile copies included")
 
 
+def port_offsets(folder, pattern):
+    """{register: (group, side, offset in ps from the tile's mean arrival)} of the stream port registers."""
+    arrivals, mean, _ = read_arrivals(os.path.join(folder, "arrivals.txt"), "")
+    ports = read_ports(os.path.join(folder, "port_registers.txt"))
+    missing = [name for name in ports if name not in arrivals]
+    if missing:
+        raise ValueError(f"{folder}: {len(missing)} port registers without an arrival, such as {missing[0]}")
+    offsets = {name: (group_of(name), "/".join(sorted(sides)), arrivals[name] - mean)
+               for name, sides in ports.items() if re.match(pattern, name)}
+    if not offsets:
+        raise ValueError(f"{folder}: no port register matches {pattern}")
+    return offsets
+
+
+def write_offsets(args):
+    if not args.tile_arrivals:
+        sys.exit("no --tile-arrivals to write the reference from")
+    layout = []
+    for name in ("final.v", "final.spef"):
+        with open(os.path.join(args.offsets_layout, name), "rb") as handle:
+            layout.append(f"{name} {hashlib.sha256(handle.read()).hexdigest()[:16]}")
+    rows = []
+    for corner, folder in (entry.partition("=")[::2] for entry in args.tile_arrivals):
+        try:
+            offsets = port_offsets(folder, args.stream_pattern)
+        except (OSError, ValueError) as error:
+            sys.exit(f"FAIL  {error}")
+        rows += [[corner, group, side, name, f"{offset:.3f}"] for name, (group, side, offset) in sorted(offsets.items())]
+    with open(args.write_offsets, "w", newline="") as handle:
+        handle.write(f"# make port-offsets-reference after make tile-arrivals, release {args.offsets_release}'s "
+                     f"port_tile ({', '.join(layout)})\n")
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(["corner", "group", "side", "register", "offset_ps"])
+        writer.writerows(rows)
+    print(f"{len(rows)} stream port registers written to {args.write_offsets}")
+
+
+def read_offsets(path):
+    with open(path) as handle:
+        lines = [line for line in handle if not line.startswith("#")]
+    reference = defaultdict(dict)
+    for row in csv.DictReader(lines):
+        try:
+            reference[row["corner"]][row["register"]] = (row["group"], row["side"], float(row["offset_ps"]))
+        except (KeyError, TypeError, ValueError):
+            raise ValueError(f"{path}: unparsed row {row}")
+    if not reference:
+        raise ValueError(f"{path}: no register")
+    return reference
+
+
+def group_means(offsets):
+    groups = defaultdict(list)
+    for group, side, offset in offsets.values():
+        groups[group, side].append(offset)
+    return {key: sum(values) / len(values) for key, values in groups.items()}
+
+
+# The port budgets count from the tile's mean arrival, so a stream port register that moves away
+# from it spends budget and one that moves toward it gives budget back. Per register group and
+# side, the magnitude of the group's mean offset may grow by the limit at most; single registers
+# are reported but not judged.
+def offset_targets(results, args):
+    title = f"tile stream port offsets against {args.offsets_release}"
+    limit = f"group mean |offset| +{args.offset_growth_ps:g} ps"
+    try:
+        reference = read_offsets(args.offsets_reference) if args.offsets_reference else None
+    except (OSError, ValueError) as error:
+        results.fail(title, limit, str(error))
+        return
+    if reference is None:
+        results.fail(title, limit, "no reference file given")
+        return
+    given = dict(entry.partition("=")[::2] for entry in args.tile_arrivals)
+    details = [["corner", "group", "side", "registers", "reference_ps", "offset_ps", "growth_ps",
+                "worst_register_change_ps", "worst_register"]]
+    for corner in list(given) + [corner for corner in reference if corner not in given]:
+        target = f"{title}, {corner}"
+        if corner not in reference:
+            results.fail(target, limit, f"no corner {corner} in {args.offsets_reference}")
+            continue
+        if corner not in given:
+            results.fail(target, limit, f"no tile arrivals for corner {corner}")
+            continue
+        try:
+            current = port_offsets(given[corner], args.stream_pattern)
+        except (OSError, ValueError) as error:
+            results.fail(target, limit, str(error))
+            continue
+        before, after = group_means(reference[corner]), group_means(current)
+        unmatched = sorted(set(before) ^ set(after))
+        if unmatched:
+            group, side = unmatched[0]
+            results.fail(target, limit, f"{len(unmatched)} register groups in one layout only, such as {group} ({side})")
+            continue
+
+        growth = {key: abs(after[key]) - abs(before[key]) for key in before}
+        changes = {name: offset - reference[corner][name][2] for name, (_, _, offset) in current.items()
+                   if name in reference[corner]}
+        if not changes:
+            results.fail(target, limit, "no stream port register in both layouts")
+            continue
+        for key in sorted(before):
+            names = [name for name in changes if current[name][:2] == key]
+            name = max(names, key=lambda name: abs(changes[name]), default="")
+            count = sum(1 for entry in current.values() if entry[:2] == key)
+            details.append([corner, *key, count, f"{before[key]:.3f}", f"{after[key]:.3f}", f"{growth[key]:.3f}",
+                            f"{changes[name]:.3f}" if name else "", name])
+        name = max(changes, key=lambda name: abs(changes[name]))
+        change = changes[name]
+        largest = max(growth, key=growth.get)
+        over = [f"{group} ({side}) {growth[group, side]:+.1f}" for group, side in sorted(growth)
+                if growth[group, side] > args.offset_growth_ps]
+        note = (f"largest at {largest[0]} ({largest[1]}), {before[largest]:+.1f} to {after[largest]:+.1f} ps; "
+                f"worst register {name} {change:+.1f} ps; {len(before)} groups, {len(changes)} of {len(current)} "
+                f"registers in both")
+        if over:
+            note += f"; over the limit: {', '.join(over)}"
+        results.add(target, limit, f"largest growth {growth[largest]:+.2f} ps", not over, note)
+
+    with open(os.path.join(os.path.dirname(os.path.abspath(args.out)), "port_offsets.csv"), "w", newline="") as handle:
+        csv.writer(handle, lineterminator="\n").writerows(details)
+
+
 def plan_counts(path):
     """Station counts of the buses table in the bus plan, by the first name in each row."""
     counts = {}
@@ -303,6 +428,13 @@ def main():
     parser.add_argument("--mean-arrival-ps", nargs="*", default=["slow=600", "fast=377"],
                         help="CORNER=PS, the most the plane's mean register arrival may be")
     parser.add_argument("--tile-pattern", default=r"g_port\[\d\]\.u_tile/")
+    parser.add_argument("--tile-arrivals", nargs="*", default=[], help="CORNER=FOLDER of the tile's arrivals")
+    parser.add_argument("--stream-pattern", default=r"u_(ingress|egress)_port\.", help="the tile's stream port registers")
+    parser.add_argument("--offsets-reference", help="stream port register offsets of the earlier release")
+    parser.add_argument("--offsets-release", default="1.2")
+    parser.add_argument("--offset-growth-ps", type=float, default=2.0)
+    parser.add_argument("--offsets-layout", default="build/port_tile", help="tile layout that the reference is written from")
+    parser.add_argument("--write-offsets", help="write the reference file from --tile-arrivals and stop")
     parser.add_argument("--bus-plan", default="doc/bus_plan.rst")
     parser.add_argument("--stations", default="tests/cases/bus_plan_stations.csv")
     parser.add_argument("--station-netlist", nargs="*", default=[], dest="station_netlists_raw",
@@ -311,13 +443,18 @@ def main():
     parser.add_argument("--slvt", type=float, default=28.0)
     parser.add_argument("--skew-ps", type=float, default=30.0)
     parser.add_argument("--copies", type=int, default=8)
-    parser.add_argument("--only", choices=["utilization", "vt", "clock", "mean", "stations"], nargs="*")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--only", choices=["utilization", "vt", "clock", "mean", "offsets", "stations"], nargs="*")
+    parser.add_argument("--out")
     args = parser.parse_args()
     args.station_netlists = [entry.partition("=")[::2] for entry in args.station_netlists_raw]
+    if args.write_offsets:
+        write_offsets(args)
+        return
+    if not args.out:
+        parser.error("--out is required")
 
     results = Results()
-    only = set(args.only or ["utilization", "vt", "clock", "mean", "stations"])
+    only = set(args.only or ["utilization", "vt", "clock", "mean", "offsets", "stations"])
     if "utilization" in only:
         utilization(results, args, lef_sizes(args.lef))
     if "vt" in only:
@@ -328,6 +465,8 @@ def main():
         clock_targets(results, args)
     if "mean" in only:
         mean_arrival_targets(results, args)
+    if "offsets" in only:
+        offset_targets(results, args)
     if "stations" in only:
         station_targets(results, args)
 
