@@ -17,7 +17,9 @@ PORT_TILE_FAST_LIB ?= $(PORT_TILE_VIEWS)/port_tile_fast.lib
 FABRIC_PLANE_TILE_LEF := $(PORT_TILE_LEF)
 FABRIC_PLANE_TILE_LIB := $(PORT_TILE_SLOW_LIB)
 
-$(PORT_TILE_LEF) $(PORT_TILE_SLOW_LIB) $(PORT_TILE_TYPICAL_LIB) $(PORT_TILE_FAST_LIB): $(PORT_TILE_VIEWS)/READY ;
+# Each corner's view has the tile's measured mean register insertion beside it
+PORT_TILE_INSERTIONS := $(foreach corner,slow typical fast,$(PORT_TILE_VIEWS)/port_tile_$(corner).insertion)
+$(PORT_TILE_LEF) $(PORT_TILE_SLOW_LIB) $(PORT_TILE_TYPICAL_LIB) $(PORT_TILE_FAST_LIB) $(PORT_TILE_INSERTIONS): $(PORT_TILE_VIEWS)/READY ;
 
 # The reset synchronizer at the west edge is the top's only flop with an asynchronous clear
 FABRIC_PLANE_DONT_USE := $(filter-out DFFASRHQN*,$(KIT_DONT_USE))
@@ -84,7 +86,7 @@ early-place-fabric_plane: $(FABRIC_PLANE_DIR)/place.odb
 # ---------------------------------------------------------------- fabric plane: clock tree to sign-off
 
 FABRIC_PLANE_BACKEND := flow/common/checks.tcl flow/common/reports.tcl flow/fabric_plane/tiles.tcl \
-                        $(FABRIC_PLANE_SDC) $(FABRIC_PLANE_TILE_LIB) $(FABRIC_PLANE_TILE_FAST_LIB)
+                        $(FABRIC_PLANE_SDC) $(FABRIC_PLANE_TILE_LIB) $(FABRIC_PLANE_TILE_FAST_LIB) $(PORT_TILE_INSERTIONS)
 
 $(FABRIC_PLANE_DIR)/cts.stamp: $(FABRIC_PLANE_DIR)/place.odb $(FABRIC_PLANE_BACKEND) flow/fabric_plane/clock.tcl FORCE
 	$(call stamp,$(FLOW_THREADS) $(KIT_FAST_LIBS))

@@ -40,10 +40,11 @@ foreach port [lsort -integer [dict keys $tiles]] {
 }
 
 # Tile clock insertion
-# The tile's timing view gives the earliest and the latest arrival at its registers behind the
-# clock pin (min_ and max_clock_tree_path, by the slew at the pin). Their midpoint is taken as
-# the tile registers' mean arrival behind the pin.
-proc tile_insertion {lib_file slew} {
+# The tile's back end measures the mean arrival over every register behind an ideal clock
+# edge at its pin, and writes it beside each corner's view. The view's clock tree arcs give
+# only the earliest and the latest register, by the slew at the pin, so the mean is moved
+# along their midpoint for the slew that the top's tree delivers.
+proc liberty_insertion {lib_file slew} {
   set file [open $lib_file]
   set text [read $file]
   close $file
@@ -70,6 +71,17 @@ proc tile_insertion {lib_file slew} {
     lappend times $time
   }
   expr {([lindex $times 0] + [lindex $times 1]) / 2.0}
+}
+
+proc tile_insertion {lib_file slew} {
+  set insertion_file [file rootname $lib_file].insertion
+  set file [open $insertion_file]
+  set words [read $file]
+  close $file
+  if {[lindex $words 0] ne "mean_register_insertion_ps" || ![string is double -strict [lindex $words 1]]} {
+    error "tile_insertion: $insertion_file could not be read"
+  }
+  expr {[lindex $words 1] + [liberty_insertion $lib_file $slew] - [liberty_insertion $lib_file 0.0]}
 }
 
 # Clock balance against the tiles

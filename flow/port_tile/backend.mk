@@ -69,7 +69,8 @@ $(PORT_TILE_VIEWS)/READY: $(PORT_TILE_DIR)/views.stamp
 			|| { tail -20 $(PORT_TILE_VIEWS)/$$corner.log; exit 1; }; \
 	done
 	{ echo "Views of the routed port tile, from $(PORT_TILE_DIR)/final.odb"; \
-	  cd $(@D) && sha256sum port_tile.lef port_tile_slow.lib port_tile_typical.lib port_tile_fast.lib ../final.gds; } > $@
+	  cd $(@D) && sha256sum port_tile.lef $(foreach corner,slow typical fast,port_tile_$(corner).lib port_tile_$(corner).insertion) \
+	    ../final.gds; } > $@
 
 .PHONY: cts-port_tile route-port_tile eco-port_tile vt-port_tile final-port_tile views-port_tile signoff-port_tile
 cts-port_tile: $(PORT_TILE_DIR)/cts.odb

@@ -38,6 +38,29 @@ read_spef $views_dir/port_tile_$corner.spef
 
 write_timing_model -library_name port_tile_$corner -cell_name $design $views_dir/port_tile_$corner.lib
 
+# Mean register insertion
+# The view's clock tree arcs give the earliest and the latest register only, so the top's
+# tree takes its latency targets from the mean over every flop and SRAM clock pin, timed
+# here with an ideal edge at the clock pin.
+set arrival_sum 0.0
+set registers 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  with_output_to_variable text {report_arrival -digits 4 $pin}
+  if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  set arrival_sum [expr {$arrival_sum + ($early + $late) / 2.0}]
+  incr registers
+}
+set clock_slew [get_property [get_ports clk] slew_max_rise]
+if {$registers == 0 || $clock_slew != 0} {
+  error "insertion: $registers registers, clock pin slew $clock_slew ps"
+}
+set insertion_file [open $views_dir/port_tile_$corner.insertion w]
+puts $insertion_file [format "mean_register_insertion_ps %.2f registers %d clock_pin_slew_ps 0" \
+  [expr {$arrival_sum / $registers}] $registers]
+close $insertion_file
+
 # Abstract
 # Every routing layer of the tile is closed over its whole area, except for
 # the pins. The M5 straps are the tile's supply pins, where the top's grid
