@@ -1,4 +1,4 @@
-# Fabric plane: clock trunk and tree, then repair at both corners
+# Fabric plane: clock trunk, branches, stems and subtrees, then repair at both corners
 
 source flow/common/checks.tcl
 set build $::env(FABRIC_PLANE_DIR)
@@ -29,8 +29,8 @@ estimate_parasitics -placement
 
 # Trunk
 # The clock enters at the west edge in the middle of the spine band, and a chain of
-# buffers carries it east along the band to mid-strip. The tree is built below the last
-# of them, so the AHB registers beside the pin hang on a branch from mid-strip too.
+# buffers carries it east along the band to mid-strip, where the branches to the tiles
+# and the stems of the top's registers split from its last stage.
 set block [ord::get_db_block]
 set trunk_cell BUFx12f_ASAP7_75t_L
 set spine_middle [expr {($spine_y0 + $spine_y1) / 2.0}]
@@ -65,7 +65,7 @@ foreach net $trunk_nets {
 }
 
 # Network clock gates
-# The tree is built on the trunk's last net alone, so a gate gets no tree
+# The subtrees are built on the tap nets alone, so a gate gets no tree
 # behind it and drives its 16 link or owner flops, spread over the network,
 # directly. Listing the gated nets too gave them trees that the builder does
 # not balance (145 ps of offset). At TT an x2 gate left 1,243 clock pins above
@@ -77,11 +77,172 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Tree
-# The same buffers as the tile's own tree, so that the top's branches scale with the tile's
-# insertion delay from SS to FF. The tree counts that delay at the tile clock pins.
+# A chain of buffers in front of the given loads, built from the loads back towards the
+# source; the first point is next to the loads. Returns the chain's input pin.
+proc clock_chain {loads points cell prefix} {
+  set index [llength $points]
+  foreach point $points {
+    incr index -1
+    set buffer [insert_buffer -load_pins $loads -buffer_cell $cell -location $point \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_$index]
+    set loads [get_pins -of_objects $buffer -filter "direction == input"]
+  }
+  return $loads
+}
+
+proc tile_clock_pins {ports} {
+  global tiles
+  set pins {}
+  foreach port $ports {
+    lappend pins [get_pins -of_objects [get_cells [[dict get $tiles $port] getName]] -filter "name == clk"]
+  }
+  return $pins
+}
+
+# Branches
+# One branch for each column of tiles: the north and south tiles of a column are mirror
+# images about the spine, so a buffer on the spine's middle line drives both clock pins
+# over equal stubs. Every branch starts with a root buffer at the split, and the outer
+# columns lie three stages from it, at about 116 um a stage, the inner ones one stage.
+# The inner branches get delay buffers in front of their root, as many as their arrival
+# needs to meet the outer ones', so that the long wires are always driven by the root.
+set columns {}
+dict for {port slot} $tile_slots {
+  dict lappend columns [lindex $slot 0] $port
+}
+set column_x {}
+dict for {column ports} $columns {
+  set box [[[dict get $tiles [lindex $ports 0]] findITerm clk] getBBox]
+  dict set column_x $column [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+}
+set branch_cell BUFx12f_ASAP7_75t_L
+set branch_inputs {}
+dict for {column ports} $columns {
+  set x [dict get $column_x $column]
+  set side [expr {$x < $mid_x ? "west" : "east"}]
+  set stages [expr {max(1, int(round(abs($x - $mid_x) / 116.0)))}]
+  set points {}
+  for {set stage $stages} {$stage >= 0} {incr stage -1} {
+    lappend points [list [expr {$mid_x + ($x - $mid_x) * $stage / $stages}] $spine_middle]
+  }
+  dict set branch_inputs $column [clock_chain [tile_clock_pins $ports] $points $branch_cell clock_branch_$column]
+  puts [format "branch to column %d (%s, ports %s) at x %.1f um: %d stages" $column $side $ports $x $stages]
+}
+
+# Stems
+# The top's registers hang in three regions: the west end (AHB slave, reset synchronizer,
+# the first request stations), mid-strip (network, stations, slot timer) and the east end.
+# Each region has one stem of delay buffers that carries the common delay down to a tap,
+# and the tree builder hangs the region's subtree from the tap. The end regions' stems start
+# at their outer column's branch, mid-strip's at the split, so that a register and the
+# tiles next to it share as much of the tree as they can.
+set west_limit [expr {([dict get $column_x 0] + [dict get $column_x 1]) / 2.0}]
+set east_limit [expr {([dict get $column_x 2] + [dict get $column_x 3]) / 2.0}]
+set region_sinks {west {} mid {} east {}}
+foreach pin [get_pins -of_objects [get_nets $split_net]] {
+  if {[get_property $pin direction] ne "input"} continue
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] isBlock] || [string match clock_branch_* [$inst getName]]} continue
+  set x [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
+  set region [expr {$x < $west_limit ? "west" : ($x > $east_limit ? "east" : "mid")}]
+  dict lappend region_sinks $region $pin
+}
+set stem_cell BUFx4_ASAP7_75t_L
+set stem_roots [dict create west [lindex [tile_clock_pins [dict get $columns 0]] 0] mid {} \
+  east [lindex [tile_clock_pins [dict get $columns 3]] 0]]
+set stem_places [dict create west [dict get $column_x 0] mid $mid_x east [dict get $column_x 3]]
+# First lengths only: the trims below set each stem once its subtree is built
+set stem_lengths [dict create west 6 mid 10 east 6]
+set tap_nets {}
+set stem_inputs {}
+dict for {region sinks} $region_sinks {
+  set x [dict get $stem_places $region]
+  set points [lrepeat [dict get $stem_lengths $region] [list $x $spine_middle]]
+  set tap [insert_buffer -load_pins $sinks -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $spine_middle] \
+    -buffer_name clock_stem_${region}_tap -net_name clock_tap_$region]
+  lappend tap_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $tap -filter "direction == output"]]]
+  set input [clock_chain [get_pins -of_objects $tap -filter "direction == input"] $points $stem_cell clock_stem_$region]
+  dict set stem_inputs $region $input
+  # The end regions' stems move from the split to the outer column's tile pins
+  if {$region ne "mid"} {
+    set branch_end [sta::sta_to_db_pin [dict get $stem_roots $region]]
+    set root_iterm [sta::sta_to_db_pin $input]
+    $root_iterm disconnect
+    $root_iterm connect [$branch_end getNet]
+  }
+  puts [format "stem %s: %d sinks, %d buffers at x %.1f um" $region [llength $sinks] [dict get $stem_lengths $region] $x]
+}
+
+# Structure wires
+# Every stage of the branches runs along the spine on M6, and their last nets drop to the
+# tile pins on M7, at twice the width and spacing like the trunk.
+create_ndr -name clock_branch -width {M6:M7 *2} -spacing {M6:M7 *2}
+assign_ndr -ndr clock_branch -net $split_net
+set_net_routing -layers M6 [get_nets $split_net]
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_(branch|stem)_} [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  assign_ndr -ndr clock_branch -net [$net getName]
+  set tile_loads 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      incr tile_loads
+    }
+  }
+  if {[string match clock_branch_* [$inst getName]] && $tile_loads == 0} {
+    set_net_routing -layers M6 [get_nets [$net getName]]
+  }
+}
+detailed_placement
+
+# Branch delays, matched at the split
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc column_arrival {ports} {
+  set sum 0.0
+  foreach pin [tile_clock_pins $ports] {
+    set sum [expr {$sum + [clock_arrival_at $pin slow]}]
+  }
+  expr {$sum / [llength $ports]}
+}
+set delay_cell BUFx4_ASAP7_75t_L
+set outer_arrival 0.0
+dict for {column ports} $columns {
+  set outer_arrival [expr {max($outer_arrival, [column_arrival $ports])}]
+  puts [format "branch to column %d: tile pins at %.1f ps at SS before matching" $column [column_arrival $ports]]
+}
+dict for {column ports} $columns {
+  set added 0
+  while 1 {
+    set early [expr {$outer_arrival - [column_arrival $ports]}]
+    set input [dict get $branch_inputs $column]
+    if {$added > 0} {
+      set step [expr {$early_before - $early}]
+      if {$early < $step / 2.0} break
+    } elseif {$early < 8.0} {
+      break
+    }
+    if {$added == 8} {
+      error "branch to column $column: still [format %.1f $early] ps early after $added delay buffers"
+    }
+    set early_before $early
+    set buffer [insert_buffer -load_pins $input -buffer_cell $delay_cell -location [list $mid_x $spine_middle] \
+      -buffer_name clock_branch_${column}_delay -net_name clock_branch_${column}_delay]
+    dict set branch_inputs $column [get_pins -of_objects $buffer -filter "direction == input"]
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "branch to column %d: %d delay buffers at the split, %.1f ps from the outer columns" \
+    $column $added [expr {[column_arrival $ports] - $outer_arrival}]]
+}
+
+detailed_placement
+
+# Subtrees
+# The same buffers as the tile's own tree, so that the subtrees scale with the tile's
+# insertion delay from SS to FF.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -clk_nets $split_net -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
+clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -max_skew 15 -max_slew 45 -sink_clustering_size 20 -sink_clustering_max_diameter 30
 group_clock_buffers
 detailed_placement
@@ -94,10 +255,87 @@ estimate_parasitics -placement
 read_sdc_checked $::env(FABRIC_PLANE_SDC)
 report_clock_balance $reports/cts_balance_tree.rpt
 
+# Stem trims
+# A subtree's depth is known only once it is built, so each region's stem gains or loses
+# delay buffers at its root until the region's mean arrival at SS lies within half a stage
+# of the tiles' mean register arrival.
+proc region_offsets {scene} {
+  set target [tile_mean_arrival $scene]
+  set latencies {}
+  dict for {pin latency} [dict get [::clock_arrival::sinks clk] $scene] {
+    dict lappend latencies [clock_region [sta::sta_to_db_pin $pin]] $latency
+  }
+  if {[dict exists $latencies none]} {
+    error "stems: [llength [dict get $latencies none]] registers hang from no tap"
+  }
+  dict map {region values} $latencies {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values] - $target}
+  }
+}
+
+proc stem_stage_delay {region} {
+  global stem_inputs
+  set chain [stem_buffers $region]
+  set tap [get_pins -of_objects [get_cells [lindex $chain end]] -filter "direction == input"]
+  expr {([clock_arrival_at $tap slow] - [clock_arrival_at [dict get $stem_inputs $region] slow]) / ([llength $chain] - 1)}
+}
+
+# Stem buffers from the root to the tap, the tap last
+proc stem_buffers {region} {
+  global stem_inputs
+  set chain {}
+  set inst [[sta::sta_to_db_pin [dict get $stem_inputs $region]] getInst]
+  while {![string match clock_stem_${region}_tap* [$inst getName]]} {
+    lappend chain [$inst getName]
+    set next NULL
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match clock_stem_${region}_* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq "NULL" || [llength $chain] > 60} {
+      error "stems: the $region stem breaks after [llength $chain] buffers"
+    }
+    set inst $next
+  }
+  lappend chain [$inst getName]
+  return $chain
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set changed 0
+  dict for {region offset} [region_offsets slow] {
+    set stage [stem_stage_delay $region]
+    set count [expr {int(round(-$offset / $stage))}]
+    set input [dict get $stem_inputs $region]
+    lassign [[[sta::sta_to_db_pin $input] getInst] getLocation] x y
+    for {set added 0} {$added < $count} {incr added} {
+      set buffer [insert_buffer -load_pins $input -buffer_cell $stem_cell \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_stem_${region}_trim -net_name clock_stem_${region}_trim]
+      set input [get_pins -of_objects $buffer -filter "direction == input"]
+    }
+    set removed 0
+    if {$count < 0} {
+      set chain [stem_buffers $region]
+      set removed [expr {min(-$count, [llength $chain] - 1)}]
+      set input [get_pins -of_objects [get_cells [lindex $chain $removed]] -filter "direction == input"]
+      remove_buffers {*}[lrange $chain 0 [expr {$removed - 1}]]
+    }
+    dict set stem_inputs $region $input
+    puts [format "stem %s, round %d: %.1f ps from the tiles' mean at %.1f ps a stage, %d buffers added, %d removed" \
+      $region $round $offset $stage [expr {max(0, $count)}] $removed]
+    incr changed [expr {max(0, $count) + $removed}]
+  }
+  if {$changed == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Padding
-# The tree builder leaves the inner tiles' pins about 20 ps ahead of the outer ones, and the
-# top's leaf clusters spread over some 70 ps around the tiles' registers.
-# Two rounds, because the first buffers move the others a little.
+# Within a region the subtree's leaf clusters still spread around the tiles' mean, the
+# network's gated flops after the rest. Two rounds, because the first buffers move the
+# others a little.
 for {set round 1} {$round <= 2} {incr round} {
   pad_clock_round
   group_clock_buffers
@@ -106,12 +344,13 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # Repair keeps the padded tree as it stands
-set_dont_touch [get_cells -quiet {clkbuf_* clock_pad* clock_trunk_*}]
+set_dont_touch [get_cells -quiet {clkbuf_* clock_pad* clock_trunk_* clock_branch_* clock_stem_*}]
 
 # The port budgets' reference register is picked again on the padded tree
 read_sdc_checked $::env(FABRIC_PLANE_SDC)
 report_clock_balance $reports/cts_balance_before_repair.rpt
 report_clock_skew -digits 1 > $reports/cts_skew_before_repair.rpt
+report_clock_structure $reports/cts_structure.rpt
 write_db $build/cts_tree.odb
 
 # Repair

@@ -87,6 +87,7 @@ read_sdc_checked $::env(FABRIC_PLANE_SDC)
 source flow/common/reports.tcl
 report_placed_timing $reports final
 report_clock_balance $reports/final_balance.rpt
+report_clock_structure $reports/final_structure.rpt
 foreach corner {slow fast} {
   report_checks -path_delay min_max -scenes $corner -format end -digits 1 > $reports/final_$corner.rpt
 }

@@ -155,28 +155,24 @@ proc report_clock_balance {file} {
   return $worst
 }
 
-# Offsets at one corner against the tiles' mean register arrival: one for each tile, and one
-# for each cluster of top registers, named by the cluster's driver. Padding against the
-# latest tile instead moved the plane's mean arrival 55 ps later once the network's
-# registers were gated, because the tree leaves the tile pins 30 ps apart.
-# Where the top's registers come out late on average, so that padding them cannot help, the
-# target is their mean instead, and the tiles are padded up to it: with a tile whose
-# insertion delay had grown by 14 ps, the tree left the top's registers 28 ps late on average
-# and the network's up to 67 ps.
-proc clock_offsets {scene} {
+# Offsets at one corner against the tiles' mean register arrival, one for each cluster of
+# top registers, named by the cluster's driver. The tiles themselves are balanced by the
+# branches and are never padded.
+proc tile_mean_arrival {scene} {
   global tiles
   set lib [dict get [dict create slow $::env(FABRIC_PLANE_TILE_LIB) fast $::env(FABRIC_PLANE_TILE_FAST_LIB)] $scene]
-  set tile_arrivals {}
-  foreach port [lsort -integer [dict keys $tiles]] {
-    set name [[dict get $tiles $port] getName]
-    set pin [get_pins -of_objects [get_cells $name] -filter "name == clk"]
+  set sum 0.0
+  foreach port [dict keys $tiles] {
+    set pin [get_pins -of_objects [get_cells [[dict get $tiles $port] getName]] -filter "name == clk"]
     set slew [get_property $pin [expr {$scene eq "fast" ? "slew_min_rise" : "slew_max_rise"}]]
-    dict set tile_arrivals $name [expr {[clock_arrival_at $pin $scene] + [tile_insertion $lib $slew]}]
+    set sum [expr {$sum + [clock_arrival_at $pin $scene] + [tile_insertion $lib $slew]}]
   }
-  set target [expr {[tcl::mathop::+ {*}[dict values $tile_arrivals]] / [dict size $tile_arrivals]}]
+  expr {$sum / [dict size $tiles]}
+}
 
+proc clock_offsets {scene} {
+  set target [tile_mean_arrival $scene]
   set clusters {}
-  set top_latencies [dict values [dict get [::clock_arrival::sinks clk] $scene]]
   dict for {pin latency} [dict get [::clock_arrival::sinks clk] $scene] {
     foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -184,12 +180,92 @@ proc clock_offsets {scene} {
       }
     }
   }
-  set target [expr {max($target, [tcl::mathop::+ {*}$top_latencies] / [llength $top_latencies])}]
-  set offsets [dict map {name arrival} $tile_arrivals { expr {$arrival - $target} }]
+  set offsets {}
   dict for {driver latencies} $clusters {
     dict set offsets $driver [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $target}]
   }
   return $offsets
+}
+
+# Region of a register: the tap that its clock comes from
+proc clock_region {iterm} {
+  for {set level 0} {$level < 30} {incr level} {
+    set net [$iterm getNet]
+    if {[regexp {^clock_tap_([a-z]+)} [$net getName] -> region]} {
+      return $region
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set iterm NULL
+    foreach candidate [[$driver getInst] getITerms] {
+      if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
+        set iterm $candidate
+      }
+    }
+    if {$iterm eq "NULL"} break
+  }
+  return none
+}
+
+# Arrivals along the clock structure at SS and FF: the split at the trunk's end, each
+# column's tile pins, and each region's stem root, tap and registers
+proc report_clock_structure {file} {
+  global tiles tile_slots
+  set block [ord::get_db_block]
+  set net [[$block findBTerm clk] getNet]
+  while 1 {
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+    if {[llength $loads] != 1 || ![string match clock_trunk_* [[[lindex $loads 0] getInst] getName]]} break
+    set net [[[lindex $loads 0] getInst] findITerm Y]
+    set net [$net getNet]
+  }
+  set driver [$net getFirstOutput]
+  set split [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set points [list split $split]
+  foreach port [lsort -integer [dict keys $tiles]] {
+    lappend points "column [lindex [dict get $tile_slots $port] 0] tile $port" \
+      [get_pins -of_objects [get_cells [[dict get $tiles $port] getName]] -filter "name == clk"]
+  }
+  foreach region {west mid east} {
+    set buffers [get_cells -quiet clock_stem_${region}_*]
+    foreach buffer $buffers {
+      set input [get_pins -of_objects $buffer -filter "direction == input"]
+      set driver [[[sta::sta_to_db_pin $input] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match clock_stem_${region}_* [[$driver getInst] getName]]} {
+        lappend points "$region stem root" $input
+      }
+      if {[string match clock_stem_${region}_tap* [get_full_name $buffer]]} {
+        lappend points "$region tap" [get_pins -of_objects $buffer -filter "direction == output"]
+      }
+    }
+    lappend points "$region stem buffers" [llength $buffers]
+  }
+
+  set report [open $file w]
+  puts $report [format "%-24s %9s %9s" point slow_ps fast_ps]
+  foreach {name pin} $points {
+    if {[string is integer -strict $pin]} {
+      puts $report [format "%-24s %9d" $name $pin]
+      continue
+    }
+    puts $report [format "%-24s %9.1f %9.1f" $name [clock_arrival_at $pin slow] [clock_arrival_at $pin fast]]
+  }
+  foreach scene {slow fast} {
+    set latencies {}
+    dict for {pin latency} [dict get [::clock_arrival::sinks clk] $scene] {
+      dict lappend latencies [clock_region [sta::sta_to_db_pin $pin]] $latency
+    }
+    dict for {region values} $latencies {
+      dict set means $region $scene [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      dict set counts $region [llength $values]
+    }
+    dict set means tiles $scene [tile_mean_arrival $scene]
+  }
+  dict for {region figures} $means {
+    set label [expr {$region eq "tiles" ? "tile registers, mean" : "$region registers, mean"}]
+    puts $report [format "%-24s %9.1f %9.1f" $label [dict get $figures slow] [dict get $figures fast]]
+  }
+  close $report
 }
 
 # Endpoint check once the tree is built
@@ -217,9 +293,9 @@ proc check_built_endpoints {} {
 }
 
 # One round of padding
-# Every tile and every register cluster that is early against the tiles' mean at SS gets
-# delay buffers of the tree's own family in front of its clock pin or its driver, and
-# a cluster that is late gets a stronger driver. The caller legalizes and times again.
+# Every register cluster of the top that is early against the tiles' mean at SS gets
+# delay buffers of the tree's own family in front of its driver, and a cluster that is
+# late gets a stronger driver. The caller legalizes and times again.
 proc pad_clock_round {} {
   set block [ord::get_db_block]
   set pad_delay 22.0
@@ -228,17 +304,13 @@ proc pad_clock_round {} {
   set resized 0
   dict for {name offset} [clock_offsets slow] {
     set inst [$block findInst $name]
-    if {[[$inst getMaster] isBlock]} {
-      set input_pin [get_pins -of_objects [get_cells $name] -filter "name == clk"]
-    } else {
-      # A clock gate is padded on its clock input alone
-      set input_pin [get_pins -of_objects [get_cells $name] -filter "direction == input && name != ENA && name != SE"]
-    }
+    # A clock gate is padded on its clock input alone
+    set input_pin [get_pins -of_objects [get_cells $name] -filter "direction == input && name != ENA && name != SE"]
     for {set pad 0} {$pad < int(round(-$offset / $pad_delay))} {incr pad} {
       insert_buffer -load_pins $input_pin -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clock_pad -net_name clock_pad
       incr pads_added
     }
-    if {$offset > $pad_delay / 2 && ![[$inst getMaster] isBlock]} {
+    if {$offset > $pad_delay / 2} {
       set index [lsearch -exact $stronger [[$inst getMaster] getName]]
       if {$index >= 0 && $index < [llength $stronger] - 1} {
         $inst swapMaster [[ord::get_db] findMaster [lindex $stronger [expr {$index + 1}]]]
