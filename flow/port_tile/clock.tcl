@@ -25,6 +25,7 @@ file mkdir $build_dir/reports
 # mean arrival, from which every port budget counts, by 14 ps.
 set gate_x2 [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
 set gate_x4 [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set leaf_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
   set sinks [llength [[[$inst findITerm GCLK] getNet] getITerms]]
@@ -32,6 +33,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst swapMaster $gate_x4
   } elseif {$sinks > 4} {
     $inst swapMaster $gate_x2
+    lappend leaf_gates [$inst getName]
   }
 }
 
@@ -50,6 +52,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_skew 25
 set clock_slew 45
 estimate_parasitics -placement
+
+# Gates of up to 24 flops are leaves of the tree and drive their flops
+# directly. The tree builder otherwise put a BUFx12f root buffer (29 ps at
+# SS) behind each, and gave the ungated flops leaf chains to match.
+set_cts_config -leaf_gates $leaf_gates
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -max_skew $clock_skew -max_slew $clock_slew \
   -sink_clustering_size 20 -sink_clustering_max_diameter 30
