@@ -25,27 +25,13 @@ file mkdir $build_dir/reports
 # mean arrival, from which every port budget counts, by 14 ps.
 set gate_x2 [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
 set gate_x4 [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
-set leaf_gates {}
-set leaf_gate_span 30
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
-  set xs {}
-  set ys {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set sinks [llength $xs]
-  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+  set sinks [llength [[[$inst findITerm GCLK] getNet] getITerms]]
   if {$sinks > 24} {
     $inst swapMaster $gate_x4
   } elseif {$sinks > 4} {
     $inst swapMaster $gate_x2
-    if {$span <= $leaf_gate_span} {
-      lappend leaf_gates [$inst getName]
-    }
   }
 }
 
@@ -64,14 +50,6 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_skew 25
 set clock_slew 45
 estimate_parasitics -placement
-
-# Gates of up to 24 flops within one sink cluster's span are leaves of the
-# tree and drive their flops directly. The tree builder otherwise put a
-# BUFx12f root buffer (29 ps at SS) behind each, and gave the ungated flops
-# leaf chains to match. The two head_of_line gates spread over 44 um came
-# 10 to 13 ps early as leaves once routed, so they keep their buffer.
-puts "clock gates as tree leaves: [llength $leaf_gates]"
-set_cts_config -leaf_gates $leaf_gates
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -max_skew $clock_skew -max_slew $clock_slew \
   -sink_clustering_size 20 -sink_clustering_max_diameter 30
