@@ -338,6 +338,7 @@ def offset_targets(results, args):
             note += f"; over the limit: {', '.join(over)}"
         results.add(target, limit, f"largest growth {growth[largest]:+.2f} ps", not over, note)
 
+    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(os.path.join(os.path.dirname(os.path.abspath(args.out)), "port_offsets.csv"), "w", newline="") as handle:
         csv.writer(handle, lineterminator="\n").writerows(details)
 
