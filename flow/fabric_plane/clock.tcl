@@ -78,26 +78,20 @@ foreach inst [$block getInsts] {
 }
 
 # A chain of buffers in front of the given loads, built from the loads back towards the
-# source; the first point is next to the loads. Returns the chain's input pin.
+# source; the first point is next to the loads. A point {x y cell} names its own cell.
+# Returns the chain's input pin.
 proc clock_chain {loads points cell prefix} {
   set index [llength $points]
   foreach point $points {
     incr index -1
-    set buffer [insert_buffer -load_pins $loads -buffer_cell $cell -location $point \
+    set point_cell [expr {[llength $point] > 2 ? [lindex $point 2] : $cell}]
+    set buffer [insert_buffer -load_pins $loads -buffer_cell $point_cell -location [lrange $point 0 1] \
       -buffer_name ${prefix}_$index -net_name ${prefix}_$index]
     set loads [get_pins -of_objects $buffer -filter "direction == input"]
   }
   return $loads
 }
 
-proc tile_clock_pins {ports} {
-  global tiles
-  set pins {}
-  foreach port $ports {
-    lappend pins [get_pins -of_objects [get_cells [[dict get $tiles $port] getName]] -filter "name == clk"]
-  }
-  return $pins
-}
 
 # Branches
 # One branch for each column of tiles: the north and south tiles of a column are mirror
@@ -122,9 +116,11 @@ dict for {column ports} $columns {
   set side [expr {$x < $mid_x ? "west" : "east"}]
   set stages [expr {max(1, int(round(abs($x - $mid_x) / 116.0)))}]
   set points {}
-  for {set stage $stages} {$stage >= 0} {incr stage -1} {
+  for {set stage $stages} {$stage >= 1} {incr stage -1} {
     lappend points [list [expr {$mid_x + ($x - $mid_x) * $stage / $stages}] $spine_middle]
   }
+  # The four roots stand 4 um apart across the band, apart from the trunk's last stage
+  lappend points [list $mid_x [expr {$spine_middle + ($column - 1.5) * 4.0}]]
   dict set branch_inputs $column [clock_chain [tile_clock_pins $ports] $points $branch_cell clock_branch_$column]
   puts [format "branch to column %d (%s, ports %s) at x %.1f um: %d stages" $column $side $ports $x $stages]
 }
@@ -132,10 +128,22 @@ dict for {column ports} $columns {
 # Stems
 # The top's registers hang in three regions: the west end (AHB slave, reset synchronizer,
 # the first request stations), mid-strip (network, stations, slot timer) and the east end.
-# Each region has one stem of delay buffers that carries the common delay down to a tap,
-# and the tree builder hangs the region's subtree from the tap. The end regions' stems start
-# at their outer column's branch, mid-strip's at the split, so that a register and the
-# tiles next to it share as much of the tree as they can.
+# Each region has one stem that carries the common delay down to a tap, and the tree
+# builder hangs the region's subtree from the tap.
+#
+# Mid-strip's stem starts at the split and stands in for a branch, so it is built like
+# one, mostly of wire: BUFx12f stages up the centre channel to the north edge, down to the
+# south edge and back to the spine, on M7. A stem of buffers alone scales less from SS
+# to FF than the branches' wire, and left the network's registers 11 to 14 ps earlier
+# against the tiles at FF than at SS; its cluster at the split also took the top's
+# static drop to 2.77% at one of the tree's buffers there.
+#
+# The end regions' stems start at their outer column's branch and are made of buffers,
+# spread over the band's rows beside the column, so that their registers see the same
+# mix of wire and cells as the tiles next to them. A west stem hung from the trunk's first
+# stage, of buffers alone, came out 30 ps earlier against the network's registers at
+# sign-off than in the flow's own extraction, whose long wires are faster, and the AHB
+# inputs missed setup at SS by 13.4 ps.
 set west_limit [expr {([dict get $column_x 0] + [dict get $column_x 1]) / 2.0}]
 set east_limit [expr {([dict get $column_x 2] + [dict get $column_x 3]) / 2.0}]
 set region_sinks {west {} mid {} east {}}
@@ -150,32 +158,46 @@ foreach pin [get_pins -of_objects [get_nets $split_net]] {
 set stem_cell BUFx4_ASAP7_75t_L
 set stem_roots [dict create west [lindex [tile_clock_pins [dict get $columns 0]] 0] mid {} \
   east [lindex [tile_clock_pins [dict get $columns 3]] 0]]
-set stem_places [dict create west [dict get $column_x 0] mid $mid_x east [dict get $column_x 3]]
 # First lengths only: the trims below set each stem once its subtree is built
-set stem_lengths [dict create west 6 mid 10 east 6]
+set stem_points {}
+dict set stem_points mid [list \
+  [list $mid_x [expr {$spine_y0 + 1.0}] BUFx12f_ASAP7_75t_L] \
+  [list $mid_x 6.0 BUFx12f_ASAP7_75t_L] \
+  [list $mid_x [expr {$die_height - 6.0}] BUFx12f_ASAP7_75t_L] \
+  [list $mid_x [expr {$spine_y1 - 1.0}] BUFx12f_ASAP7_75t_L]]
+foreach {region column length} {west 0 4 east 3 7} {
+  set points {}
+  for {set index 0} {$index < $length} {incr index} {
+    lappend points [list [expr {[dict get $column_x $column] + 4.0}] \
+      [expr {$spine_y0 + 1.5 + ($spine_y1 - $spine_y0 - 3.0) * $index / ($length - 1)}]]
+  }
+  dict set stem_points $region $points
+}
+set stem_places [dict create west [dict get $column_x 0] mid $mid_x east [dict get $column_x 3]]
 set tap_nets {}
 set stem_inputs {}
 dict for {region sinks} $region_sinks {
   set x [dict get $stem_places $region]
-  set points [lrepeat [dict get $stem_lengths $region] [list $x $spine_middle]]
+  set points [dict get $stem_points $region]
   set tap [insert_buffer -load_pins $sinks -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $spine_middle] \
     -buffer_name clock_stem_${region}_tap -net_name clock_tap_$region]
   lappend tap_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $tap -filter "direction == output"]]]
   set input [clock_chain [get_pins -of_objects $tap -filter "direction == input"] $points $stem_cell clock_stem_$region]
   dict set stem_inputs $region $input
-  # The end regions' stems move from the split to the outer column's tile pins
+  # The end regions' stems move from the split to their roots
   if {$region ne "mid"} {
     set branch_end [sta::sta_to_db_pin [dict get $stem_roots $region]]
     set root_iterm [sta::sta_to_db_pin $input]
     $root_iterm disconnect
     $root_iterm connect [$branch_end getNet]
   }
-  puts [format "stem %s: %d sinks, %d buffers at x %.1f um" $region [llength $sinks] [dict get $stem_lengths $region] $x]
+  puts [format "stem %s: %d sinks, %d buffers at x %.1f um" $region [llength $sinks] [llength $points] $x]
 }
 
 # Structure wires
-# Every stage of the branches runs along the spine on M6, and their last nets drop to the
-# tile pins on M7, at twice the width and spacing like the trunk.
+# Every stage of the branches runs along the spine on M6, their last nets drop to the tile
+# pins on M7, and mid-strip's stem runs up and down the centre channel on M7, all at twice
+# the width and spacing like the trunk.
 create_ndr -name clock_branch -width {M6:M7 *2} -spacing {M6:M7 *2}
 assign_ndr -ndr clock_branch -net $split_net
 set_net_routing -layers M6 [get_nets $split_net]
@@ -191,20 +213,16 @@ foreach inst [$block getInsts] {
   }
   if {[string match clock_branch_* [$inst getName]] && $tile_loads == 0} {
     set_net_routing -layers M6 [get_nets [$net getName]]
+  } elseif {[string match clock_stem_mid_* [$inst getName]] && [[$inst getMaster] getName] eq "BUFx12f_ASAP7_75t_L"} {
+    set_net_routing -layers M7 [get_nets [$net getName]]
   }
 }
+join_standing_guides
 detailed_placement
 
 # Branch delays, matched at the split
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-proc column_arrival {ports} {
-  set sum 0.0
-  foreach pin [tile_clock_pins $ports] {
-    set sum [expr {$sum + [clock_arrival_at $pin slow]}]
-  }
-  expr {$sum / [llength $ports]}
-}
 set delay_cell BUFx4_ASAP7_75t_L
 set outer_arrival 0.0
 dict for {column ports} $columns {
@@ -226,16 +244,26 @@ dict for {column ports} $columns {
       error "branch to column $column: still [format %.1f $early] ps early after $added delay buffers"
     }
     set early_before $early
-    set buffer [insert_buffer -load_pins $input -buffer_cell $delay_cell -location [list $mid_x $spine_middle] \
+    set delay_x [expr {$mid_x + ($column < 2 ? -3.0 : 3.0)}]
+    set delay_y [expr {$spine_y0 + 3.0 + 3.0 * $added}]
+    set buffer [insert_buffer -load_pins $input -buffer_cell $delay_cell -location [list $delay_x $delay_y] \
       -buffer_name clock_branch_${column}_delay -net_name clock_branch_${column}_delay]
     dict set branch_inputs $column [get_pins -of_objects $buffer -filter "direction == input"]
     estimate_parasitics -placement
     incr added
   }
+  # The last delay buffer takes the size that comes closest, since one buffer is a step of
+  # about 20 ps
+  if {$added > 0} {
+    choose_size [[sta::sta_to_db_pin [dict get $branch_inputs $column]] getInst] \
+      {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L} placement \
+      [list apply {{outer ports} {expr {[column_arrival $ports] - $outer}}} $outer_arrival $ports]
+  }
   puts [format "branch to column %d: %d delay buffers at the split, %.1f ps from the outer columns" \
     $column $added [expr {[column_arrival $ports] - $outer_arrival}]]
 }
 
+join_standing_guides
 detailed_placement
 
 # Subtrees
@@ -259,20 +287,6 @@ report_clock_balance $reports/cts_balance_tree.rpt
 # A subtree's depth is known only once it is built, so each region's stem gains or loses
 # delay buffers at its root until the region's mean arrival at SS lies within half a stage
 # of the tiles' mean register arrival.
-proc region_offsets {scene} {
-  set target [tile_mean_arrival $scene]
-  set latencies {}
-  dict for {pin latency} [dict get [::clock_arrival::sinks clk] $scene] {
-    dict lappend latencies [clock_region [sta::sta_to_db_pin $pin]] $latency
-  }
-  if {[dict exists $latencies none]} {
-    error "stems: [llength [dict get $latencies none]] registers hang from no tap"
-  }
-  dict map {region values} $latencies {
-    expr {[tcl::mathop::+ {*}$values] / [llength $values] - $target}
-  }
-}
-
 proc stem_stage_delay {region} {
   global stem_inputs
   set chain [stem_buffers $region]
@@ -328,8 +342,20 @@ for {set round 1} {$round <= 3} {incr round} {
     incr changed [expr {max(0, $count) + $removed}]
   }
   if {$changed == 0} break
+  join_standing_guides
   detailed_placement
   estimate_parasitics -placement
+}
+
+# The root-most buffer of each end stem then takes the size that brings its region
+# closest, since a whole buffer is a step of 25 ps
+foreach region {west east} {
+  set root [lindex [stem_buffers $region] 0]
+  if {[string match clock_stem_${region}_tap* $root]} continue
+  set size [choose_size [$block findInst $root] \
+    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L} placement \
+    [list structure_offset region $region]]
+  puts [format "stem %s: root buffer %s, %.1f ps from the tiles' mean" $region $size [structure_offset region $region]]
 }
 
 # Padding

@@ -35,6 +35,15 @@ estimate_parasitics -global_routing
 read_sdc_checked $::env(FABRIC_PLANE_SDC)
 report_placed_timing $reports groute_before_repair
 
+# Structure trims
+unset_dont_touch [get_cells -quiet {clock_branch_* clock_stem_*}]
+global_route -start_incremental
+tune_clock_structure
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+set_dont_touch [get_cells -quiet {clock_branch_* clock_stem_*}]
+
 # Padding again
 # The routed wires move the clusters by up to 20 ps against the placement's estimate, so
 # the tree is evened out once more on the global routes.

@@ -207,6 +207,109 @@ proc clock_region {iterm} {
   return none
 }
 
+# Clock pins of the given tiles, and their mean arrival at SS
+proc tile_clock_pins {ports} {
+  global tiles
+  set pins {}
+  foreach port $ports {
+    lappend pins [get_pins -of_objects [get_cells [[dict get $tiles $port] getName]] -filter "name == clk"]
+  }
+  return $pins
+}
+
+proc column_arrival {ports} {
+  set sum 0.0
+  foreach pin [tile_clock_pins $ports] {
+    set sum [expr {$sum + [clock_arrival_at $pin slow]}]
+  }
+  expr {$sum / [llength $ports]}
+}
+
+# Mean arrival of each region's registers against the tiles' mean register arrival
+proc region_offsets {scene} {
+  set target [tile_mean_arrival $scene]
+  set latencies {}
+  dict for {pin latency} [dict get [::clock_arrival::sinks clk] $scene] {
+    dict lappend latencies [clock_region [sta::sta_to_db_pin $pin]] $latency
+  }
+  if {[dict exists $latencies none]} {
+    error "stems: [llength [dict get $latencies none]] registers hang from no tap"
+  }
+  dict map {region values} $latencies {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values] - $target}
+  }
+}
+
+# Structure trims on the routes
+# The placement's wire estimate left the tile pins up to 25 ps apart once routed, where it
+# had matched them within 3 ps, and a region's registers up to 12 ps off. On the global
+# routes each buffer of a branch or a stem takes the size of its family that brings its
+# column closest to the columns' mean, or its region to the tiles' mean. Mid-strip aims 3 ps
+# late: the plane's port budgets count from the mean of the top's own registers, most of
+# them there, and the stream outputs have the least margin without common-path credit.
+# The size among the given ones that brings a measure closest to zero: the cell is tried
+# at each size, with the wires estimated as the stage gives ("placement" or
+# "global_routing"), and keeps the best
+proc choose_size {inst sizes parasitics measure} {
+  set best [[$inst getMaster] getName]
+  set best_offset [{*}$measure]
+  foreach size $sizes {
+    if {$size eq $best} continue
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -$parasitics
+    set offset [{*}$measure]
+    if {abs($offset) < abs($best_offset)} {
+      set best $size
+      set best_offset $offset
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  estimate_parasitics -$parasitics
+  return $best
+}
+
+proc structure_offset {kind name} {
+  global tile_slots
+  if {$kind eq "column"} {
+    set columns {}
+    dict for {port slot} $tile_slots {
+      dict lappend columns [lindex $slot 0] $port
+    }
+    set sum 0.0
+    dict for {column ports} $columns {
+      dict set arrivals $column [column_arrival $ports]
+      set sum [expr {$sum + [dict get $arrivals $column]}]
+    }
+    return [expr {[dict get $arrivals $name] - $sum / [dict size $columns]}]
+  }
+  set aim [expr {$name eq "mid" ? 3.0 : 0.0}]
+  expr {[dict get [region_offsets slow] $name] - $aim}
+}
+
+proc tune_clock_structure {} {
+  set block [ord::get_db_block]
+  set families [list \
+    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
+    {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}]
+  foreach {kind name pattern} {column 0 clock_branch_0_* column 1 clock_branch_1_* column 2 clock_branch_2_*
+                               column 3 clock_branch_3_* region mid clock_stem_mid_* region west clock_stem_west_*
+                               region east clock_stem_east_*} {
+    set before [structure_offset $kind $name]
+    set swapped 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]] || [string match *_tap* [$inst getName]]} continue
+      set current [[$inst getMaster] getName]
+      foreach family $families {
+        if {$current in $family && [choose_size $inst $family global_routing [list structure_offset $kind $name]] ne $current} {
+          incr swapped
+        }
+      }
+    }
+    puts [format "clock structure, %s %s: %.1f ps off its aim, %.1f ps after %d size changes" \
+      $kind $name $before [structure_offset $kind $name] $swapped]
+  }
+}
+
 # Arrivals along the clock structure at SS and FF: the split at the trunk's end, each
 # column's tile pins, and each region's stem root, tap and registers
 proc report_clock_structure {file} {
@@ -214,10 +317,14 @@ proc report_clock_structure {file} {
   set block [ord::get_db_block]
   set net [[$block findBTerm clk] getNet]
   while 1 {
-    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
-    if {[llength $loads] != 1 || ![string match clock_trunk_* [[[lindex $loads 0] getInst] getName]]} break
-    set net [[[lindex $loads 0] getInst] findITerm Y]
-    set net [$net getNet]
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match clock_trunk_* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq "NULL"} break
+    set net [[$next findITerm Y] getNet]
   }
   set driver [$net getFirstOutput]
   set split [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
@@ -238,7 +345,7 @@ proc report_clock_structure {file} {
         lappend points "$region tap" [get_pins -of_objects $buffer -filter "direction == output"]
       }
     }
-    lappend points "$region stem buffers" [llength $buffers]
+    lappend points "$region stem, buffers" [llength $buffers]
   }
 
   set report [open $file w]
@@ -302,6 +409,7 @@ proc pad_clock_round {} {
   set stronger {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
   set pads_added 0
   set resized 0
+  set upstream 0
   dict for {name offset} [clock_offsets slow] {
     set inst [$block findInst $name]
     # A clock gate is padded on its clock input alone
@@ -315,10 +423,41 @@ proc pad_clock_round {} {
       if {$index >= 0 && $index < [llength $stronger] - 1} {
         $inst swapMaster [[ord::get_db] findMaster [lindex $stronger [expr {$index + 1}]]]
         incr resized
+      } elseif {[strengthen_upstream $inst $stronger]} {
+        incr upstream
       }
     }
   }
-  puts "clock: $pads_added delay buffers, $resized drivers made stronger"
+  puts "clock: $pads_added delay buffers, $resized drivers made stronger, $upstream further up"
+}
+
+# A cluster too late for a stronger driver of its own gets a stronger buffer further up its
+# subtree, the first one that is not of the strongest size yet, which also brings its
+# neighbours earlier for the next round to pad. With mid-strip's stem aimed late, the slot
+# timer's cluster stood 29 ps after the tiles' mean at SS behind a BUFx12f leaf, fed over
+# the centre channel through BUFx8 and BUFx4 buffers.
+proc strengthen_upstream {inst stronger} {
+  for {set level 0} {$level < 4} {incr level} {
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set input $iterm
+      }
+    }
+    if {$input eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      return 0
+    }
+    set inst [[[$input getNet] getFirstOutput] getInst]
+    if {![string match clkbuf_* [$inst getName]]} {
+      return 0
+    }
+    set index [lsearch -exact $stronger [[$inst getMaster] getName]]
+    if {$index >= 0 && $index < [llength $stronger] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $stronger [expr {$index + 1}]]]
+      return 1
+    }
+  }
+  return 0
 }
 
 # Clock buffers in the guides
@@ -357,7 +496,71 @@ proc group_clock_buffers {} {
     if {$round == 0} break
     incr joined $round
   }
-  puts "clock: $joined clock buffers joined their loads' guides"
+
+  # A tree buffer whose loads lie in several groups joins the group that holds the most of
+  # them, at their middle. The tree builder puts such a buffer clear of every guide, and at
+  # mid-strip all of them ended at the network guide's edge in the centre channel, where
+  # that cluster of clock buffers took the top's static drop to 2.77%.
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![string match clkbuf_* [$inst getName]]} continue
+    set counts {}
+    set total 0
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      incr total
+      set group [[$load getInst] getGroup]
+      if {$group ne "NULL"} {
+        dict lappend counts $group [$load getInst]
+      }
+    }
+    set best NULL
+    dict for {group loads} $counts {
+      if {$best eq "NULL" || [llength $loads] > [llength [dict get $counts $best]]} {
+        set best $group
+      }
+    }
+    if {$best eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach load [dict get $counts $best] {
+      lassign [$load getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    $best addInst $inst
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    incr placed
+  }
+  puts "clock: $joined clock buffers joined their loads' guides, $placed the guide of the most of their loads"
+}
+
+# Clock structure cells join the guide in which they are placed, so that legalizing keeps
+# them where they stand rather than at the guide's edge
+proc join_standing_guides {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set group [$block findGroup [$region getName]]
+    if {$group eq "NULL"} continue
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![regexp {^clock_(trunk|branch|stem)_} [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    foreach entry $boxes {
+      lassign $entry x0 y0 x1 y1 group
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "clock: $joined structure cells joined the guide they stand in"
 }
 
 # Repair cells out of the guides
@@ -369,7 +572,7 @@ proc release_strays {} {
   set released 0
   foreach inst [[ord::get_db_block] getInsts] {
     set group [$inst getGroup]
-    if {$group eq "NULL" || [[$inst getMaster] isSequential] || [regexp {^(clkbuf_|clock_pad)} [$inst getName]]} continue
+    if {$group eq "NULL" || [[$inst getMaster] isSequential] || [regexp {^(clkbuf_|clock_)} [$inst getName]]} continue
     set loads 0
     set inside 0
     foreach iterm [$inst getITerms] {
