@@ -213,7 +213,7 @@ handoff:
 	$(MAKE) handoff-sdc-port_tile
 	$(MAKE) handoff-sdc-fabric_plane
 	@mkdir -p $(HANDOFF_DIR)
-	{ echo "Hand-off of the fabric plane, release 1.2, at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
+	{ echo "Hand-off of the fabric plane, release 1.3, at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
 	  echo "bytes  sha256  file"; \
 	  for file in $(HANDOFF_FILES); do \
 		test -s $$file || { echo "missing hand-off file $$file" >&2; exit 1; }; \

@@ -65,13 +65,12 @@ clock pin at SS and 430 ps at FF, which cost a path into a tile about 65 ps of
 setup at SS and 45 ps of hold at FF. The first whole sign-off of the top failed
 exactly there, on every ``egress_ready`` pin (setup -7.9 ps at SS, hold
 -19.9 ps at FF), so the stream inputs take 385 + 65 = 450 ps late and
-0 - 45 = -45 ps early. On the final release 1.2 layout the tile registers'
-mean arrival is 682.0 ps at SS and 428.2 ps at FF (flat timing), so the derate
-takes about 68 ps and 43 ps: 3 ps more than the late budget allows at SS, and
-2 ps less than the early one at FF. Flat timing still meets every path into a
-tile with 21.5 ps or more at SS (below), because the tile's input paths are
-shorter than their budget. The tile
-then has 861 - 450 = 411 ps from an ingress pin to its first register, and
+0 - 45 = -45 ps early. Release 1.2's final layout had a mean arrival of
+682.0 ps at SS, which took about 68 ps, 3 ps more than the late budget. Release
+1.3 rebuilt the top's tree (the specification, Clocking), and the tile
+registers' mean arrival is now 573.0 ps at SS and 366.7 ps at FF (flat
+timing), so the derate takes about 57 ps and 37 ps, inside both budgets.
+The tile then has 861 - 450 = 411 ps from an ingress pin to its first register, and
 holds its stream inputs 45 ps beyond the mean arrival. The stream outputs
 keep 385 ps, since they leave registers and have room to spare at the top.
 ``egress_ready`` itself only reaches the load enables of the egress port's
@@ -167,25 +166,28 @@ top's flat timing is what shows whether the two levels agree, since neither
 level's own sign-off compares its budgets with the other's. It reads the top's
 netlist with the eight tile netlists linked in, each under the tile's own
 parasitics, and gives for every copy the worst path into its input pins and
-out of its output pins. On the release 1.2 layouts (``make flat-timing``),
+out of its output pins. On the release 1.3 layouts (``make flat-timing``),
 in ps:
 
 ========  ===========  ==========  ==========  ==========  ==========
 Copy      Place        Setup in    Setup out   Hold in     Hold out
                        (func SS)   (func SS)   (func FF)   (func FF)
 ========  ===========  ==========  ==========  ==========  ==========
-port 0    north R0     +21.7       +26.4       +34.6       +59.7
-port 1    north R0     +24.2       +24.3       +36.6       +50.9
-port 2    north MY     +39.8       +52.2       +42.5       +50.5
-port 3    north MY     +51.9       +32.1       +32.0       +54.1
-port 4    south MX     +21.5       +27.2       +34.7       +53.6
-port 5    south MX     +24.4       +24.0       +36.3       +51.6
-port 6    south R180   +52.0       +51.5       +38.8       +48.2
-port 7    south R180   +50.5       +33.3       +34.9       +54.9
+port 0    north R0     +87.2       +61.9       +27.9       +67.8
+port 1    north R0     +86.9       +38.1       +37.9       +49.3
+port 2    north MY     +81.6       +43.8       +42.7       +45.5
+port 3    north MY     +47.3       +39.2       +27.6       +49.0
+port 4    south MX     +86.9       +58.7       +28.3       +64.1
+port 5    south MX     +86.9       +37.9       +38.0       +49.2
+port 6    south R180   +81.6       +43.5       +42.6       +45.3
+port 7    south R180   +46.8       +39.3       +27.8       +48.8
 ========  ===========  ==========  ==========  ==========  ==========
 
-The shift mode gives the same hold figures at FF and setup slack of 5.4 ns or
-more on every copy. The least margin is on ports 4 and 0, at 21.5 and 21.7 ps
-into the tile. Both paths run from ``egress4_ready`` or ``egress0_ready`` at
-the die edge through the tile's ``egress_ready`` to the load enable of an
-egress skid register (``skid_data[50]``).
+The shift mode gives the same hold figures at FF and setup slack of 5.3 ns or
+more on every copy. The least setup margin into a tile is on ports 7 and 3
+(+46.8 and +47.3 ps), on the config bus from the last request station at
+mid-strip to the far east tiles' config target. Out of a tile it is on the
+egress data of ports 5 and 1 (+37.9 and +38.1 ps), and the least hold is on
+``egress_ready`` into ports 3 and 7 (+27.6 and +27.8 ps). Release 1.2's least
+margin into a tile was +21.5 ps, on ``egress_ready`` into port 4, which the
+shorter tree's smaller derate has raised to +86.9 ps.

@@ -12,7 +12,8 @@ specification while it was completed, and rows L1 to L5 faults that the
 first layouts showed. Rows E1 to E7, marked 1.1, are the hazards of the port
 enable of release 1.1, which is made as an ECO on release 1.0's layouts. Rows
 P1 to P4, marked 1.2, are from a review of the clock gating of release 1.2,
-the power revision.
+the power revision. Rows C1 to C5 marked 1.3 are from a review of the clock
+tree revision of release 1.3, and are not the earlier rows C1 to C6.
 
 Severity is serious when the case loses or corrupts cells, hangs a port or
 misses a target, and minor otherwise.
@@ -431,6 +432,8 @@ misses a target, and minor otherwise.
        428.1 ps at FF, against release 1.1's 625.4 and 395.1 ps, because
        the rebuilt tile's tree came out slower and the tile pins were padded
        up to the top's registers (run record of the tile's supply grid).
+       Release 1.3 rebuilt the top's tree (rows C1 to C5 marked 1.3), and the
+       chip balances to its figures instead.
      - ``make tile-arrivals`` and flat timing's arrival files, compared by
        ``scripts/clock_arrivals.py`` with release 1.1's at SS and FF (run
        record of the power revision); ``make design-targets``; sign-off
@@ -444,3 +447,64 @@ misses a target, and minor otherwise.
        examples follow it: groups under 8 bits keep their hold multiplexers.
      - the power split per unit and register group before and after
        (``make power-split``, run record of the power revision)
+   * - C1 (1.3)
+     - The top's subtrees (network stages, slot timer, stations) each need
+       about 354 ps below the mid-strip split. With that delay put at each
+       subtree's own root, two subtrees share nothing below the split, and a
+       network-to-station path loses 0.05 x (354 + 354) = 35 ps of setup at
+       SS and about 22 ps of hold at FF, against the top's +4.2 ps of setup in
+       release 1.2.
+     - serious
+     - Each region of top registers (west end, mid-strip, east end) hangs
+       from one stem that carries the common delay, and the tree builder
+       makes one subtree for the whole region below its tap. A stem is
+       trimmed at its root, never at a subtree. The clocking section budgets
+       2 x 5% of each subtree's depth: 204 ps at mid-strip, so 20 ps of setup
+       at SS, against release 1.2's single tree of about 480 ps below the
+       split.
+     - top sign-off ``slack`` at SS and FF; flat timing; the clocking
+       section's budget table against the top's structure report
+       (``final_structure.rpt``)
+   * - C2 (1.3)
+     - The AHB input (+4.2 ps at SS) was read as losing a tenth of the trunk
+       again without the common-path credit. Input budgets are already timed
+       without credit at sign-off, since a port has no clock path, so the case
+       does not fail as stated, but the margin is thin.
+     - minor
+     - The no-credit slack of every port group, AHB-Lite and scan included,
+       is tabled before and after the revision.
+     - ``make no-credit-ports``, routed and through the views, both modes at
+       SS and FF (run record of the clock tree revision)
+   * - C3 (1.3)
+     - The plan's tile pin distances from mid-strip (111 and 121 um, 342 and
+       352 um) did not follow from the floorplan.
+     - minor
+     - Mid-strip is the middle of the centre channel, so the columns lie
+       symmetric about it although the west and east bands differ: the tile
+       pins are 115.6 and 346.7 um from the split, and the farthest is 831 um
+       of wire from the clock pin. The clocking section derives this from the
+       floorplan.
+     - specification, Clocking, Geometry
+   * - C4 (1.3)
+     - A shorter tree returns only about 8 ps to the egress outputs, which
+       missed by 2.9 ps without the credit. An egress register that a rebuilt
+       tile tree leaves 6 ps later than in release 1.2 fails again.
+     - minor
+     - The tile's stream port register groups may move their mean offset
+       from the tile mean by no more than 2 ps in size against release 1.2,
+       at SS and FF. Every rebuilt tile tree tried broke it, so release 1.3
+       keeps release 1.2's tile.
+     - ``make design-targets`` (rows for the tile's stream port offsets, on
+       ``make tile-arrivals`` against ``runs/port_tile_port_offsets_1_2.csv``)
+   * - C5 (1.3)
+     - The Liberty clock tree path arcs give the tile's earliest and latest
+       registers. A subtree target taken from the latest puts every top
+       register about half the tile's spread late against the mean that the
+       30 ps rule uses.
+     - minor
+     - The tile's views stage measures its mean register insertion at each
+       corner and writes it beside the view; the top's balance and the stem
+       trims use that mean, moved along the arcs' midpoint for the slew at
+       each tile pin.
+     - ``make design-targets`` (top register arrival at SS and FF, within
+       30 ps)

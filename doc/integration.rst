@@ -184,8 +184,8 @@ Clock
 
 ``clk`` is the only clock, 1.125 GHz (0.888 ns) in function and 100 MHz
 (10 ns) in scan shift. A trunk runs from the pin along the spine band to
-mid-strip, where a balanced tree splits to the eight tile clock pins and to
-every top register.
+mid-strip. There a fixed branch for each column of tiles and a stem for each
+region of top registers split from it (the specification, Clocking).
 
 Every port budget, at the plane's pins as at the tile's, counts from the mean
 clock arrival at the registers, which is the ``at_mean_arrival`` convention of
@@ -194,27 +194,30 @@ against the ``clk`` pin with the insertion delay included, so chip timing with
 those views needs no figure from this table. The table is for planning the
 chip's clock tree and the neighbours' clocks.
 
-The chip's clock tree must be balanced to release 1.2's figures below, not to
-release 1.1's. Release 1.2's tree is longer: its mean arrival is 56.6 ps later
-at SS, 41.5 ps at TT and 33.0 ps at FF. Its tile tree came out 17 ps slower at
-SS, and the top's tree left the top's registers late against the tiles', so
-the tile clock pins were padded up to them to keep every top register within
-30 ps of the tiles' mean (``runs/port_tile_supply_1_2.rst``, Clock arrival).
+The chip's clock tree must be balanced to release 1.3's figures below. Release
+1.3 rebuilt the top's tree, and its mean arrival is 108.6 ps earlier than
+release 1.2's at SS, 78.6 ps at TT and 61.3 ps at FF. The tile and its tree
+are release 1.2's. Release 1.2's tree had been 56.6 ps later than release
+1.1's at SS, because the tile pins were padded up to the top's registers
+(``runs/port_tile_supply_1_2.rst``, Clock arrival).
 
 ====================================  ========  =========  ========  ======================
 Mean clock arrival (ps)               SS        TT         FF        Run
 ====================================  ========  =========  ========  ======================
-release 1.2, tile, its own clock pin  242.2     179.0      143.7     tile sign-off
-to the mean of its registers
-release 1.2, plane, ``clk`` to the    682.0     520.6      428.1     flat timing, func mode
+tile (releases 1.2 and 1.3), its own  242.2     179.0      143.7     tile sign-off
+clock pin to the mean of its
+registers
+release 1.3, plane, ``clk`` to the    573.4     442.0      366.8     flat timing, func mode
 mean of all 56,529 flop and SRAM
 clock pins
-release 1.2, plane, the tile          682.0     520.7      428.2     flat timing, func mode
+release 1.3, plane, the tile          573.0     441.7      366.7     flat timing, func mode
 registers
-release 1.2, plane, the top           682.5     520.0      427.0     flat timing, func mode
+release 1.3, plane, the top           577.6     444.5      368.1     flat timing, func mode
 registers
-release 1.1, plane, ``clk`` to the    625.4     479.1      395.1     flat timing on release
-mean of all 56,521 clock pins                                        1.1's layouts
+release 1.2, plane, all clock pins    682.0     520.6      428.1     flat timing on release
+                                                                     1.2's layouts
+release 1.1, plane, all clock pins    625.4     479.1      395.1     flat timing on release
+                                                                     1.1's layouts
 ====================================  ========  =========  ========  ======================
 
 The tile figures are ``clock_arrival_clk_func_{SS,TT,FF}_ns`` in
@@ -224,15 +227,16 @@ early and late arrival of each clock pin in
 ``make flat-timing`` from the top's netlist with the eight tile netlists
 linked in, each under the tile's parasitics. The 56,529 pins are the 56,473
 flops and the 56 SRAM clocks. The clock gates are not counted. At SS every one
-of them lies between 646.0 and 710.1 ps, at TT between 492.6 and 544.2 ps, and
-at FF between 404.4 and 450.9 ps. The release 1.1 figures come from the same
-script on the layouts of ``32a5584`` (``runs/release_1_2.rst``).
+of them lies between 542.9 and 597.1 ps, at TT between 415.2 and 465.7 ps, and
+at FF between 341.7 and 391.0 ps. The release 1.2 figures come from the same
+script on the layouts of ``6d00594``, and the release 1.1 figures on those of
+``32a5584`` (``runs/release_1_2.rst``).
 
 The plane's Liberty views carry the insertion delay as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` in
 ``fabric_plane_slow.lib``, ``fabric_plane_typical.lib`` and
 ``fabric_plane_fast.lib``. For a rising edge at zero input transition they
-give 619.2 to 707.4 ps at SS, 473.9 to 543.2 ps at TT and 390.8 to 450.8 ps at
+give 516.2 to 594.4 ps at SS, 396.7 to 464.6 ps at TT and 328.2 to 391.3 ps at
 FF, which bracket the measured means above. A chip's clock tree tool that
 reads these arcs balances the plane's registers with its own.
 
@@ -324,15 +328,15 @@ the chip may add no drop of its own up to them. The measured drops are:
 =====  ===================  ===================  ================
 Rail   Tile (0.75%)         Top (2.25%)          Sum (3%)
 =====  ===================  ===================  ================
-VDD    0.13% (0.93 mV)      2.01% (14.08 mV)     2.14%
-VSS    0.14% (0.98 mV)      1.69% (11.8 mV)      1.83%
+VDD    0.13% (0.93 mV)      1.69% (11.85 mV)     1.82%
+VSS    0.14% (0.98 mV)      1.18% (8.28 mV)      1.32%
 =====  ===================  ===================  ================
 
 The tile figures come from the tile's sign-off and the top figures from the
 top's (``checks.ir`` in ``build/signoff/port_tile/report.json`` and
 ``build/signoff/fabric_plane/report.json``). The sum is a bound, since the
 worst points of the two runs need not lie on one path. The top's sign-off
-puts the plane at 170.8 mW (func, TT, workload test), with each tile counted
+puts the plane at 170.3 mW (func, TT, workload test), with each tile counted
 at the 19.5 mW of its own run.
 
 Scan
@@ -342,7 +346,7 @@ The plane has 16 scan chains. Chain ``j`` runs from ``scan_in[j]`` through a
 segment of spine flops and then through chain ``j mod 2`` of tile ``j / 2``
 (rounded down), whose ``scan_out`` drives the plane's ``scan_out[j]``. Each
 spine segment is ordered so that it ends beside its tile's ``scan_in`` pin.
-The chains of the routed top of release 1.2, as ``make scan-shift`` traced
+The chains of the routed top of release 1.3, as ``make scan-shift`` traced
 them (``build/checks/scan/fabric_plane``), are:
 
 ==============================  ============  ==========  ======  ============
@@ -394,7 +398,7 @@ that depends on them is an estimate:
 Hand-off views
 ==============
 
-Release 1.2 hands off the routed layouts of both levels. ``make handoff``
+Release 1.3 hands off the routed layouts of both levels. ``make handoff``
 builds the views of both layouts and the hand-off SDCs, and lists every file
 below with its size and checksum in ``build/handoff/READY``.
 
@@ -532,35 +536,32 @@ A group can be off by the sum of the terms on its paths. The largest sum is
 the egress inputs stay under 2 ps, and the AHB, ``scan_en`` and ``scan_out``
 ports under 5 ps. The check allows 6 ps for every group, mode and corner.
 
-Figures of release 1.2
+Figures of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
 
-On the release 1.2 layouts and views, ``make plane-view-timing`` passes. The difference is the
-slack through the view less the routed slack, so a negative figure means that
-the view is the more pessimistic.
+On the release 1.3 layouts and views, ``make plane-view-timing`` passes. The
+difference is the slack through the view less the routed slack, so a negative
+figure means that the view is the more pessimistic.
 
 ======  ======  =====  ========================  ====================  ==================
 Mode    Corner  Pairs  Largest difference (ps)   Worst setup, view     Worst hold, view
                                                  (ps)                  (ps)
 ======  ======  =====  ========================  ====================  ==================
-func    SS      69     -2.4, egress7 out hold    -2.4, egress5 out     +52.1, ahb in
-func    FF      69     +2.9, egress2 out setup   +174.1, ahb in        +16.8, ahb in
-shift   SS      73     -2.4, egress7 out hold    +460.8, reset in      +52.1, ahb in
-shift   FF      73     +2.9, egress2 out setup   +480.9, reset in      +16.8, ahb in
+func    SS      69     -1.2, egress4 out hold    +11.0, ahb in         +63.5, ahb out
+func    FF      69     +3.1, egress5 out setup   +181.1, ahb in        +18.8, ahb out
+shift   SS      73     -1.2, scan in setup       +457.7, reset in      +63.5, ahb out
+shift   FF      73     +3.1, egress5 out setup   +479.5, reset in      +18.8, ahb out
 ======  ======  =====  ========================  ====================  ==================
 
-The inputs agree to within 0.5 ps, and the largest differences are all on the
-egress outputs, where the view is up to 2.9 ps optimistic at FF and up to
-2.4 ps pessimistic at SS. On the release 1.2 views ``make
-plane-view-timing-fault`` fails on ``ingress3`` as it should.
+The largest differences are on the egress outputs and the scan inputs, all
+within 3.1 ps. On the release 1.3 views ``make plane-view-timing-fault``
+fails on ``ingress3`` as it should.
 
-Without the common-path credit, three stream outputs miss their budget at SS
-by a few picoseconds, in the routed plane as through the view: the egress data
-of ports 1 and 5 (-2.6 and -2.9 ps routed, -2.2 and -2.4 ps through the view)
-and of port 0 (-0.5 and -0.0 ps). Sign-off and flat timing, which give the
-credit, meet them with 37.6 ps or more (routed, with the credit), and the
-least setup slack of any other port through the view is +0.8 ps (``egress4``
-outputs). A chip that times the plane through its views without the credit
-will see these misses. They come from the longer clock tree of the final
-layout (Clock above), whose derate on the launching tile registers' clock path
-the view has to count in full.
+Without the common-path credit every port group meets its budget, routed and
+through the view, in both modes at SS and FF (``make no-credit-ports``). The
+least slack is +11.0 ps on the AHB inputs through the view at SS (+11.4 ps
+routed), which the credit does not touch since a port has no clock path. The
+egress data outputs, which missed by up to 2.9 ps in release 1.2, now keep
+13.4 ps (port 0) to 19.7 ps (port 2) at SS without the credit, and 39.7 to
+46.1 ps with it. The shorter tree takes less derate on the launching tile
+registers' clock path, which the view has to count in full.

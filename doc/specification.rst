@@ -1016,47 +1016,159 @@ the south edge for ports 4 to 7, each right over its tile's stream pins, and
 Clocking
 ========
 
-``clk`` enters at the west edge. A trunk runs east along the spine band to
-mid-strip, where a balanced tree splits to the eight tile clock pins and to the
-network, the stations and every other top register. The branches to tiles 0,
-3, 4 and 7 are about 370 um long and those to tiles 1, 2, 5 and 6 about
-125 um, and the tree pads the short ones to match.
+``clk`` enters at the west edge in the middle of the spine band. A trunk runs
+east along the band to mid-strip, where the clock splits into a branch for
+each column of tiles and a stem for mid-strip's registers. The trunk and the
+branches are a fixed structure of BUFx12f buffers about 116 um apart on the
+band's middle line, routed on M6 at twice the width and spacing of the layer,
+with the last stage of a branch dropping to the two tile pins of its column.
+Below each stem the tree builder makes the subtree of its region.
 
 Every port budget counts from one arrival, the mean clock arrival at the tile
-registers, which is the arrival at the tile clock pin plus the tile's own
+registers, which is the arrival at the tile clock pin plus the tile's own mean
 insertion delay. That delay is the same in every copy because the tile is
-hardened once, and the top tree counts it. Every register of the top (the
-network, stations, slot timer, reset pipelines, synchronizer and AHB front end
-included) is clocked within 30 ps of the tile registers' mean arrival at SS and
-at FF. Sign-off holds the registers on port paths to the same 30 ps. So the top
-branches end later than the tile clock pins by the tile's insertion delay. The
-AHB registers stand at the west end next to their pins but hang on a branch
-from the mid-strip split, because a tap on the trunk near the pin would arrive
-several hundred picoseconds early and the AHB paths would lose that much.
+hardened once. Every register of the top (the network, stations, slot timer,
+reset pipelines, synchronizer and AHB front end included) is clocked within
+30 ps of the tile registers' mean arrival at SS and at FF, and the plane's
+mean register arrival over every flop and SRAM clock pin is at most 600 ps at
+SS and 377 ps at FF. Clock pin slew stays within 60 ps at the typical
+corner. Scan shift uses the same tree at 10 ns.
 
-The 30 ps must hold at both corners, so the top branches are built from the
-same buffer family as the tile's tree, with a similar share of wire delay.
-Clock pin slew stays within 60 ps at the typical corner. Scan shift uses the
-same tree at 10 ns.
+Geometry
+--------
 
-The clock gates of release 1.2 sit in both trees. Each gate drives its own
-flops, and the tree places its clock pin early by the gate's delay, so gated
-and ungated registers end at the same mean. To make that delay small and
-even, the tile sizes each gate by its load (x2 above 4 flops, x4 above 24).
-With x1 gates and a buffer behind each, the tile's gated flops came 13 ps
-after the others. The top's tree is built on the trunk's last net alone, so
-a network gate has no tree behind it and drives its 16 flops across the
-network directly. It is the kit's x8 gate, because smaller gates leave those
-clock pins above the 60 ps slew limit at TT. The top pads its branches towards
-the tiles' mean register arrival rather than the latest tile's.
+The floorplan gives every distance on the clock's way. Mid-strip is the middle
+of the centre channel, so although the west and east bands differ (12.1 and
+3.2 um) the columns lie symmetric about it.
 
-The tile's mean arrival stays within 4 ps of release 1.1's at SS and FF. The
-plane's is 39 ps earlier at SS and 24 ps earlier at FF, because the tree
-balances every branch to its slowest, and the x8 gates made the network's
-gated branches faster than release 1.1's slowest. Port budgets count from
-the mean, and every top register stays within 30 ps of the tile registers'
-mean. The clock arrivals of both releases are set side by side in the run
-record of the power revision.
+==========================  ====================  ============================
+Point                       Position (um)         Wire from the clock pin (um)
+==========================  ====================  ============================
+``clk`` pin                 (0, 82.62)            0
+Split at mid-strip          (469.485, 82.62)      469.5
+Tile pins, inner columns    x = 353.925, 585.045  469.5 + 115.6 + 15.1 = 600.2
+Tile pins, outer columns    x = 122.805, 816.165  469.5 + 346.7 + 15.1 = 831.3
+==========================  ====================  ============================
+
+A tile's clock pin sits at the middle of its spine-side edge, 15.14 um north
+(y = 97.76 um) or south (y = 67.48 um) of the band's middle line. The
+farthest tile pin is 831 um of wire from the clock pin, and no structure can
+reach it with less.
+
+Budget
+------
+
+One stage of the structure, a BUFx12f driving 116 um of M6 at twice the width,
+takes about 40 ps at SS and 27 ps at FF (mean of the early and late arrival,
+as the balance is judged). The trunk has five stages including the buffer at
+the pin, and an outer branch a root at the split and three stages, so the
+outer tile pins are nine stages from the clock pin. The inner branches have a
+root and one stage, and take the difference in three BUFx4 delay buffers ahead
+of their root, so no tile pin is padded at its leaf. Behind its pin the tile
+adds its own mean insertion, 225 ps at SS and 135 ps at FF at the slew that a
+branch delivers (the tile's views stage measures it, see below). That puts
+the floor of the tile registers' mean arrival at about 585 ps at SS and
+378 ps at FF.
+
+==========================  ============  ============  ============  ============
+Segment                     Budget SS     Built SS      Budget FF     Built FF
+==========================  ============  ============  ============  ============
+Trunk, pin to split         200           195.1      135           130.3
+Branch, split to tile pin   160           149.8-155.4     108           93.4-107.2
+Tile tree, mean             225           224.6-225.0   135           135.3-135.4
+Tile registers, mean        585           573.0       378           366.7
+Top registers, worst        +-30          21.3        +-30          20.7
+Plane, mean                 600           573.4      377           366.8
+==========================  ============  ============  ============  ============
+
+The built figures are those of the final layout of release 1.3: the top's
+structure report (``final_structure.rpt``) and, for the last two rows, flat
+timing. The branch and stem buffers take their sizes on the global routes, so
+that the tile pins meet within a few picoseconds at SS once routed (the
+placement's estimate had left them up to 25 ps apart). At FF the inner tile
+pins come about 10 ps before the outer ones, because the delay buffers at the
+split lose more of their delay from SS to FF than the outer branches' wire.
+
+Stems
+-----
+
+The top's registers hang in three regions, each from one stem that carries
+the common delay down to a tap:
+
+- Mid-strip (the network, the stations, the slot timer and every other
+  register between the middle of columns 0 and 1 and that of columns 2 and 3,
+  5,476 registers and the network's clock gates). Its stem starts at the split
+  and stands in for a branch, so it is built like one, mostly of wire: four
+  BUFx12f stages up the centre channel to the north edge, down to the south
+  edge and back to the band, on M7 at twice the width.
+- The west end (AHB slave, synchronizer, the first request station, 145
+  registers) and the east end (four reset pipeline registers). Their stems
+  start at the outer column's branch and are chains of BUFx4 buffers spread
+  over the band's rows beside the column.
+
+A stem of buffers alone, as the first layout had at mid-strip, scales more
+from SS to FF than the branch wire that it stands in for: it left the
+network's registers 11 ps earlier against the tiles at FF than at SS. A west
+stem hung from the trunk's first stage, of buffers alone, passed in the flow
+but came out 30 ps early against the network at sign-off, whose extraction
+reads the long wires 10 to 20% slower, and the AHB inputs missed setup there.
+So every region sees about the same mix of wire and cells as the tiles.
+
+Each stem is trimmed, once its subtree is built, with whole buffers at its
+root and then the size of its root buffer, and again on the global routes by
+the sizes of all its buffers, until its region's mean arrival at SS lies on
+the tile registers' mean. Mid-strip aims 3 ps late: the plane's port budgets
+count from the mean of the top's own registers, most of them at mid-strip, and
+the stream outputs have the least margin without the common-path credit. The
+subtree's leaf clusters are then padded towards the mean, and a cluster that
+is late behind the strongest driver gets a stronger buffer further up.
+
+Below a tap the registers of one region share nothing but the subtree's own
+upper levels, so a path between them can lose 5% of that depth late at its
+launch and 5% early at its capture. Release 1.2 hung every top register from
+one tree below the split, about 480 ps deep at SS. The subtrees of release 1.3
+are 204 ps deep at mid-strip (20 ps of setup at SS on the worst
+pair), 143 ps at the west end and 19 ps at the east end. Paths
+between regions share only the trunk and lose about 38 ps at SS. They are
+single register hops between the AHB slave, the reset pipelines and the
+request stations, with most of the period to spare.
+
+The structure cells stay in the spine band's guides, where the legalizer put
+them in the first layout at the network guide's edge, in the top row of the
+centre channel. That cluster of clock buffers took the top's static drop to
+2.77% (limit 2.25%).
+
+Clock gates
+-----------
+
+Each gate drives its own flops, and the tree places its clock pin early by the
+gate's delay, so gated and ungated registers end at the same mean. To make
+that delay small and even, the tile sizes each gate by its load (x2 above 4
+flops, x4 above 24). With x1 gates and a buffer behind each, the tile's gated
+flops came 13 ps after the others. The top's subtrees are built on the tap
+nets alone, so a network gate has no tree behind it and drives its 16 flops
+across the network directly. It is the kit's x8 gate, because smaller gates
+leave those clock pins above the 60 ps slew limit at TT.
+
+The tile's tree
+---------------
+
+The tile's clock pin is at the middle of a 221 um edge, and its farthest
+register about 175 um away. Its tree is seven levels deep from the pin,
+because every gate drives a BUFx12f root behind it and the ungated flops get
+chains of leaf buffers to match. Its mean insertion is 240.6 ps at SS and
+142.4 ps at FF with the port driver at its pin (218.6 and 132.7 ps behind an
+ideal edge), and the reference register's early-to-late spread at FF is
+22.8 ps, which sets the tile ECO's hold target of 16.4 ps.
+
+The tree has room: with the x2 gates driving their flops directly it came out
+at 206.9 ps at SS and 121.9 ps at FF. But the tree builder then moved two wide
+gates of the head-of-line unit a level up, and their port registers came 10
+to 13 ps early against the tile mean. The offsets of the stream port registers
+from the tile mean may grow by no more than 2 ps against release 1.2, since
+the egress outputs gain only 5 to 8 ps from a shorter tree, so none of the
+three variants tried could be used and release 1.3 keeps release 1.2's tile
+(the run record of the clock tree revision).
 
 Verification models
 ===================
@@ -1097,6 +1209,10 @@ Release     Change
 1.0         first release
 1.1         port control word 0x44 with ``ENABLE``, made as an ECO on release 1.0's
             routed databases (patches in ``eco/``, record in the run records)
+1.2         clock gating of every register group of 8 bits or more, new tile outline
+            (the same function as release 1.1)
+1.3         the top's clock tree rebuilt as branches and stems (Clocking); the RTL and
+            the tile are release 1.2's
 ==========  =========================================================================
 
 RTL freeze

@@ -1,18 +1,18 @@
 name,figure,value
 fabric_plane,bench_ingress_gbps,16.016
-fabric_plane,cell_area_um2,5238.39
+fabric_plane,cell_area_um2,5128.97
 fabric_plane,core_area_um2,153689
 fabric_plane,die_area_um2,153689
 fabric_plane,excepted_endpoints,40
 fabric_plane,exceptions,7
-fabric_plane,hold_slack_ns,0.008633
+fabric_plane,hold_slack_ns,0.010263
 fabric_plane,max_delays_ns,0.5
 fabric_plane,period_ns,0.888
-fabric_plane,power_mw,170.78
-fabric_plane,setup_slack_ns,0.004156
+fabric_plane,power_mw,170.263
+fabric_plane,setup_slack_ns,0.009177
 fabric_plane,synth_cells,19659
 fabric_plane,timed_endpoints,32853
-fabric_plane,wire_length_um,489863
+fabric_plane,wire_length_um,488521
 port_tile,bench_ingress_gbps,16.016
 port_tile,cell_area_um2,3895.53
 port_tile,core_area_um2,13614.8
