@@ -174,9 +174,9 @@ endif
 # ---------------------------------------------------------------- release
 
 # Both levels from a clean checkout to GDS, the whole sign-off of the tile and
-# then of the top, which needs the tile's PASS, the project's own checks, the
-# power split, the tile's clock arrivals and its drop map for the run records,
-# and every hand-off view.
+# then of the top, which needs the tile's PASS, the project's own checks (the
+# tile's clock arrivals among them, which the design targets read), the power
+# split and the tile's drop map for the run records, and every hand-off view.
 .PHONY: signoff release handoff picture congestion-map
 signoff:
 	$(MAKE) views-port_tile views-fabric_plane
@@ -184,7 +184,7 @@ signoff:
 	$(MAKE) signoff-only-port_tile
 	$(MAKE) signoff-only-fabric_plane
 	$(MAKE) own-checks
-	$(MAKE) power-split tile-arrivals drop-map
+	$(MAKE) power-split drop-map
 	$(MAKE) handoff
 
 # A sign-off run alone, on what is built

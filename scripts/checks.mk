@@ -126,7 +126,7 @@ no-credit-ports:
 	python3 scripts/no_credit_ports.py --dir $(PLANE_VIEW_DIR) --sessions $(NO_CREDIT_SESSIONS) --out $(NO_CREDIT_DIR)
 
 # Every check runs, so a failure early leaves the later figures in place
-OWN_CHECKS := flat-timing scan-shift reset-x design-targets latency-netlist plane-view-timing no-credit-ports
+OWN_CHECKS := flat-timing tile-arrivals scan-shift reset-x design-targets latency-netlist plane-view-timing no-credit-ports
 
 own-checks:
 	@passed=0; failed=0; \
