@@ -328,8 +328,8 @@ the chip may add no drop of its own up to them. The measured drops are:
 =====  ===================  ===================  ================
 Rail   Tile (0.75%)         Top (2.25%)          Sum (3%)
 =====  ===================  ===================  ================
-VDD    0.13% (0.93 mV)      1.69% (11.85 mV)     1.82%
-VSS    0.14% (0.98 mV)      1.18% (8.28 mV)      1.32%
+VDD    0.13% (0.93 mV)      1.80% (12.57 mV)     1.93%
+VSS    0.14% (0.98 mV)      1.34% (9.37 mV)      1.48%
 =====  ===================  ===================  ================
 
 The tile figures come from the tile's sign-off and the top figures from the
