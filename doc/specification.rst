@@ -1073,12 +1073,12 @@ the floor of the tile registers' mean arrival at about 585 ps at SS and
 ==========================  ============  ============  ============  ============
 Segment                     Budget SS     Built SS      Budget FF     Built FF
 ==========================  ============  ============  ============  ============
-Trunk, pin to split         200           195.1      135           130.3
-Branch, split to tile pin   160           149.8-155.4     108           93.4-107.2
+Trunk, pin to split         200           195.1         135           130.3
+Branch, split to tile pin   160           149.8-155.4   108           93.4-107.2
 Tile tree, mean             225           224.6-225.0   135           135.3-135.4
-Tile registers, mean        585           573.0       378           366.7
-Top registers, worst        +-30          21.3        +-30          20.7
-Plane, mean                 600           573.4      377           366.8
+Tile registers, mean        585           573.0         378           366.7
+Top registers, worst        30            21.3          30            20.7
+Plane, mean                 600           573.4         377           366.8
 ==========================  ============  ============  ============  ============
 
 The built figures are those of the final layout of release 1.3: the top's

@@ -1,6 +1,6 @@
-=========================================
+============================================
 Release 1.3: the plane's clock tree, rebuilt
-=========================================
+============================================
 
 Release 1.2's plane had a mean register arrival of 682.0 ps at SS, and a chip
 that times the plane through its Liberty views, which give no common-path

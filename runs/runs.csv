@@ -50,3 +50,17 @@ fabric_plane_grid_1,2026-12-22,fabric_plane,final,0.0095,0.0,0.0101,,,,on the re
 fabric_plane_grid_2,2026-12-22,fabric_plane,final and sign-off,0.004156,0.0,0.008633,,0,5238.4,tile pins padded up to the top registers' mean; worst offset 24.5 ps; SIGNOFF PASS but for the stale levels row; recorded; IR 2.01%; 170.78 mW; plane mean arrival 682.0 ps at SS
 release_1_2/port_tile,2026-12-22,port_tile,final and sign-off,0.037824,0.0,0.007943,,0,3895.5,make release from a clean clone at 6d00594 (exit 0); SIGNOFF PASS release (28 checks); DEF equal to the working run; see runs/release_1_2.rst
 release_1_2/fabric_plane,2026-12-22,fabric_plane,final and sign-off,0.004156,0.0,0.008633,,0,5238.4,make release from a clean clone at 6d00594 (exit 0); SIGNOFF PASS release (29 checks); own checks 6 of 6; hand-off READY with 29 files; see runs/release_1_2.rst
+fabric_plane_clock_1,2026-12-22,fabric_plane,clock tree (stopped),,,,,,,branches matched with every top register on the split net (tile pins read about 4000 ps); script fault at the stem trims; see runs/clock_tree_1_3.rst
+fabric_plane_clock_2,2026-12-22,fabric_plane,clock tree,-0.1226,,0.0019,,,,delay buffers at the split drove the branches' first 116 um; column 3 32 ps late; see runs/clock_tree_1_3.rst
+fabric_plane_clock_3,2026-12-22,fabric_plane,clock tree,-0.0321,,0.0100,,,,branch roots at the split; matched before the wire rule and legalization; inner tile pins 75 to 93 ps late
+fabric_plane_clock_4,2026-12-22,fabric_plane,final and sign-off,0.020889,0.0,-0.001683,8,0,5217.0,6595dc0; plane mean 572.6/365.5 ps; SIGNOFF FAIL (hold -1.7 ps FF on AHB inputs; IR 2.77% at the split's cluster); 169.68 mW
+fabric_plane_clock_5,2026-12-22,fabric_plane,final,0.0168,0.0,0.0101,,,,west stem on the trunk of buffers alone; top registers up to 34 ps early at FF; dropped
+fabric_plane_clock_7,2026-12-22,fabric_plane,final and partial sign-off,-0.013421,,,,,,mid stem of wire; structure cells in the guides; sign-off setup -13.4 ps SS on AHB inputs (west stem of buffers alone)
+fabric_plane_clock_8,2026-12-22,fabric_plane,final and partial sign-off,,,,,,,west stem on column 0's branch; slack and clocks pass; IR 2.89%; stream outputs -12.7 ps without credit
+fabric_plane_clock_10,2026-12-22,fabric_plane,final and partial sign-off,,,,,,,structure sizes tuned on global routes; slack clocks IR pass; no-credit pass; a station cluster 34.9 ps late at SS (flat)
+fabric_plane_clock_12,2026-12-22,fabric_plane,final and partial sign-off,0.009177,0.0,0.010263,6,,5129.0,3a7f309; every goal met; plane mean 573.4/366.8 ps; top registers 21.3/20.7 ps; no-credit +11.0 ps; recorded
+port_tile_clock_1,2026-12-22,port_tile,final,0.0104,0.0,0.0141,,,,83fc9bb gates of up to 24 flops as leaves; 206.9/121.9 ps insertion; port groups moved up to 13.1 ps; not kept
+port_tile_clock_2,2026-12-22,port_tile,final,0.0250,0.0,0.0157,,,,0b8e821 only gates within 30 um as leaves; 230.6/134.6 ps; port groups moved up to 3.2 ps; not kept
+port_tile_clock_3,2026-12-22,port_tile,final,0.0255,0.0,0.0162,,,,wide gates as x4 leaves; 263.0/155.3 ps; port groups moved up to 10.9 ps; not kept
+release_1_3/port_tile,2026-12-23,port_tile,final and sign-off,0.037824,0.0,0.007943,,0,3895.5,make release from a clean clone at cdefe08 (exit 0); SIGNOFF PASS release (28 checks); DEF equal to release 1.2's; see runs/release_1_3.rst
+release_1_3/fabric_plane,2026-12-23,fabric_plane,final and sign-off,0.009177,0.0,0.010263,6,0,5129.0,make release from a clean clone at cdefe08 (exit 0); SIGNOFF PASS release (29 checks); own checks 8 of 8; hand-off READY with 29 files; see runs/release_1_3.rst
