@@ -13,6 +13,10 @@ SIGNOFF := signoff
 SYNTH_RUN = $(SYNTH) tools/synthesis.tcl
 PNR_RUN   = $(PNR) -no_init -no_splash -exit -threads $(FLOW_THREADS)
 SIM_RUN   = $(SIM) sim
+# Extraction for timing: the open extractor that sign-off runs stands in for the router's,
+# whose pieces of long wires read 10 to 40% faster than sign-off's (runs/correlation_1_4.rst)
+EXTRACT_RUN := openroad -no_splash -no_init -threads 1 -exit
+export EXTRACT_RUN
 # Unit benches run one thread each, beside other jobs
 SIM_UNIT_RUN = $(SIM) sim --threads 1
 EQUIV_RUN = $(EQUIV) --config
