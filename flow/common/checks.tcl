@@ -65,3 +65,4 @@ proc check_supplies {{options {}}} {
     check_power_grid -net $net_name {*}$options
   }
 }
+source flow/common/extract.tcl

@@ -17,15 +17,12 @@ set_dont_use $::env(FABRIC_PLANE_DONT_USE)
 set ::clock_tree_built 1
 read_sdc_checked $::env(FABRIC_PLANE_SDC)
 set_propagated_clock [all_clocks]
-source $::env(KIT_RC)
+source flow/common/wire_rc.tcl
 source $build/floorplan_geometry.tcl
 source flow/fabric_plane/tiles.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/eco_before.spef
-read_spef $build/eco_before.spef
+extract_wires $build/eco_before.spef
 read_sdc_checked $::env(FABRIC_PLANE_SDC)
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -175,9 +172,7 @@ while {$round < 3 && ($setup_slack < $setup_target || $hold_slack < $hold_target
   filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
   global_connect
 
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $build/eco.spef
-  read_spef $build/eco.spef
+  extract_wires $build/eco.spef
   read_sdc_checked $::env(FABRIC_PLANE_SDC)
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -17,7 +17,7 @@ set_dont_use $::env(FABRIC_PLANE_DONT_USE)
 set ::clock_tree_built 1
 read_sdc_checked $::env(FABRIC_PLANE_SDC)
 set_propagated_clock [all_clocks]
-source $::env(KIT_RC)
+source flow/common/wire_rc.tcl
 source $build/floorplan_geometry.tcl
 source flow/fabric_plane/tiles.tcl
 
@@ -79,10 +79,7 @@ exec klayout -zz -rd design_name=fabric_plane -rd in_def=[file normalize $build/
   -r $::env(FLOW_HOME)/util/def2stream.py > $gds_dir/stream.log 2>@1
 
 # Final timing on extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+extract_wires $build/final.spef
 read_sdc_checked $::env(FABRIC_PLANE_SDC)
 source flow/common/reports.tcl
 report_placed_timing $reports final

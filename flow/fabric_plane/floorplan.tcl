@@ -11,7 +11,7 @@ read_lef $::env(FABRIC_PLANE_TILE_LEF)
 read_verilog $build/synth/synth.v
 link_design fabric_plane
 read_sdc_checked $::env(FABRIC_PLANE_SDC)
-source $::env(KIT_RC)
+source flow/common/wire_rc.tcl
 
 # Grids: x on the site and M5 track pitch together, y on the row height
 set x_grid 0.432

@@ -17,7 +17,7 @@ set_dont_use $::env(FABRIC_PLANE_DONT_USE)
 set ::clock_tree_built 1
 read_sdc_checked $::env(FABRIC_PLANE_SDC)
 set_propagated_clock [all_clocks]
-source $::env(KIT_RC)
+source flow/common/wire_rc.tcl
 source $build/floorplan_geometry.tcl
 source flow/fabric_plane/tiles.tcl
 source flow/common/reports.tcl
@@ -27,11 +27,12 @@ source flow/common/reports.tcl
 # M7 are free, which carry the long buses.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
+set estimate_settings {source flow/common/wire_rc.tcl; set_wire_rc -clock -layer M5}
 set_global_routing_layer_adjustment M2-M7 0.2
 
 # Global route
 global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 -verbose
-estimate_parasitics -global_routing
+estimate_global_routes $build $estimate_settings
 read_sdc_checked $::env(FABRIC_PLANE_SDC)
 report_placed_timing $reports groute_before_repair
 
@@ -41,7 +42,7 @@ global_route -start_incremental
 tune_clock_structure
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
+estimate_global_routes $build $estimate_settings
 set_dont_touch [get_cells -quiet {clock_branch_* clock_stem_*}]
 
 # Padding again
@@ -55,7 +56,7 @@ for {set round 1} {$round <= 2} {incr round} {
   group_clock_buffers
   detailed_placement
   global_route -end_incremental
-  estimate_parasitics -global_routing
+  estimate_global_routes $build $estimate_settings
 }
 set_dont_touch [get_cells -quiet {clkbuf_* clock_pad* clock_trunk_*}]
 read_sdc_checked $::env(FABRIC_PLANE_SDC)
@@ -70,7 +71,7 @@ release_strays
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_after_repair.rpt
-estimate_parasitics -global_routing
+estimate_global_routes $build $estimate_settings
 report_placed_timing $reports groute
 report_clock_balance $reports/groute_balance.rpt
 foreach corner {slow fast} {
@@ -103,10 +104,7 @@ write_db $build/route.odb
 write_def $build/route.def
 
 # Timing on extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/route.spef
-read_spef $build/route.spef
+extract_wires $build/route.spef
 read_sdc_checked $::env(FABRIC_PLANE_SDC)
 report_placed_timing $reports route
 report_clock_balance $reports/route_balance.rpt

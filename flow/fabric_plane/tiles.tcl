@@ -250,13 +250,21 @@ proc region_offsets {scene} {
 # The size among the given ones that brings a measure closest to zero: the cell is tried
 # at each size, with the wires estimated as the stage gives ("placement" or
 # "global_routing"), and keeps the best
+proc estimate_stage {parasitics} {
+  if {$parasitics eq "global_routing"} {
+    refresh_global_estimate
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 proc choose_size {inst sizes parasitics measure} {
   set best [[$inst getMaster] getName]
   set best_offset [{*}$measure]
   foreach size $sizes {
     if {$size eq $best} continue
     $inst swapMaster [[ord::get_db] findMaster $size]
-    estimate_parasitics -$parasitics
+    estimate_stage $parasitics
     set offset [{*}$measure]
     if {abs($offset) < abs($best_offset)} {
       set best $size
@@ -264,7 +272,7 @@ proc choose_size {inst sizes parasitics measure} {
     }
   }
   $inst swapMaster [[ord::get_db] findMaster $best]
-  estimate_parasitics -$parasitics
+  estimate_stage $parasitics
   return $best
 }
 

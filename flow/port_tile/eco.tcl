@@ -20,10 +20,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 file mkdir $build_dir/reports
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build_dir/eco_before.spef
-read_spef $build_dir/eco_before.spef
+extract_wires $build_dir/eco_before.spef
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set report [open $build_dir/reports/eco_corners.rpt w]
@@ -88,9 +85,7 @@ if {$setup_slack < 0 || $hold_slack < $hold_target} {
   filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
   global_connect
 
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $build_dir/eco.spef
-  read_spef $build_dir/eco.spef
+  extract_wires $build_dir/eco.spef
   puts $report [format "after the ECO: setup %.1f ps, hold %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }

@@ -82,10 +82,7 @@ exec klayout -zz -rd design_name=$design -rd in_def=[file normalize $build_dir/f
   -r $::env(FLOW_HOME)/util/def2stream.py > $gds_dir/stream.log 2>@1
 
 # Final timing on extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+extract_wires $build_dir/final.spef
 source flow/common/reports.tcl
 report_placed_timing $build_dir/reports final
 foreach corner {slow fast} {

@@ -24,11 +24,12 @@ file mkdir $build_dir/reports
 # stays on M4 and M5, where the tree's estimate put it.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_wire_rc -clock -layer M5
+set estimate_settings {source flow/common/wire_rc.tcl; set_wire_rc -clock -layer M5}
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
 # Global route
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -congestion_iterations 100 -verbose
-estimate_parasitics -global_routing
+estimate_global_routes $build_dir $estimate_settings
 source flow/common/reports.tcl
 report_placed_timing $build_dir/reports groute_before_repair
 
@@ -42,7 +43,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_after_repair.rpt
-estimate_parasitics -global_routing
+estimate_global_routes $build_dir $estimate_settings
 report_placed_timing $build_dir/reports groute
 foreach corner {slow fast} {
   report_checks -path_delay min_max -scenes $corner -format end -digits 1 > $build_dir/reports/groute_$corner.rpt
@@ -76,10 +77,7 @@ write_db $build_dir/route.odb
 write_def $build_dir/route.def
 
 # Timing on extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build_dir/route.spef
-read_spef $build_dir/route.spef
+extract_wires $build_dir/route.spef
 report_placed_timing $build_dir/reports route
 foreach corner {slow fast} {
   report_checks -path_delay min_max -scenes $corner -format end -digits 1 > $build_dir/reports/route_$corner.rpt

@@ -32,9 +32,7 @@ close $sdc_file
 set ::clock_tree_built 1
 read_sdc_checked $view_sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $views_dir/port_tile_$corner.spef
-read_spef $views_dir/port_tile_$corner.spef
+extract_wires $views_dir/port_tile_$corner.spef
 
 write_timing_model -library_name port_tile_$corner -cell_name $design $views_dir/port_tile_$corner.lib
 
