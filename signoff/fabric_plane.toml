@@ -12,7 +12,8 @@ figure = "power_mw"
 max = 193.4
 
 [files]
-synth = "build/fabric_plane/synth/synth.v"
+# The synthesized netlist with the spare islands that the placement adds
+synth = "build/fabric_plane/synth_spares.v"
 def = "build/fabric_plane/final.def"
 gds = "build/fabric_plane/final.gds"
 

@@ -2,7 +2,8 @@ include = ["signoff/port_tile.limits.toml", "signoff/port_tile.common.toml"]
 design = "designs/port_tile.json"
 
 [files]
-synth = "build/port_tile/synth/synth.v"
+# The synthesized netlist with the spare islands that the placement adds
+synth = "build/port_tile/synth_spares.v"
 def = "build/port_tile/final.def"
 gds = "build/port_tile/final.gds"
 

@@ -58,7 +58,7 @@ if {$level eq "port_tile"} {
   set ::clock_tree_built 1
   read_sdc_checked $::env(FABRIC_PLANE_SDC)
   set_propagated_clock [all_clocks]
-  source $::env(KIT_RC)
+  source flow/common/wire_rc.tcl
   # The top's port delays count from the extracted clock arrival, so its SDC is read again
   # behind each SPEF, as its eco.tcl does
   proc reload_constraints {} { read_sdc_checked $::env(FABRIC_PLANE_SDC) }
@@ -69,10 +69,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Extraction as in eco.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build_dir/vt_before.spef
-read_spef $build_dir/vt_before.spef
+extract_wires $build_dir/vt_before.spef
 reload_constraints
 
 # ---------------------------------------------------------------- measures
@@ -180,11 +177,12 @@ puts [format "vt_recovery: before: setup %.2f ps at SS, hold %.2f ps at FF, leak
 #  - cells on the clock network: any output that the timer sees as clock, or on a net that
 #    the tree marked CLOCK, and every ICG: the tree's buffers and gates stay LVT so that the
 #    clock arrival and the balance built by clock.tcl and eco.tcl do not move,
-#  - dont_touch cells (the top's tree and pads are held so),
+#  - dont_touch cells (the top's tree and pads are held so) and spare cells, which a
+#    metal-only change needs in LVT,
 #  - cells whose RVT master is missing or differs in size or pins.
 # Flops may move like any other cell: their setup is in the slack of their D pin and the
 # hold check below covers a longer hold time.
-set excluded [dict create clock 0 dont_touch 0 no_twin 0]
+set excluded [dict create clock 0 dont_touch 0 spare 0 no_twin 0]
 set candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -192,6 +190,10 @@ foreach inst [$block getInsts] {
   if {![regexp {^(.*)_ASAP7_75t_L$} $name -> base]} continue
   if {[$master isBlock] || [string match FILLER* $name] || [string match TAPCELL* $name]} continue
   if {![$inst isPlaced]} continue
+  if {[string match spare_* [$inst getName]]} {
+    dict incr excluded spare
+    continue
+  }
   set on_clock [string match ICG* $name]
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -315,9 +317,7 @@ if {$sum1 ne $sum0} {
 }
 
 # Timing on a fresh extraction of the same wires, as the next stage will see it
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build_dir/vt.spef
-read_spef $build_dir/vt.spef
+extract_wires $build_dir/vt.spef
 reload_constraints
 set setup2 [setup_ss]
 set hold2 [hold_ff]
@@ -336,8 +336,8 @@ puts $report [format "threshold %.1f ps, keep %.1f ps, hold keep %.1f ps, batche
 puts $report [format "floors: setup at SS %.2f ps, hold at FF %.2f ps" $setup_floor $hold_floor]
 puts $report ""
 puts $report [format "%-34s %d" "LVT cells considered" [expr {[llength $candidates] + [tcl::mathop::+ {*}[dict values $excluded]]}]]
-puts $report [format "%-34s %d clock network, %d dont_touch, %d without RVT twin" "left out" \
-  [dict get $excluded clock] [dict get $excluded dont_touch] [dict get $excluded no_twin]]
+puts $report [format "%-34s %d clock network, %d dont_touch, %d spare, %d without RVT twin" "left out" \
+  [dict get $excluded clock] [dict get $excluded dont_touch] [dict get $excluded spare] [dict get $excluded no_twin]]
 puts $report [format "%-34s %d" "candidates" [llength $candidates]]
 set swapped_flops [llength [lmap inst $swapped {
   expr {[get_property [sta::db_inst_to_sta $inst] is_sequential] ? $inst : [continue]}

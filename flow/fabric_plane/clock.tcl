@@ -16,7 +16,7 @@ foreach lib [concat $::env(KIT_FAST_LIBS) $::env(SRAM_LIBS) $::env(FABRIC_PLANE_
 read_db $build/place.odb
 set_dont_use $::env(FABRIC_PLANE_DONT_USE)
 read_sdc_checked $::env(FABRIC_PLANE_SDC)
-source $::env(KIT_RC)
+source flow/common/wire_rc.tcl
 source $build/floorplan_geometry.tcl
 source flow/fabric_plane/tiles.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -274,6 +274,8 @@ clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_buffers -root_buf BUFx
   -max_skew 15 -max_slew 45 -sink_clustering_size 20 -sink_clustering_max_diameter 30
 group_clock_buffers
 detailed_placement
+source flow/common/spares.tcl
+hold_spare_flops
 
 # Port budgets count from the tree's mean arrival from here on. The constraints are read
 # once the wires are estimated, so that the mean is taken on them.

@@ -5,7 +5,7 @@ FABRIC_PLANE_UNITS := fabric_plane switch_network switch_element expansion_eleme
                       bus_station ahb_slave reset_synchronizer clock_gate
 FABRIC_PLANE_RTL ?= rtl/fabric_pkg.sv $(sort $(wildcard $(foreach unit,$(FABRIC_PLANE_UNITS),rtl/$(unit).sv) rtl/switch_*.sv))
 FABRIC_PLANE_SDC := constraints/fabric_plane.sdc
-FABRIC_PLANE_FLOW := $(filter-out flow/common/vt_recovery.tcl,$(wildcard flow/common/*.tcl)) flow/fabric_plane/setup.tcl
+FABRIC_PLANE_FLOW := $(filter-out flow/common/vt_recovery.tcl,$(wildcard flow/common/*.tcl)) flow/common/spare_mix.csv flow/fabric_plane/setup.tcl
 
 # The tile's views, written by the tile's back end. The top always runs on them, so in a
 # clean tree make builds the tile first.
@@ -67,6 +67,8 @@ $(FABRIC_PLANE_DIR)/place.stamp: $(FABRIC_PLANE_DIR)/floorplan.odb $(FABRIC_PLAN
 $(FABRIC_PLANE_DIR)/place.odb: $(FABRIC_PLANE_DIR)/place.stamp
 	$(PNR_RUN) -log $(FABRIC_PLANE_DIR)/place.log flow/fabric_plane/place.tcl > /dev/null \
 		|| { grep -E "ERROR|Error" $(FABRIC_PLANE_DIR)/place.log | head; exit 1; }
+	python3 scripts/spare_netlist.py --netlist $(FABRIC_PLANE_DIR)/synth/synth.v --top fabric_plane \
+		--plan $(FABRIC_PLANE_DIR)/spare_plan.csv --lef $(KIT_CELL_LEFS) --out $(FABRIC_PLANE_DIR)/synth_spares.v
 	@cat $(FABRIC_PLANE_DIR)/reports/place_summary.txt $(FABRIC_PLANE_DIR)/reports/place_paths.txt
 
 .PHONY: synth-fabric_plane floorplan-fabric_plane place-fabric_plane
@@ -74,6 +76,7 @@ $(FABRIC_PLANE_DIR)/place.odb: $(FABRIC_PLANE_DIR)/place.stamp
 synth-fabric_plane: $(FABRIC_PLANE_DIR)/synth/synth.v
 floorplan-fabric_plane: $(FABRIC_PLANE_DIR)/floorplan.odb
 place-fabric_plane: $(FABRIC_PLANE_DIR)/place.odb
+$(FABRIC_PLANE_DIR)/synth_spares.v: $(FABRIC_PLANE_DIR)/place.odb ;
 
 # CI holds the top's constraints to the limits on its synthesized netlist; the placed DEF
 # is checked the same way after each placement.
@@ -81,6 +84,7 @@ early-fabric_plane: $(FABRIC_PLANE_DIR)/synth/synth.v
 	$(SIGNOFF) run signoff/fabric_plane.toml --early $<
 
 early-place-fabric_plane: $(FABRIC_PLANE_DIR)/place.odb
+$(FABRIC_PLANE_DIR)/synth_spares.v: $(FABRIC_PLANE_DIR)/place.odb ;
 	$(SIGNOFF) run signoff/fabric_plane.toml --early $(FABRIC_PLANE_DIR)/place.def
 
 # ---------------------------------------------------------------- fabric plane: clock tree to sign-off

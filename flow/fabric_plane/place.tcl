@@ -4,7 +4,7 @@ source flow/fabric_plane/setup.tcl
 
 read_db $build/floorplan.odb
 read_sdc_checked $::env(FABRIC_PLANE_SDC)
-source $::env(KIT_RC)
+source flow/common/wire_rc.tcl
 source $build/floorplan_geometry.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 check_endpoints
@@ -16,6 +16,67 @@ swap_scan_flops
 
 # First placement, to find where the flops sit, then the chains by location
 global_placement -density 0.6 -pad_left 1 -pad_right 1
+
+# Spare islands
+# Two staggered rows along the spine band, closer at mid-strip, three up the west band and a
+# small island beside each stream port's buffer group in the edge bands. The rows keep 5 um
+# from the band's edges and clear of the middle line, where the clock structure stands, and
+# an island that would fall in a station's guide moves past its end.
+source flow/common/spares.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set network_box [lindex [[$block findRegion network] getBoundaries] 0]
+set network_x0 [expr {[$network_box xMin] / double($dbu)}]
+set network_x1 [expr {[$network_box xMax] / double($dbu)}]
+set station_spans {}
+foreach region [$block getRegions] {
+  if {![regexp {^(station|request)_} [$region getName]]} continue
+  set box [lindex [$region getBoundaries] 0]
+  lappend station_spans [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+}
+proc clear_of_stations {x y spans} {
+  foreach span $spans {
+    lassign $span x0 y0 x1 y1
+    if {$y > $y0 && $y < $y1 && $x > $x0 - 4.0 && $x < $x1 + 4.0} {
+      return [expr {$x - $x0 < $x1 - $x ? $x0 - 4.0 : $x1 + 4.0}]
+    }
+  }
+  return $x
+}
+set islands {}
+set spine_end $die_width
+foreach {row y shift} [list south [expr {$spine_y0 + 5.0}] 0.25 north [expr {$spine_y1 - 5.0}] 0.75] {
+  foreach {x0 x1 pitch} [list $tile_x0 $network_x0 $spare_pitch $network_x0 $network_x1 $spare_network_pitch \
+                             $network_x1 $spine_end $spare_pitch] {
+    set count [expr {max(1, int(round(($x1 - $x0) / $pitch)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set x [expr {$x0 + ($index + $shift) * ($x1 - $x0) / $count}]
+      if {abs($x - $mid_x) < 6.0} {
+        set x [expr {$mid_x + ($x < $mid_x ? -6.0 : 6.0)}]
+      }
+      lappend islands [list [clear_of_stations $x $y $station_spans] $y]
+    }
+  }
+}
+foreach y {35.0 72.5 130.0} {
+  lappend islands [list [expr {$tile_x0 / 2}] $y]
+}
+set plan {}
+foreach place [lsort -real -index 0 $islands] {
+  lappend plan [format i%02d [expr {[llength $plan] / 4}]] island {*}$place
+}
+foreach port [lsort -integer [dict keys $tiles]] {
+  set y [expr {[lindex [dict get $tile_slots $port] 1] eq "north" ? $die_height - $south_y / 2 : $south_y / 2}]
+  foreach stream {ingress egress} suffix {in out} {
+    set xs [lmap bterm [$block getBTerms] {
+      if {![string match "${stream}${port}_*" [$bterm getName]]} continue
+      lindex [$bterm getFirstPinLocation] 1
+    }]
+    lappend plan e$port$suffix edge [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] $y
+  }
+}
+insert_spares $plan clk scan_en $build/spare_plan.csv
+
 stitch_scan_chains $tiles $tile_slots
 check_endpoints
 

@@ -29,3 +29,7 @@ set edge_band 3.0
 # overflowed there by up to a fifth of the horizontal tracks, so the band is 30 um deep.
 set spine_band 30.0
 set channel 10.0
+
+# Spare islands along the spine band, in microns apart; 40 um of reach needs 72 or less
+set spare_pitch 72.0
+set spare_network_pitch 48.0

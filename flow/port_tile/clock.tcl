@@ -54,6 +54,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -max_skew $clock_skew -max_slew $clock_slew \
   -sink_clustering_size 20 -sink_clustering_max_diameter 30
 detailed_placement
+source flow/common/spares.tcl
+hold_spare_flops
 
 # Port budgets count from the tree's mean arrival from here on
 set ::clock_tree_built 1

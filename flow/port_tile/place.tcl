@@ -176,6 +176,46 @@ foreach west [lrange $sram_insts 0 end-1] east [lrange $sram_insts 1 end] {
 # First placement, to find where the flops sit
 global_placement -density $place_density -skip_io
 
+# Spare islands
+# Two staggered rows of islands under the macros and two islands up each macro channel,
+# placed before the chains are stitched so that the spare flops join them
+source flow/common/spares.tcl
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set macro_boxes [lsort -real -index 0 [lmap inst $sram_insts {
+  set box [$inst getBBox]
+  list [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
+    [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu)}]
+}]]
+set band_top [tcl::mathfunc::min {*}[lmap box $macro_boxes {
+  if {[lindex $box 3] - [lindex $box 1] < 20.0} continue
+  lindex $box 1
+}]]
+set islands {}
+set band_columns [expr {int(round(($core_x1 - $core_x0) / $spare_pitch))}]
+set band_pitch [expr {($core_x1 - $core_x0) / $band_columns}]
+for {set column 0} {$column < $band_columns} {incr column} {
+  foreach {share shift} {0.25 0.25 0.75 0.75} {
+    set x [expr {$core_x0 + ($column + $shift) * $band_pitch}]
+    lappend islands [format i%02d [expr {[llength $islands] / 4}]] island $x \
+      [expr {$core_y0 + $share * ($band_top - $core_y0)}]
+  }
+}
+set channel_west $core_x0
+foreach box [concat $macro_boxes [list [list $core_x1 0 $core_x1 0]]] {
+  lassign $box x0 y0 x1 y1
+  if {$x0 - $channel_west > $spare_channel_min} {
+    foreach share {0.25 0.75} {
+      lappend islands [format i%02d [expr {[llength $islands] / 4}]] island \
+        [expr {($channel_west + $x0) / 2}] [expr {$band_top + $share * ([$core yMax] / double($dbu) - $band_top)}]
+    }
+  }
+  set channel_west [expr {max($channel_west, $x1)}]
+}
+insert_spares $islands clk $scan_enable $build_dir/spare_plan.csv
+
 source flow/port_tile/scan.tcl
 stitch_scan_chains
 check_endpoints

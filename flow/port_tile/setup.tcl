@@ -58,6 +58,10 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set scan_chains 2
 set scan_enable scan_en
 
+# Spares: islands about 27 um apart; a macro channel narrower than 8 um gets none
+set spare_pitch 27.4
+set spare_channel_min 8.0
+
 # Placement
 set place_density 0.60
 set hold_room_per_input 5
@@ -77,6 +81,6 @@ proc load_kit {} {
 
 proc load_constraints {} {
   read_sdc_checked $::flow_sdc
-  source $::env(KIT_RC)
+  source flow/common/wire_rc.tcl
   set_dont_use $::env(KIT_DONT_USE)
 }
