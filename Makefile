@@ -59,7 +59,7 @@ PORT_TILE_UNITS := port_tile ingress_port input_queue group_table head_of_line \
 PORT_TILE_RTL ?= rtl/fabric_pkg.sv $(wildcard $(foreach unit,$(PORT_TILE_UNITS),rtl/$(unit).sv))
 PORT_TILE_SDC := constraints/port_tile.sdc
 # The Vt recovery stage script is an input of that stage alone
-PORT_TILE_FLOW := $(filter-out flow/common/vt_recovery.tcl,$(wildcard flow/common/*.tcl)) flow/port_tile/setup.tcl
+PORT_TILE_FLOW := $(filter-out flow/common/vt_recovery.tcl,$(wildcard flow/common/*.tcl)) flow/common/spare_mix.csv flow/port_tile/setup.tcl
 
 port_tile_synth_env = \
 	SYNTH_TOP=port_tile SYNTH_OUT=$(PORT_TILE_DIR)/synth SYNTH_THREADS=$(FLOW_THREADS) \
@@ -92,9 +92,11 @@ $(PORT_TILE_DIR)/place.stamp: $(PORT_TILE_DIR)/floorplan.odb $(PORT_TILE_FLOW) f
 $(PORT_TILE_DIR)/place.odb: $(PORT_TILE_DIR)/place.stamp
 	$(PNR_RUN) -log $(PORT_TILE_DIR)/place.log flow/port_tile/place.tcl > /dev/null \
 		|| { tail -20 $(PORT_TILE_DIR)/place.log; exit 1; }
+	python3 scripts/spare_netlist.py --netlist $(PORT_TILE_DIR)/synth/synth.v --top port_tile \
+		--plan $(PORT_TILE_DIR)/spare_plan.csv --lef $(KIT_CELL_LEFS) --out $(PORT_TILE_DIR)/synth_spares.v
 	@cat $(PORT_TILE_DIR)/reports/place_summary.txt
 
-$(PORT_TILE_DIR)/place.def $(PORT_TILE_DIR)/place.v: $(PORT_TILE_DIR)/place.odb ;
+$(PORT_TILE_DIR)/place.def $(PORT_TILE_DIR)/place.v $(PORT_TILE_DIR)/synth_spares.v: $(PORT_TILE_DIR)/place.odb ;
 
 .PHONY: synth-port_tile floorplan-port_tile place-port_tile early-port_tile check-port_tile equivalence-port_tile
 synth-port_tile: $(PORT_TILE_DIR)/synth/synth.v
@@ -161,6 +163,7 @@ ci:
 
 -include flow/*/*.mk
 include scripts/checks.mk
+include scripts/spare.mk
 include tests/unit/unit.mk
 include scripts/handoff.mk
 # A functional ECO's rules, read only while its patch stands in eco/. Its own
@@ -206,14 +209,16 @@ HANDOFF_FILES = \
 	$(addprefix $(HANDOFF_TOP_DIR)/views/,fabric_plane.lef fabric_plane_slow.lib fabric_plane_typical.lib fabric_plane_fast.lib) \
 	$(addprefix $(HANDOFF_TOP_DIR)/,final.gds final.v final.spef) \
 	$(call handoff_sdcs,fabric_plane) \
+	$(HANDOFF_DIR)/port_tile/port_tile_spares.csv $(HANDOFF_DIR)/fabric_plane/fabric_plane_spares.csv \
 	doc/budgets.rst doc/bus_plan.rst doc/integration.rst
 
 handoff:
 	$(MAKE) views-port_tile views-fabric_plane
 	$(MAKE) handoff-sdc-port_tile
 	$(MAKE) handoff-sdc-fabric_plane
+	$(MAKE) spare-lists SPARE_LIST_DIR=$(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
-	{ echo "Hand-off of the fabric plane, release 1.3, at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
+	{ echo "Hand-off of the fabric plane, release 1.4, at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
 	  echo "bytes  sha256  file"; \
 	  for file in $(HANDOFF_FILES); do \
 		test -s $$file || { echo "missing hand-off file $$file" >&2; exit 1; }; \

@@ -112,6 +112,7 @@ latency-netlist: $(CHECKS_DIR)/models/cells.v
 
 # Timing through the plane's own views, for the layouts under check
 include scripts/plane_view.mk
+include scripts/correlation.mk
 PLANE_VIEW_NETLIST := $(CHECK_TOP_DIR)/final.v
 PLANE_VIEW_SPEF := $(CHECK_TOP_DIR)/final.spef
 PLANE_VIEW_VIEWS := $(CHECK_TOP_DIR)/views
@@ -126,7 +127,8 @@ no-credit-ports:
 	python3 scripts/no_credit_ports.py --dir $(PLANE_VIEW_DIR) --sessions $(NO_CREDIT_SESSIONS) --out $(NO_CREDIT_DIR)
 
 # Every check runs, so a failure early leaves the later figures in place
-OWN_CHECKS := flat-timing tile-arrivals scan-shift reset-x design-targets latency-netlist plane-view-timing no-credit-ports
+OWN_CHECKS := flat-timing tile-arrivals scan-shift reset-x design-targets latency-netlist plane-view-timing no-credit-ports \
+	spare-check correlation
 
 own-checks:
 	@passed=0; failed=0; \
@@ -197,6 +199,26 @@ own-checks-faults: $(CHECKS_DIR)/models/cells.v
 		&& sed -i -f tests/cases/no_credit_short_hold.sed $(FAULTS_DIR)/no_credit/func/fast/plane/groups.txt || true; \
 	expect_failure no_credit '^FAIL func fast ingress6 out hold: ' python3 scripts/no_credit_ports.py \
 		--dir $(FAULTS_DIR)/no_credit --sessions func/fast --out $(FAULTS_DIR)/no_credit/check; \
+	sed -f tests/cases/spare_missing.sed $(CHECK_TILE_DIR)/final.v > $(FAULTS_DIR)/spare_missing.v; \
+	expect_failure spare_missing '^FAIL planned spares present: spare_i10_nor2 .*missing from the netlist' \
+		$(call spare_check_tile,$(CHECK_TILE_DIR)/final.def,$(FAULTS_DIR)/spare_missing.v,$(FAULTS_DIR)/spare_missing.txt); \
+	sed -f tests/cases/spare_resized.sed $(CHECK_TILE_DIR)/final.def > $(FAULTS_DIR)/spare_resized.def; \
+	expect_failure spare_resized '^FAIL planned spares present: spare_i10_nand2_0 is [^ ]+ in the DEF, .*\(resized\)' \
+		$(call spare_check_tile,$(FAULTS_DIR)/spare_resized.def,$(CHECK_TILE_DIR)/final.v,$(FAULTS_DIR)/spare_resized.txt); \
+	awk -f tests/cases/spare_far_island.awk $(CHECK_TILE_DIR)/final.def > $(FAULTS_DIR)/spare_far_island.def; \
+	expect_failure spare_reach '^FAIL reach, [0-9.]+ um: [0-9]+ of [0-9]+ logic cells are farther than' \
+		$(call spare_check_tile,$(FAULTS_DIR)/spare_far_island.def,$(CHECK_TILE_DIR)/final.v,$(FAULTS_DIR)/spare_reach.txt); \
+	sed -f tests/cases/spare_untied.sed $(CHECK_TILE_DIR)/final.v > $(FAULTS_DIR)/spare_untied.v; \
+	expect_failure spare_untied '^FAIL ties: spare_i10_nand2_0/B is unconnected' \
+		$(call spare_check_tile,$(CHECK_TILE_DIR)/final.def,$(FAULTS_DIR)/spare_untied.v,$(FAULTS_DIR)/spare_untied.txt); \
+	sed -f tests/cases/spare_flop_off_chain.sed $(CHECK_TILE_DIR)/final.v > $(FAULTS_DIR)/spare_off_chain.v; \
+	expect_failure spare_off_chain '^FAIL scan chain: spare_i10_flop SI comes from ' \
+		$(call spare_check_tile,$(CHECK_TILE_DIR)/final.def,$(FAULTS_DIR)/spare_off_chain.v,$(FAULTS_DIR)/spare_off_chain.txt); \
+	sed -f tests/cases/spare_flop_rvt.sed $(CHECK_TILE_DIR)/final.def > $(FAULTS_DIR)/spare_rvt.def; \
+	expect_failure spare_rvt '^FAIL spares LVT: spare_i10_flop is SDFHx1_ASAP7_75t_R in the DEF, not LVT' \
+		$(call spare_check_tile,$(FAULTS_DIR)/spare_rvt.def,$(CHECK_TILE_DIR)/final.v,$(FAULTS_DIR)/spare_rvt.txt); \
+	expect_failure correlation_tile_pin '^routed +SS +g_port\[3\]\.u_tile/clk .*FAIL$$' \
+		$(MAKE) --no-print-directory correlation-fault CORRELATION_FAULT_DIR=$(FAULTS_DIR)/correlation; \
 	if $(MAKE) --no-print-directory plane-view-timing-fault > $(FAULTS_DIR)/plane_view.log 2>&1; then \
 		caught=$$((caught + 1)); echo "plane_view: $$(tail -1 $(FAULTS_DIR)/plane_view.log)"; \
 	else \
