@@ -66,3 +66,30 @@ proc check_supplies {{options {}}} {
   }
 }
 source flow/common/extract.tcl
+
+# Slew on the routes
+# repair_design is not run on routed wires (at the top it buffered thousands of nets over
+# the tiles), so each net that breaks the slew limit gets one buffer behind its driver.
+proc mend_slews {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin]} {
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+      }
+    }
+  }
+  foreach net [dict keys $nets] {
+    # A pin of a hardened block carries its slew from inside the block, where no buffer
+    # here can mend it
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {[llength $driver] && [[[sta::sta_to_db_pin [lindex $driver 0]] getInst] getMaster] isBlock]} {
+      puts "eco: $net keeps the slew of its block's pin"
+      continue
+    }
+    insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_R -buffer_name slew_buffer -net_name slew_net
+  }
+  puts "eco: [dict size $nets] nets buffered for slew"
+}

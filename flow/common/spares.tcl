@@ -50,6 +50,49 @@ proc spare_row_space {halo} {
   return $rows
 }
 
+# The free stretch of a given width nearest (x, y) in um, as {row x0} in database units,
+# or nothing: the nearest row first, then the nearest start on it
+proc free_span {plan width x y} {
+  upvar $plan rows
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set target_x [expr {round($x * $dbu)}]
+  set target_y [expr {round($y * $dbu)}]
+  set order [lsort -real -index 0 [lmap entry $rows {
+    set box [[lindex $entry 0] getBBox]
+    list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $target_y) / double($dbu)}] $entry
+  }]]
+  foreach candidate $order {
+    lassign [lindex $candidate 1] row spans
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set start [expr {[$box xMin] + (($target_x - $width / 2 - [$box xMin]) / $site) * $site}]
+    for {set step 0} {$step < 400} {incr step} {
+      foreach sign {1 -1} {
+        set x0 [expr {$start + $sign * $step * $site}]
+        set x1 [expr {$x0 + $width}]
+        if {$x0 < [$box xMin] || $x1 > [$box xMax]} continue
+        set clear 1
+        foreach span $spans {
+          if {[lindex $span 1] > $x0 && [lindex $span 0] < $x1} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          return [list $row $x0]
+        }
+      }
+    }
+  }
+  return {}
+}
+
+proc take_span {plan row x0 x1} {
+  upvar $plan rows
+  set index [lsearch -exact -index 0 $rows $row]
+  lset rows $index 1 [concat [lindex $rows $index 1] [list [list $x0 $x1]]]
+}
+
 # Places one island's cells side by side in the free row stretch nearest (x, y), in um
 proc place_spare_island {island kind x y clock_net enable_net plan} {
   upvar $plan rows
@@ -66,40 +109,7 @@ proc place_spare_island {island kind x y clock_net enable_net plan} {
     lappend cells $role $master
     incr width [$master getWidth]
   }
-  set target_x [expr {round($x * $dbu)}]
-  set target_y [expr {round($y * $dbu)}]
-
-  # Nearest row first, then the nearest free start on it
-  set order [lsort -real -index 0 [lmap entry $rows {
-    set box [[lindex $entry 0] getBBox]
-    list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $target_y) / double($dbu)}] $entry
-  }]]
-  set found {}
-  foreach candidate $order {
-    lassign [lindex $candidate 1] row spans
-    set box [$row getBBox]
-    set site [[$row getSite] getWidth]
-    set start [expr {[$box xMin] + (($target_x - $width / 2 - [$box xMin]) / $site) * $site}]
-    for {set step 0} {$step < 400 && ![llength $found]} {incr step} {
-      foreach sign {1 -1} {
-        set x0 [expr {$start + $sign * $step * $site}]
-        set x1 [expr {$x0 + $width}]
-        if {$x0 < [$box xMin] || $x1 > [$box xMax]} continue
-        set clear 1
-        foreach span $spans {
-          if {[lindex $span 1] > $x0 && [lindex $span 0] < $x1} {
-            set clear 0
-            break
-          }
-        }
-        if {$clear} {
-          set found [list $row $x0]
-          break
-        }
-      }
-    }
-    if {[llength $found]} break
-  }
+  set found [free_span rows $width $x $y]
   if {![llength $found]} {
     error "spares: no room for island $island near ($x, $y)"
   }
@@ -150,9 +160,7 @@ proc place_spare_island {island kind x y clock_net enable_net plan} {
     [$flop findITerm CLK] connect $clock_net
   }
 
-  # The island's stretch is taken for the next one
-  set index [lsearch -exact -index 0 $rows $row]
-  lset rows $index 1 [concat [lindex $rows $index 1] [list [list $x0 $left]]]
+  take_span rows $row $x0 $left
   return [lmap {role inst} $placed {list $island $kind $role $inst}]
 }
 
@@ -196,4 +204,56 @@ proc hold_spare_flops {} {
       $inst setDoNotTouch 1
     }
   }
+}
+
+# The spare flops' clock pins stay off the tree builder's clusters, which they pulled apart
+# (leaf buffers went from BUFx4 to BUFx6f over the whole tile), and each joins the leaf net
+# of the nearest leaf buffer once the tree is built
+proc detach_spare_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_*_flop [$inst getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {[$clock getNet] ne "NULL"} {
+      $clock disconnect
+      lappend detached $inst
+    }
+  }
+  return $detached
+}
+
+proc attach_spare_clocks {flops} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        set drives_register 1
+        break
+      }
+    }
+    if {$drives_register} {
+      lappend leaves [list {*}[$inst getLocation] $net]
+    }
+  }
+  if {![llength $leaves]} {
+    error "spares: no leaf clock buffer to hang the spare flops from"
+  }
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set best {}
+    foreach leaf $leaves {
+      lassign $leaf leaf_x leaf_y net
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance $net]
+      }
+    }
+    [$flop findITerm CLK] connect [lindex $best 1]
+  }
+  puts "spares: [llength $flops] spare flops hung from their nearest leaf buffers"
 }

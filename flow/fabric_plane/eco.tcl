@@ -33,26 +33,6 @@ with_output_to_variable slews { report_check_types -max_slew -violators }
 set slew_faults [regexp -all {VIOLATED} $slews]
 puts $report [format "clock offset %.1f ps, %d slew faults" $worst_offset $slew_faults]
 
-# Slew on the routes
-# repair_design is not run on routed wires (it buffers thousands of nets over the tiles), so
-# each net that breaks the slew limit gets one buffer behind its driver.
-proc mend_slews {} {
-  with_output_to_variable text { report_check_types -max_slew -violators }
-  set nets {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
-      set pin [get_pins -quiet $name]
-      if {[llength $pin]} {
-        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
-      }
-    }
-  }
-  foreach net [dict keys $nets] {
-    insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_R -buffer_name slew_buffer -net_name slew_net
-  }
-  puts "eco: [dict size $nets] nets buffered for slew"
-}
-
 # Hold behind a common enable
 # repair_timing leaves the AHB registers whose short path comes from ahb_hready, because it
 # buffers where the input's long paths would pay as well. Each such end gets

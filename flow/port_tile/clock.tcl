@@ -50,11 +50,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_skew 25
 set clock_slew 45
 estimate_parasitics -placement
+source flow/common/spares.tcl
+set spare_flops [detach_spare_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -max_skew $clock_skew -max_slew $clock_slew \
   -sink_clustering_size 20 -sink_clustering_max_diameter 30
+attach_spare_clocks $spare_flops
 detailed_placement
-source flow/common/spares.tcl
 hold_spare_flops
 
 # Port budgets count from the tree's mean arrival from here on

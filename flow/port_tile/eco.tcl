@@ -24,7 +24,9 @@ extract_wires $build_dir/eco_before.spef
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set report [open $build_dir/reports/eco_corners.rpt w]
-puts $report [format "before the ECO: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+with_output_to_variable slews { report_check_types -max_slew -violators }
+set slew_faults [regexp -all {VIOLATED} $slews]
+puts $report [format "before the ECO: setup %.1f ps, hold %.1f ps, %d slew faults" $setup_slack $hold_slack $slew_faults]
 
 # Repair only what fails or holds by less than sign-off's extraction may
 # take away, so a clean tile passes on unchanged.
@@ -42,7 +44,7 @@ if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $arrival_text -> early late]} {
 set hold_target [expr {5 + ($late - $early) / 2}]
 puts $report [format "hold target %.1f ps: 5 ps and half of %.1f ps of early-to-late spread at %s, fast corner" \
   $hold_target [expr {$late - $early}] [get_full_name $reference]]
-if {$setup_slack < 0 || $hold_slack < $hold_target} {
+if {$setup_slack < 0 || $hold_slack < $hold_target || $slew_faults} {
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -51,6 +53,9 @@ if {$setup_slack < 0 || $hold_slack < $hold_target} {
 
   remove_fillers
   global_route -start_incremental
+  if {$slew_faults} {
+    mend_slews
+  }
   if {$hold_slack < $hold_target} {
     repair_timing -hold -hold_margin $hold_target
   }
@@ -86,8 +91,10 @@ if {$setup_slack < 0 || $hold_slack < $hold_target} {
   global_connect
 
   extract_wires $build_dir/eco.spef
-  puts $report [format "after the ECO: setup %.1f ps, hold %.1f ps" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  with_output_to_variable slews { report_check_types -max_slew -violators }
+  puts $report [format "after the ECO: setup %.1f ps, hold %.1f ps, %d slew faults" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [regexp -all {VIOLATED} $slews]]
 }
 close $report
 

@@ -225,6 +225,41 @@ buffer_ports
 
 # Placement again with the chains and timing
 global_placement -density $place_density -skip_io -timing_driven -incremental
+
+# Stream port buffers at their pins
+# The stream pins stand over the SRAMs, and the placer left some of their buffers in the
+# next channel, 40 um away, behind port nets of up to 190 um. Sign-off's extraction reads
+# 330 ps of slew at such a pin, which the top cannot mend. Each stream port's buffer goes
+# to the free spot nearest its pin and stays there; the long wire then lies ahead of the
+# buffer, where repair can reach it.
+set rows [spare_row_space $macro_halo]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match ingress_* $name] && ![string match egress_* $name]} continue
+  set net [$bterm getNet]
+  set buffers [lmap iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    expr {[[$inst getMaster] getType] eq "CORE" ? $inst : [continue]}
+  }]
+  if {[llength $buffers] != 1} {
+    error "stream port $name has [llength $buffers] cells on its net, not one buffer"
+  }
+  set buffer [lindex $buffers 0]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set width [[$buffer getMaster] getWidth]
+  set span [free_span rows $width [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+  if {![llength $span]} {
+    error "no room for the buffer of $name"
+  }
+  lassign $span row x0
+  $buffer setOrient [$row getOrient]
+  $buffer setLocation $x0 [[$row getBBox] yMin]
+  $buffer setPlacementStatus FIRM
+  take_span rows $row $x0 [expr {$x0 + $width}]
+  incr moved
+}
+puts "stream port buffers placed at their pins: $moved"
 write_db $build_dir/global_place.odb
 
 # Repair against the slow corner with ideal clocks

@@ -37,7 +37,7 @@ report_placed_timing $build_dir/reports groute_before_repair
 set setup_margin 5
 set hold_margin 8
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
