@@ -41,7 +41,7 @@ foreach path [concat $database $libraries $sdc] {
   need_file $path
 }
 if {$parasitics eq "global_routing"} {
-  set rc [setting CORR_RC [setting KIT_RC]]
+  set rc [setting CORR_RC flow/common/wire_rc.tcl]
   need_file $rc
 } else {
   need_file $parasitics
@@ -61,7 +61,7 @@ if {[$block getName] ne $level} {
 # Parasitics
 # The SDC asks for the mean clock arrival, so the wires are loaded ahead of it. They are
 # loaded again after it, because its set_load comes after the first load.
-# The flow's own estimate settings go with the kit's RC file only
+# The flow's own clock wire value goes with the flow's own wire settings only
 if {$parasitics eq "global_routing"} {
   set estimate_settings [list source $rc]
   if {![info exists ::env(CORR_RC)] || $::env(CORR_RC) eq ""} {

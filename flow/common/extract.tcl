@@ -22,51 +22,53 @@ proc extract_wires {spef} {
 # Estimates on the global routes
 # The estimate halves the resistance of the clock structure's wires for their double width,
 # which sign-off's rules do not credit, and spreads their coupling along them, where sign-off
-# keeps each straight run's coupling at one end. So those nets get a resistance per layer of
-# their own, in a second estimate whose parasitics are read over the first. The values were
-# fitted so that the tile pins' arrival on the global routes meets their routed arrival
-# (runs/correlation_1_4.rst), in kOhm and pF per um. The caller gives the estimate's own
-# settings.
-set structure_wire_rc {M6 0.0285 0.139 M7 0.0283 0.1375}
+# keeps each straight run's coupling at one end of it. So each rule of those nets gets a
+# resistance per layer of its own, in further estimates whose parasitics are read over the
+# first. The values (kOhm and pF per um) were fitted to the summed wire delay of each rule's
+# nets at sign-off on two layouts (runs/correlation_1_4.rst): the trunk's runs read faster
+# at sign-off than the branches'. The caller gives the estimate's own settings.
+set structure_wire_rc {
+  clock_trunk {M6 0.0210 0.139}
+  clock_branch {M6 0.0310 0.139 M7 0.0270 0.1375}
+}
 
 proc estimate_global_routes {folder settings} {
   uplevel #0 $settings
-  set names {}
-  foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] in {clock_trunk clock_branch}} {
-      lappend names [$net getName]
-    }
-  }
-  if {![llength $names]} {
-    estimate_parasitics -global_routing
-    return
-  }
-  foreach {layer kohm_per_um pf_per_um} $::structure_wire_rc {
-    set_layer_rc -layer $layer -resistance $kohm_per_um -capacitance $pf_per_um
-  }
-  set all [file join $folder structure_estimate_all.spef]
-  foreach stale [glob -nocomplain [file rootname $all]*.spef] {
-    file delete $stale
-  }
-  estimate_parasitics -global_routing -spef_file $all
-  uplevel #0 $settings
-
-  # With several scenes the estimate writes one file each, named after the scene
   set ::structure_estimates {}
-  set written [glob -nocomplain [file rootname $all]_*.spef]
-  if {[file exists $all]} {
-    lappend written $all
-  }
-  if {![llength $written]} {
-    error "estimate_global_routes: the estimate wrote no SPEF file"
-  }
-  foreach file $written {
-    set scene [string range [file rootname [file tail $file]] [string length structure_estimate_all_] end]
-    set filtered [file join $folder structure_estimate[expr {$scene ne "" ? "_$scene" : ""}].spef]
-    filter_structure_spef $file $filtered $names
-    file delete $file
-    lappend ::structure_estimates $scene $filtered
+  dict for {rule values} $::structure_wire_rc {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+      set net_rule [$net getNonDefaultRule]
+      if {$net_rule ne "NULL" && [$net_rule getName] eq $rule} {
+        lappend names [$net getName]
+      }
+    }
+    if {![llength $names]} continue
+    foreach {layer kohm_per_um pf_per_um} $values {
+      set_layer_rc -layer $layer -resistance $kohm_per_um -capacitance $pf_per_um
+    }
+    set all [file join $folder structure_estimate_all.spef]
+    foreach stale [glob -nocomplain [file rootname $all]*.spef] {
+      file delete $stale
+    }
+    estimate_parasitics -global_routing -spef_file $all
+    uplevel #0 $settings
+
+    # With several scenes the estimate writes one file each, named after the scene
+    set written [glob -nocomplain [file rootname $all]_*.spef]
+    if {[file exists $all]} {
+      lappend written $all
+    }
+    if {![llength $written]} {
+      error "estimate_global_routes: the estimate wrote no SPEF file"
+    }
+    foreach file $written {
+      set scene [string range [file rootname [file tail $file]] [string length structure_estimate_all_] end]
+      set filtered [file join $folder ${rule}_estimate[expr {$scene ne "" ? "_$scene" : ""}].spef]
+      filter_structure_spef $file $filtered $names
+      file delete $file
+      lappend ::structure_estimates $scene $filtered
+    }
   }
   refresh_global_estimate
 }
