@@ -13,7 +13,9 @@ first layouts showed. Rows E1 to E7, marked 1.1, are the hazards of the port
 enable of release 1.1, which is made as an ECO on release 1.0's layouts. Rows
 P1 to P4, marked 1.2, are from a review of the clock gating of release 1.2,
 the power revision. Rows C1 to C5 marked 1.3 are from a review of the clock
-tree revision of release 1.3, and are not the earlier rows C1 to C6.
+tree revision of release 1.3, and are not the earlier rows C1 to C6. Rows SP1
+to SP4, marked 1.4, are from a review of the spare cells and the parasitic
+correlation of release 1.4.
 
 Severity is serious when the case loses or corrupts cells, hangs a port or
 misses a target, and minor otherwise.
@@ -508,3 +510,54 @@ misses a target, and minor otherwise.
        each tile pin.
      - ``make design-targets`` (top register arrival at SS and FF, within
        30 ps)
+   * - SP1 (1.4)
+     - Spare flops with tied inputs and no chain (about 27 in the tile and 33
+       at the top) fail the scan check, stop the endpoint check on their tied
+       data, scan and enable pins, are rebuilt or stop a scan swap that runs
+       after them, and Vt recovery turns every untimed LVT flop to RVT.
+     - serious
+     - A spare flop is a scan flop inserted after the first global placement,
+       before the chains are stitched by location, so it joins a chain of its
+       region. Its data input comes from its own output through a holder
+       inverter, its scan enable is ``scan_en`` and it is clocked from the
+       region's tree (in the tile from the nearest leaf buffer, once the tree
+       is built). Gates and ties are held from insertion on, the flops from
+       the tree step on, and Vt recovery passes every spare over.
+     - ``make scan-shift``; the flow's endpoint check; sign-off
+       ``constrained`` and ``slack``; ``make spare-check`` (Vt, chain, clock,
+       hold loop, count)
+   * - SP2 (1.4)
+     - The release 1.5 counter change built from 4-input NANDs takes 64
+       cells, 32 of them NAND4, against about 27 NAND4 in the whole tile and
+       a few islands within reach of the counters.
+     - serious
+     - The all-ones detect reuses the incrementer's carry into bit 31, which
+       the frozen netlist carries on one net per counter. The specification
+       works the change and one the size of release 1.1's port enable through
+       the plan as paper ECOs, with the islands in reach.
+     - the specification, Spare cells, Paper ECOs; ``make spare-check``
+       (reach)
+   * - SP3 (1.4)
+     - A 40 um reach rule over the whole top fails on a correct layout: the
+       edge bands hold about 1,200 port buffers, and without islands there
+       every edge buffer east of about x = 52 um is at least 64 um from one.
+     - serious
+     - Reach is held over the spine and west bands. Each stream port's
+       ingress and egress buffer group has a small island in its edge band,
+       and the spare check states each group's distance to the nearest island.
+     - ``make spare-check`` (reach at the top, edge groups)
+   * - SP4 (1.4)
+     - Sign-off's top run puts the top registers' mean at 611.4 / 398.8 ps
+       (SS / FF) where flat timing on the flow's parasitics gives 577.6 /
+       368.1 ps for the same registers. On sign-off's parasitics release
+       1.3's plane mean is about 607 / 398 ps against the goals of 600 / 377,
+       and the FF floor is above 377.
+     - serious
+     - The flow extracts routed wires as sign-off does, and its estimates on
+       the global routes take their layer values from sign-off's extraction.
+       Release 1.3 is restated on sign-off's parasitics first, the clocking
+       section derives the floor again, and the goal is to be no later than
+       release 1.3 measured the same way, and 600 / 377 ps where the floor
+       allows.
+     - ``make correlation`` on release 1.3's and 1.4's layouts;
+       ``make flat-timing``; ``make design-targets``; ``make no-credit-ports``

@@ -93,12 +93,13 @@ design-targets:
 		--station-netlist synthesized=$(CHECK_TOP_DIR)/synth/synth.v layout=$(CHECK_TOP_LAYOUT) \
 		$(port_offsets) --out $(CHECKS_DIR)/targets/summary.txt
 
-# The tile's stream port register offsets of release 1.2, against which later layouts are
-# judged. Write it again only from tile-arrivals on release 1.2's tile.
-PORT_OFFSETS_RELEASE := 1.2
+# The tile's stream port register offsets of release 1.3, whose tile is release 1.2's, against
+# which later layouts are reported. The port budgets without common-path credit
+# (no-credit-ports) bind them. Write the file again only from tile-arrivals on that tile.
+PORT_OFFSETS_RELEASE := 1.3
 PORT_OFFSETS_REFERENCE := runs/port_tile_port_offsets_1_2.csv
 port_offsets = --tile-arrivals slow=$(ARRIVALS_DIR)/port_tile/slow fast=$(ARRIVALS_DIR)/port_tile/fast \
-	--offsets-reference $(PORT_OFFSETS_REFERENCE) --offsets-release $(PORT_OFFSETS_RELEASE)
+	--offsets-reference $(PORT_OFFSETS_REFERENCE) --offsets-release $(PORT_OFFSETS_RELEASE) --offsets-report-only
 
 .PHONY: port-offsets-reference
 port-offsets-reference:
@@ -184,16 +185,10 @@ own-checks-faults: $(CHECKS_DIR)/models/cells.v
 	expect_failure mean_arrival '^plane mean register arrival, (slow|fast) +at most [0-9.]+ ps +[0-9.]+ ps +FAIL' \
 		$(design_targets) --only mean --arrivals slow=$(FAULTS_DIR)/arrivals_late_slow.txt \
 		fast=$(FAULTS_DIR)/arrivals_late_fast.txt --out $(FAULTS_DIR)/mean_arrival.txt; \
-	for corner in slow fast; do \
-		mkdir -p $(FAULTS_DIR)/egress_late/$$corner; \
-		cp $(ARRIVALS_DIR)/port_tile/$$corner/port_registers.txt $(FAULTS_DIR)/egress_late/$$corner/ || true; \
-		awk -f tests/cases/egress_late_5ps.awk $(ARRIVALS_DIR)/port_tile/$$corner/arrivals.txt \
-			> $(FAULTS_DIR)/egress_late/$$corner/arrivals.txt || true; \
-	done; \
-	expect_failure port_offsets '^tile stream port offsets against [0-9.]+, (slow|fast) .*largest growth [-+][0-9.]+ ps +FAIL' \
-		$(design_targets) --only offsets --tile-arrivals slow=$(FAULTS_DIR)/egress_late/slow fast=$(FAULTS_DIR)/egress_late/fast \
-		--offsets-reference $(PORT_OFFSETS_REFERENCE) --offsets-release $(PORT_OFFSETS_RELEASE) \
-		--out $(FAULTS_DIR)/egress_late/summary.txt; \
+	expect_failure port_offsets '^tile stream port offsets against [0-9.]+, fast .*not measured +FAIL' \
+		$(design_targets) --only offsets --tile-arrivals slow=$(ARRIVALS_DIR)/port_tile/slow fast=$(FAULTS_DIR)/no_arrivals \
+		--offsets-reference $(PORT_OFFSETS_REFERENCE) --offsets-release $(PORT_OFFSETS_RELEASE) --offsets-report-only \
+		--out $(FAULTS_DIR)/port_offsets/summary.txt; \
 	mkdir -p $(FAULTS_DIR)/no_credit/func; \
 	cp -r $(PLANE_VIEW_DIR)/func/fast $(FAULTS_DIR)/no_credit/func/ \
 		&& sed -i -f tests/cases/no_credit_short_hold.sed $(FAULTS_DIR)/no_credit/func/fast/plane/groups.txt || true; \

@@ -282,7 +282,7 @@ def group_means(offsets):
 # are reported but not judged.
 def offset_targets(results, args):
     title = f"tile stream port offsets against {args.offsets_release}"
-    limit = f"group mean |offset| +{args.offset_growth_ps:g} ps"
+    limit = "reported" if args.offsets_report_only else f"group mean |offset| +{args.offset_growth_ps:g} ps"
     try:
         reference = read_offsets(args.offsets_reference) if args.offsets_reference else None
     except (OSError, ValueError) as error:
@@ -334,9 +334,9 @@ def offset_targets(results, args):
         note = (f"largest at {largest[0]} ({largest[1]}), {before[largest]:+.1f} to {after[largest]:+.1f} ps; "
                 f"worst register {name} {change:+.1f} ps; {len(before)} groups, {len(changes)} of {len(current)} "
                 f"registers in both")
-        if over:
+        if over and not args.offsets_report_only:
             note += f"; over the limit: {', '.join(over)}"
-        results.add(target, limit, f"largest growth {growth[largest]:+.2f} ps", not over, note)
+        results.add(target, limit, f"largest growth {growth[largest]:+.2f} ps", not over or args.offsets_report_only, note)
 
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(os.path.join(os.path.dirname(os.path.abspath(args.out)), "port_offsets.csv"), "w", newline="") as handle:
@@ -434,6 +434,8 @@ def main():
     parser.add_argument("--offsets-reference", help="stream port register offsets of the earlier release")
     parser.add_argument("--offsets-release", default="1.2")
     parser.add_argument("--offset-growth-ps", type=float, default=2.0)
+    parser.add_argument("--offsets-report-only", action="store_true",
+                        help="report the growth without a limit; missing or unread inputs still fail")
     parser.add_argument("--offsets-layout", default="build/port_tile", help="tile layout that the reference is written from")
     parser.add_argument("--write-offsets", help="write the reference file from --tile-arrivals and stop")
     parser.add_argument("--bus-plan", default="doc/bus_plan.rst")
