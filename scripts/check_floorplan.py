@@ -191,12 +191,17 @@ def main():
     check.expect(len(netlist) > 0 and len(taps) > 0, f"{len(netlist)} netlist instances and {len(taps)} taps read")
     frozen = sum(sizes[master][0] * sizes[master][1] for master in netlist + taps if master in sizes)
     placed = sum(sizes[master][0] * sizes[master][1] for master, _ in design["components"].values() if master in sizes)
+    # Spare cells are counted apart, so the placed figure says what they add
+    spare_area = sum(sizes[master][0] * sizes[master][1] for name, (master, _) in design["components"].items()
+                     if name.replace("\\", "").startswith("spare_") and master in sizes)
+    spare_count = sum(1 for name in design["components"] if name.replace("\\", "").startswith("spare_"))
     utilization = 100.0 * frozen / core_area
     target = float(settings["utilization_target"])
     tolerance = float(settings["utilization_tolerance"])
     check.expect(abs(utilization - target) <= tolerance,
                  f"utilization {utilization:.2f}% within {target:g} +- {tolerance:g}% "
-                 f"({frozen:.0f} um2 frozen netlist and taps, {core_area:.0f} um2 core; placed {100.0 * placed / core_area:.1f}%)")
+                 f"({frozen:.0f} um2 frozen netlist and taps, {core_area:.0f} um2 core; placed {100.0 * placed / core_area:.1f}%, "
+                 f"of which {spare_count} spare cells {100.0 * spare_area / core_area:.1f}%)")
     unplaced = [name for name, (_, place) in design["components"].items() if place is None]
     check.expect(not unplaced, f"every instance placed ({len(unplaced)} unplaced)")
 
@@ -340,8 +345,10 @@ def main():
         check.expect(length > 0 and ends_at_port, f"chain {chain}: {length} flops from scan_in to scan_out")
         chained |= seen
         lengths.append(length)
+    spare_flops = {name for name in scan_flops if name.replace("\\", "").startswith("spare_")}
     check.expect(chained == scan_flops and len(scan_flops) > 0,
-                 f"every scan flop on a chain ({len(chained)} of {len(scan_flops)})")
+                 f"every scan flop on a chain ({len(chained)} of {len(scan_flops)}: "
+                 f"{len(scan_flops - spare_flops)} design flops, {len(spare_flops)} spare flops)")
     check.expect(lengths and min(lengths) > 0 and max(lengths) - min(lengths) <= 0.1 * max(lengths),
                  f"chains balanced {lengths}")
 

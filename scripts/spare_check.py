@@ -811,8 +811,12 @@ def check_hold_loop(results, circuit, islands):
             if data is None or circuit.drivers.get(data) != [(hold, "Y")]:
                 drivers = ", ".join(circuit.describe(*driver) for driver in circuit.drivers.get(data, [])) or "nothing"
                 faults.append(f"{flop}/D is driven by {drivers}, not by {hold}/Y")
-            if output is None or circuit.net(hold, "A") != output:
-                faults.append(f"{hold}/A is on {circuit.net(hold, 'A')}, not on the flop's output {output}")
+            # Repair may buffer the output net, which also carries the scan link; the holder
+            # must then still see the flop's output through buffers or inverter pairs
+            driver, inversions, note = circuit.back(circuit.net(hold, "A"))
+            if output is None or driver != (flop, "QN") or inversions % 2:
+                faults.append(f"{hold}/A is on {circuit.net(hold, 'A')}, not on the flop's output {output}"
+                              f" through buffers{': ' + note if note else ''}")
         loops += len(faults) == wrong
     results.add("flop hold loop", f"{loops} of {len(flops)} flops hold", faults)
 

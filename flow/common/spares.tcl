@@ -208,7 +208,7 @@ proc hold_spare_flops {} {
 
 # The spare flops' clock pins stay off the tree builder's clusters, which they pulled apart
 # (leaf buffers went from BUFx4 to BUFx6f over the whole tile), and each joins the leaf net
-# of the nearest leaf buffer once the tree is built
+# of the nearest ungated leaf buffer once the tree is built
 proc detach_spare_clocks {} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -222,10 +222,33 @@ proc detach_spare_clocks {} {
   return $detached
 }
 
+# Whether a clock buffer's input comes from the clock port through buffers alone, with no
+# clock gate on the way
+proc ungated_clock_buffer {inst} {
+  for {set level 0} {$level < 64} {incr level} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 0
+}
+
 proc attach_spare_clocks {flops} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
+    if {![string match clkbuf* [$inst getName]] || ![ungated_clock_buffer $inst]} continue
     set output [$inst findITerm Y]
     set net [$output getNet]
     if {$net eq "NULL"} continue
@@ -255,5 +278,5 @@ proc attach_spare_clocks {flops} {
     }
     [$flop findITerm CLK] connect [lindex $best 1]
   }
-  puts "spares: [llength $flops] spare flops hung from their nearest leaf buffers"
+  puts "spares: [llength $flops] spare flops hung from their nearest ungated leaf buffers"
 }

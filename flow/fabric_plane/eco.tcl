@@ -94,6 +94,8 @@ set setup_target 12
 set round 0
 while {$round < 3 && ($setup_slack < $setup_target || $hold_slack < $hold_target || $worst_offset > 25.0 || $slew_faults)} {
   incr round
+  begin_trial
+  set measures [list $setup_slack $hold_slack $worst_offset]
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -104,8 +106,13 @@ while {$round < 3 && ($setup_slack < $setup_target || $hold_slack < $hold_target
   global_route -start_incremental
 
   # Extraction moves the top's clusters by up to 15 ps against the tiles' registers, so the
-  # tree is evened out once more on the extracted wires
+  # structure is trimmed again and the tree evened out once more on the extracted wires
   if {$worst_offset > 25.0} {
+    if {$round == 1} {
+      unset_dont_touch [get_cells -quiet {clock_branch_* clock_stem_*}]
+      tune_clock_structure routed
+      set_dont_touch [get_cells -quiet {clock_branch_* clock_stem_*}]
+    }
     unset_dont_touch [get_cells -quiet {clkbuf_* clock_pad* clock_trunk_*}]
     pad_clock_round
     group_clock_buffers
@@ -161,6 +168,22 @@ while {$round < 3 && ($setup_slack < $setup_target || $hold_slack < $hold_target
   set slew_faults [regexp -all {VIOLATED} $slews]
   puts $report [format "after ECO round %d: setup %.1f ps, hold %.1f ps, clock offset %.1f ps, %d slew faults" \
     $round $setup_slack $hold_slack $worst_offset $slew_faults]
+
+  # A round that leaves a measure worse than before, and short of its target, is taken back
+  # with its wiring, and the ECO ends there
+  lassign $measures setup_before hold_before offset_before
+  if {($hold_slack < $hold_target && $hold_slack < $hold_before - 0.5)
+      || ($setup_slack < $setup_target && $setup_slack < $setup_before - 0.5)
+      || ($worst_offset > 25.0 && $worst_offset > $offset_before + 0.5)} {
+    end_trial -undo
+    lassign $measures setup_slack hold_slack worst_offset
+    extract_wires $build/eco.spef
+    read_sdc_checked $::env(FABRIC_PLANE_SDC)
+    report_clock_balance $reports/eco_balance.rpt
+    puts $report "round $round taken back: setup, hold and clock offset as after round [expr {$round - 1}]"
+    break
+  }
+  end_trial -keep
 }
 close $report
 

@@ -84,7 +84,6 @@ early-fabric_plane: $(FABRIC_PLANE_DIR)/synth/synth.v
 	$(SIGNOFF) run signoff/fabric_plane.toml --early $<
 
 early-place-fabric_plane: $(FABRIC_PLANE_DIR)/place.odb
-$(FABRIC_PLANE_DIR)/synth_spares.v: $(FABRIC_PLANE_DIR)/place.odb ;
 	$(SIGNOFF) run signoff/fabric_plane.toml --early $(FABRIC_PLANE_DIR)/place.def
 
 # ---------------------------------------------------------------- fabric plane: clock tree to sign-off

@@ -253,9 +253,11 @@ proc region_offsets {scene} {
 proc estimate_stage {parasitics} {
   if {$parasitics eq "global_routing"} {
     refresh_global_estimate
-  } else {
+  } elseif {$parasitics eq "placement"} {
     estimate_parasitics -placement
   }
+  # On extracted wires a size swap leaves the wires as they are, and the timer takes the new
+  # pin loads
 }
 
 proc choose_size {inst sizes parasitics measure} {
@@ -294,7 +296,7 @@ proc structure_offset {kind name} {
   expr {[dict get [region_offsets slow] $name] - $aim}
 }
 
-proc tune_clock_structure {} {
+proc tune_clock_structure {{parasitics global_routing}} {
   set block [ord::get_db_block]
   set families [list \
     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
@@ -308,7 +310,7 @@ proc tune_clock_structure {} {
       if {![string match $pattern [$inst getName]] || [string match *_tap* [$inst getName]]} continue
       set current [[$inst getMaster] getName]
       foreach family $families {
-        if {$current in $family && [choose_size $inst $family global_routing [list structure_offset $kind $name]] ne $current} {
+        if {$current in $family && [choose_size $inst $family $parasitics [list structure_offset $kind $name]] ne $current} {
           incr swapped
         }
       }
