@@ -297,6 +297,32 @@ foreach size $batch_sizes {
 }
 set not_swapped_last [llength $pending]
 
+# Slew
+# An RVT driver is weaker, and a swapped driver of a long wire left 350 ps of slew at its far
+# end against the 320 ps limit. Such drivers go back to LVT until no load breaks the limit.
+set slew_back 0
+for {set pass 0} {$pass < 5} {incr pass} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set undone 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      set index [lsearch -exact $swapped $inst]
+      if {$index < 0} continue
+      regsub {_ASAP7_75t_R$} [[$inst getMaster] getName] _ASAP7_75t_L lvt
+      $inst swapMaster [$db findMaster $lvt]
+      set swapped [lreplace $swapped $index $index]
+      incr undone
+    }
+  }
+  incr slew_back $undone
+  if {!$undone} break
+}
+dict set stats slew $slew_back
+
 # ---------------------------------------------------------------- after
 
 set setup1 [setup_ss]
@@ -347,6 +373,7 @@ puts $report [format "%-34s %d below threshold, %d sent back at the last pass" "
   [dict get $stats below_threshold] $not_swapped_last]
 puts $report [format "%-34s %d batches, %d sent back for keep, %d for hold, %d by %d whole-batch undos" "work" \
   [dict get $stats batches] [dict get $stats keep] [dict get $stats hold] [dict get $stats floor] [dict get $stats undone_batches]]
+puts $report [format "%-34s %d" "back to LVT for slew" [dict get $stats slew]]
 puts $report ""
 puts $report [format "%-34s %12s %12s" "" before after]
 foreach flavour {L R SL} {
