@@ -182,7 +182,21 @@ puts [format "vt_recovery: before: setup %.2f ps at SS, hold %.2f ps at FF, leak
 #  - cells whose RVT master is missing or differs in size or pins.
 # Flops may move like any other cell: their setup is in the slack of their D pin and the
 # hold check below covers a longer hold time.
-set excluded [dict create clock 0 dont_touch 0 spare 0 no_twin 0]
+#  - at the top, every cell on a path to an output port. The flow times those paths with
+#    the common-path credit between the launching register and the mean arrival that the
+#    output delay counts from, which the chip, timing the plane through its view, does not
+#    get. Swapped by their credited slack, the reset pipeline's buffers to ingress7_ready
+#    took that path to -4.0 ps without the credit (+48.1 with it).
+set excluded [dict create clock 0 dont_touch 0 spare 0 no_twin 0 output_path 0]
+set output_cone [dict create]
+if {$level eq "fabric_plane"} {
+  foreach cell [get_fanin -to [all_outputs] -flat -only_cells] {
+    # The top instance, whose name is empty, stands for the input ports
+    if {[get_full_name $cell] ne ""} {
+      dict set output_cone [[sta::sta_to_db_inst $cell] getName] 1
+    }
+  }
+}
 set candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -208,6 +222,10 @@ foreach inst [$block getInsts] {
   }
   if {[$inst isDoNotTouch]} {
     dict incr excluded dont_touch
+    continue
+  }
+  if {[dict exists $output_cone [$inst getName]]} {
+    dict incr excluded output_path
     continue
   }
   set twin [$db findMaster ${base}_ASAP7_75t_R]
@@ -362,8 +380,9 @@ puts $report [format "threshold %.1f ps, keep %.1f ps, hold keep %.1f ps, batche
 puts $report [format "floors: setup at SS %.2f ps, hold at FF %.2f ps" $setup_floor $hold_floor]
 puts $report ""
 puts $report [format "%-34s %d" "LVT cells considered" [expr {[llength $candidates] + [tcl::mathop::+ {*}[dict values $excluded]]}]]
-puts $report [format "%-34s %d clock network, %d dont_touch, %d spare, %d without RVT twin" "left out" \
-  [dict get $excluded clock] [dict get $excluded dont_touch] [dict get $excluded spare] [dict get $excluded no_twin]]
+puts $report [format "%-34s %d clock network, %d dont_touch, %d spare, %d without RVT twin, %d on output paths" \
+  "left out" [dict get $excluded clock] [dict get $excluded dont_touch] [dict get $excluded spare] \
+  [dict get $excluded no_twin] [dict get $excluded output_path]]
 puts $report [format "%-34s %d" "candidates" [llength $candidates]]
 set swapped_flops [llength [lmap inst $swapped {
   expr {[get_property [sta::db_inst_to_sta $inst] is_sequential] ? $inst : [continue]}

@@ -244,9 +244,11 @@ proc region_offsets {scene} {
 # The placement's wire estimate left the tile pins up to 25 ps apart once routed, where it
 # had matched them within 3 ps, and a region's registers up to 12 ps off. On the global
 # routes each buffer of a branch or a stem takes the size of its family that brings its
-# column closest to the columns' mean, or its region to the tiles' mean. Mid-strip aims 3 ps
-# late: the plane's port budgets count from the mean of the top's own registers, most of
-# them there, and the stream outputs have the least margin without common-path credit.
+# column closest to the columns' mean at SS, or its region's mean to the tiles' mean at FF.
+# A region's registers hang from more wire than the tiles' and scale less from SS to FF:
+# trimmed at SS (mid-strip 3 ps late), the top registers came 6 ps later against the tiles
+# at FF than at SS, and their late clusters 37 ps after the tiles' mean at FF against the
+# 30 ps allowed. Trimmed at FF they stand about 6 ps early at SS, where the spread is less.
 # The size among the given ones that brings a measure closest to zero: the cell is tried
 # at each size, with the wires estimated as the stage gives ("placement" or
 # "global_routing"), and keeps the best
@@ -292,8 +294,7 @@ proc structure_offset {kind name} {
     }
     return [expr {[dict get $arrivals $name] - $sum / [dict size $columns]}]
   }
-  set aim [expr {$name eq "mid" ? 3.0 : 0.0}]
-  expr {[dict get [region_offsets slow] $name] - $aim}
+  dict get [region_offsets fast] $name
 }
 
 proc tune_clock_structure {{parasitics global_routing}} {
