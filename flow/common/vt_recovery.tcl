@@ -185,8 +185,8 @@ puts [format "vt_recovery: before: setup %.2f ps at SS, hold %.2f ps at FF, leak
 #  - at the top, every cell on a path to an output port. The flow times those paths with
 #    the common-path credit between the launching register and the mean arrival that the
 #    output delay counts from, which the chip, timing the plane through its view, does not
-#    get. Swapped by their credited slack, the reset pipeline's buffers to ingress7_ready
-#    took that path to -4.0 ps without the credit (+48.1 with it).
+#    get, so their slack here overstates the chip's by up to 52 ps (ingress7_ready in the
+#    first layout of release 1.4: -4.0 ps without the credit, +48.1 with it).
 set excluded [dict create clock 0 dont_touch 0 spare 0 no_twin 0 output_path 0]
 set output_cone [dict create]
 if {$level eq "fabric_plane"} {
