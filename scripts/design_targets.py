@@ -77,15 +77,29 @@ def def_components(path, sizes):
     return (box[2] - box[0]) * (box[3] - box[1]) / units / units, masters
 
 
+# Spare cells are counted apart from the design's in every figure here
+SPARE = re.compile(r"(^|[/.])spare_")
+
+
 def netlist_cells(path, skip_modules=()):
-    """{master: count} of the leaf cells of one module file, physical cells and the named modules left out."""
+    """{master: count} of the leaf cells of one module file, physical cells, spares and the named modules left out."""
     masters = Counter()
     for module in read_netlist([path]).values():
         if module.name in skip_modules:
             continue
-        for cell, _ in module.instances.values():
-            masters[cell] += 1
+        for name, (cell, _) in module.instances.items():
+            if not SPARE.search(name):
+                masters[cell] += 1
     return masters
+
+
+def design_arrivals(path):
+    """Arrivals of the design's clock pins, spare flops left out, their mean, and the number of spares."""
+    arrivals, _, _ = read_arrivals(path, "")
+    design = {name: value for name, value in arrivals.items() if not SPARE.search(name)}
+    if not design:
+        raise ValueError(f"{path}: no clock pin but spares")
+    return design, sum(design.values()) / len(design), len(arrivals) - len(design)
 
 
 def logic_cells(masters):
@@ -173,13 +187,16 @@ def clock_targets(results, args):
         if not os.path.isfile(path):
             results.fail(f"top register arrival, {corner}", limit, f"missing arrival report {path}")
             continue
-        tile, top = [], []
+        tile, top, spares = [], [], 0
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 words = line.split()
                 if len(words) != 3:
                     results.fail(f"top register arrival, {corner}", limit, f"{path}:{number}: unparsed line")
                     return
+                if SPARE.search(words[0]):
+                    spares += 1
+                    continue
                 arrival = (float(words[1]) + float(words[2])) / 2
                 (tile if re.match(args.tile_pattern, words[0]) else top).append((arrival, words[0]))
         if not tile or not top:
@@ -193,7 +210,7 @@ def clock_targets(results, args):
         results.add(f"top register arrival, {corner}", limit,
                     f"worst {worst_value:.1f} ps off", worst_value <= args.skew_ps,
                     f"tile mean insertion {mean:.1f} ps over {len(tile):,} registers, top mean {top_mean:.1f} ps, "
-                    f"top skew {spread:.1f} ps over {len(top):,}, worst at {worst_pin}")
+                    f"top skew {spread:.1f} ps over {len(top):,}, worst at {worst_pin}, {spares} spare flops apart")
 
 
 def mean_arrival_targets(results, args):
@@ -209,18 +226,19 @@ def mean_arrival_targets(results, args):
             results.fail(target, limit, f"no arrival report for corner {corner}")
             continue
         try:
-            arrivals, mean, _ = read_arrivals(given[corner], "")
+            arrivals, mean, spares = design_arrivals(given[corner])
         except (OSError, ValueError) as error:
             results.fail(target, limit, str(error) if given[corner] in str(error) else f"{given[corner]}: {error}")
             continue
         mean *= 1000.0 if args.arrival_unit == "ns" else 1.0
         results.add(target, limit, f"{mean:.1f} ps", mean <= float(limits[corner]),
-                    f"mean of early and late over {len(arrivals):,} flop and SRAM clock pins, tile copies included")
+                    f"mean of early and late over {len(arrivals):,} flop and SRAM clock pins, tile copies included, "
+                    f"{spares} spare flops apart")
 
 
 def port_offsets(folder, pattern):
     """{register: (group, side, offset in ps from the tile's mean arrival)} of the stream port registers."""
-    arrivals, mean, _ = read_arrivals(os.path.join(folder, "arrivals.txt"), "")
+    arrivals, mean, _ = design_arrivals(os.path.join(folder, "arrivals.txt"))
     ports = read_ports(os.path.join(folder, "port_registers.txt"))
     missing = [name for name in ports if name not in arrivals]
     if missing:
