@@ -14,21 +14,6 @@ source flow/fabric_plane/tiles.tcl
 source flow/fabric_plane/scan.tcl
 swap_scan_flops
 
-# Edge bands
-# The north and south edge bands, 3.24 um deep along the tile rows, are for the port buffers,
-# which legalization puts there, and the edge spare islands. The supply grid is weakest
-# there: in the first layout of release 1.4 the global placer put eleven station flops of
-# port 6 and their clock buffers in the south band under tile 6, and sign-off's static drop
-# on VDD reached 2.47% at them (limit 2.25%). Soft blockages keep the global placer out.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set band_x0 [expr {round($tile_x0 * $dbu)}]
-set band_x1 [expr {round(($tile_x0 + 3 * $tile_step + $tile_width) * $dbu)}]
-foreach {y0 y1} [list 0 $south_y [expr {$north_y + $tile_height}] $die_height] {
-  set blockage [odb::dbBlockage_create $block $band_x0 [expr {round($y0 * $dbu)}] $band_x1 [expr {round($y1 * $dbu)}]]
-  $blockage setSoft
-}
-
 # First placement, to find where the flops sit, then the chains by location
 global_placement -density 0.6 -pad_left 1 -pad_right 1
 
