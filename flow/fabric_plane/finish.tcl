@@ -27,6 +27,74 @@ filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 
+# Supply vias in the edge bands
+# In the south edge band the VDD strap of the M6 pair lies 2.348 to 2.892 um up, while the
+# M5 stubs of the grid end at 2.668 um, short of the tiles' halo, and the grid put a via
+# between them only where a stub reaches higher (62 VDD stubs of the band had none, from
+# x = 12 to 919 um; VSS, whose strap lies lower, has one at every stub). The band's VDD
+# rails were then fed from far along them, and sign-off's static drop on VDD reached 2.47%
+# at the clock buffers under tile 6 (VSS 0.35% at the same place). Each stub that meets its
+# net's strap without a via gets the grid's own three-row via where it fits on both. The
+# layout is otherwise unchanged.
+proc connect_band_straps {bands} {
+  set block [ord::get_db_block]
+  set via [$block findVia VIA56_3_2_66_58]
+  if {$via eq "NULL"} { error "band vias: no VIA56_3_2_66_58 in the block" }
+  set m5_half 0; set m6_half 0
+  foreach box [$via getBoxes] {
+    set layer [[$box getTechLayer] getName]
+    if {$layer eq "M5"} { set m5_half [expr {([$box yMax] - [$box yMin]) / 2}]; set m5_w [expr {[$box xMax] - [$box xMin]}] }
+    if {$layer eq "M6"} { set m6_half [expr {([$box yMax] - [$box yMin]) / 2}] }
+  }
+  set added [dict create]
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set swire [lindex [$net getSWires] 0]
+    set stubs {}; set straps {}; set vias {}
+    foreach sw [$net getSWires] {
+      foreach box [$sw getWires] {
+        if {[$box isVia]} {
+          set bv [$box getBlockVia]
+          if {$bv ne "NULL" && [string match VIA56_* [$bv getName]]} { lappend vias [$box getViaXY] }
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        foreach {y0 y1} $bands {
+          if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+          if {$layer eq "M5" && [$box yMax] - [$box yMin] > [$box xMax] - [$box xMin]} { lappend stubs $rect }
+          if {$layer eq "M6" && [$box xMax] - [$box xMin] > [$box yMax] - [$box yMin] && [$box yMin] >= $y0 && [$box yMax] <= $y1} { lappend straps $rect }
+        }
+      }
+    }
+    dict set added $name 0
+    foreach stub $stubs {
+      lassign $stub sx0 sy0 sx1 sy1
+      if {$sx1 - $sx0 < $m5_w} continue
+      foreach strap $straps {
+        lassign $strap tx0 ty0 tx1 ty1
+        if {$sx0 < $tx0 || $sx1 > $tx1 || $sy1 <= $ty0 || $sy0 >= $ty1} continue
+        set have 0
+        foreach xy $vias {
+          lassign $xy vx vy
+          if {$vx >= $sx0 && $vx <= $sx1 && $vy >= $ty0 && $vy <= $ty1} { set have 1; break }
+        }
+        if {$have} continue
+        # The lowest place where the via's M6 lies on the strap; its M5 must lie on the stub
+        set y [expr {$ty0 + $m6_half}]
+        if {$y - $m5_half < $sy0 || $y + $m5_half > $sy1 || $y + $m6_half > $ty1} continue
+        odb::dbSBox_create $swire $via [expr {($sx0 + $sx1) / 2}] $y STRIPE
+        dict incr added $name
+      }
+    }
+  }
+  return $added
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set band_vias [connect_band_straps [list 0 [expr {round($south_y * $dbu)}] \
+  [expr {round(($north_y + $tile_height) * $dbu)}] [expr {round($die_height * $dbu)}]]]
+puts "edge band supply vias added: $band_vias"
+
 # Checks
 check_macros
 check_supplies
