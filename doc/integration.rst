@@ -194,25 +194,39 @@ against the ``clk`` pin with the insertion delay included, so chip timing with
 those views needs no figure from this table. The table is for planning the
 chip's clock tree and the neighbours' clocks.
 
-The chip's clock tree must be balanced to release 1.3's figures below. Release
-1.3 rebuilt the top's tree, and its mean arrival is 108.6 ps earlier than
-release 1.2's at SS, 78.6 ps at TT and 61.3 ps at FF. The tile and its tree
-are release 1.2's. Release 1.2's tree had been 56.6 ps later than release
-1.1's at SS, because the tile pins were padded up to the top's registers
-(``runs/port_tile_supply_1_2.rst``, Clock arrival).
+The chip's clock tree must be balanced to release 1.4's figures below.
+Release 1.4's figures are measured on sign-off's extraction: since release
+1.4 the flow extracts routed wires as sign-off does. Release 1.3's figures,
+as released, came from the flow's own extraction, which read the long clock
+wires 10 to 20% fast, and are restated here on sign-off's: release 1.3's
+plane was 26.9 ps later at SS, 25.9 ps at TT and 24.7 ps at FF than its
+integration notes said (``runs/correlation_1_4.rst``). Releases 1.1 and 1.2
+are given as released, on the flow's extraction, and were not restated.
+
+Release 1.4 laid both levels out again with spare cells. The tile's tree was
+built again, so the tile's own insertion fell by 25.5 ps at SS, and the
+top's stems were trimmed to the new tile. The plane's mean arrival is 30.9 ps
+earlier than release 1.3's restated at SS and 23.7 ps at FF, and 4.0 ps
+earlier and 1.0 ps later than release 1.3's as released.
 
 ====================================  ========  =========  ========  ======================
 Mean clock arrival (ps)               SS        TT         FF        Run
 ====================================  ========  =========  ========  ======================
-tile (releases 1.2 and 1.3), its own  242.2     179.0      143.7     tile sign-off
-clock pin to the mean of its
-registers
-release 1.3, plane, ``clk`` to the    573.4     442.0      366.8     flat timing, func mode
+release 1.4, tile, its own clock pin  216.7     159.4      127.3     tile sign-off
+to the mean of its registers
+release 1.4, plane, ``clk`` to the    569.4     441.2      367.8     flat timing, func mode
 mean of all 56,529 flop and SRAM
 clock pins
-release 1.3, plane, the tile          573.0     441.7      366.7     flat timing, func mode
+release 1.4, plane, the tile          569.1     440.7      367.2     flat timing, func mode
 registers
-release 1.3, plane, the top           577.6     444.5      368.1     flat timing, func mode
+release 1.4, plane, the top           572.3     446.1      373.8     flat timing, func mode
+registers
+release 1.3, plane, all clock pins,   600.3     467.9      391.5     flat timing on sign-off's
+restated                                                             SPEFs of ``cdefe08``
+release 1.3, plane, all clock pins,   573.4     442.0      366.8     flat timing, the flow's
+as released                                                          extraction
+tile (releases 1.2 and 1.3), its own  242.2     179.0      143.7     tile sign-off
+clock pin to the mean of its
 registers
 release 1.2, plane, all clock pins    682.0     520.6      428.1     flat timing on release
                                                                      1.2's layouts
@@ -226,9 +240,12 @@ early and late arrival of each clock pin in
 ``build/checks/flat/func/{slow,typical,fast}/arrivals.txt``, written by
 ``make flat-timing`` from the top's netlist with the eight tile netlists
 linked in, each under the tile's parasitics. The 56,529 pins are the 56,473
-flops and the 56 SRAM clocks. The clock gates are not counted. At SS every one
-of them lies between 542.9 and 597.1 ps, at TT between 415.2 and 465.7 ps, and
-at FF between 341.7 and 391.0 ps. The release 1.2 figures come from the same
+flops and the 56 SRAM clocks. The clock gates and the 223 spare flops (24 in
+each tile, 31 at the top) are not counted. At SS every counted pin lies
+between 549.0 and 596.4 ps, at TT between 424.2 and 468.0 ps, and at FF
+between 350.8 and 396.0 ps. The tile's spare flops hang from ungated leaves
+and are clocked earlier (478.2 to 572.1 ps at SS, 309.6 to 378.8 ps at FF;
+the specification, Spare cells). The release 1.2 figures come from the same
 script on the layouts of ``6d00594``, and the release 1.1 figures on those of
 ``32a5584`` (``runs/release_1_2.rst``).
 
@@ -236,9 +253,46 @@ The plane's Liberty views carry the insertion delay as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` in
 ``fabric_plane_slow.lib``, ``fabric_plane_typical.lib`` and
 ``fabric_plane_fast.lib``. For a rising edge at zero input transition they
-give 516.2 to 594.4 ps at SS, 396.7 to 464.6 ps at TT and 328.2 to 391.3 ps at
-FF, which bracket the measured means above. A chip's clock tree tool that
-reads these arcs balances the plane's registers with its own.
+give 453.3 to 589.8 ps at SS, 353.4 to 464.1 ps at TT and 296.8 to 395.2 ps at
+FF, which bracket the measured means above. The minimum arcs are set by the
+tile's spare flops: without them the earliest early arrival of a clock pin is
+509.6 ps at SS, 394.1 ps at TT and 327.1 ps at FF. Release 1.3's arcs,
+restated on sign-off's extraction, were 541.2 to 629.1 ps at SS, 420.7 to
+497.7 ps at TT and 351.0 to 422.4 ps at FF (516.2 to 594.4, 396.7 to 464.6
+and 328.2 to 391.3 ps as released). A chip's clock tree tool that reads
+these arcs balances the plane's registers with its own.
+
+Spare cells and metal-only changes
+==================================
+
+Both levels carry spare cells in their base layers: 24 islands in each tile
+and 31 full and 16 edge islands at the top (the specification, Spare cells).
+A later functional fix may then be made in metal alone, by rewiring cells
+that are already placed. Such a change may touch:
+
+- in the tile, M1 to M5 and the vias between them (V1 to V4);
+- at the top, M1 to M7 and the vias between them (V1 to V6); over a tile
+  only M6 and M7, since the tile's LEF blocks M1 to M5 over its whole area.
+
+Every layer below M1 (the wells, the implants that set each cell's Vt,
+diffusion, gate and the local interconnect) stays as released, and so do M8
+and M9, which carry the supply grid and the bumps. A spare is LVT and cannot
+change Vt in a metal-only change.
+
+The hand-off lists every spare of each level, written from its final DEF by
+``scripts/spare_list.py``: ``port_tile/port_tile_spares.csv`` and
+``fabric_plane/fabric_plane_spares.csv`` under ``build/handoff``, with the
+level, island, instance, cell, place in um (the cell's origin, in the level's
+own coordinates) and orientation. A tile spare lies in every copy; its place
+in the die follows from the tile's origin and orientation in the Outline
+table. The chip team uses the lists to find the cells in reach of a fix, to
+check that a fix's netlist takes only listed spares, and to check after the
+change that no other cell moved or changed master. Each gate's inputs sit on
+its island's tie cells and each output is open, so a fix takes a gate by
+moving its inputs off the ties and connecting its output. A spare flop
+already sits on a scan chain and a clock tree, with its data held from its
+own output. Its clock arrival is that of its leaf (the specification, Spare
+cells), and a fix that uses it is timed where it stands.
 
 Reset
 =====
@@ -291,7 +345,10 @@ Power
 The plane's grid has M1 and M2 rails, M5 strap pairs every 10.8 um in the
 bands, and M6 and M7 straps under an M8 and M9 mesh over the whole die. The
 tiles take their supply through vias from the top's M6 straps onto their own
-M5 straps. On M9, straps 1.6 um wide run the full height of the die every
+M5 straps. In the south edge band the grid generator left out the vias from
+62 VDD M5 stubs onto the band's M6 VDD strap, which lies above the stubs'
+ends; since release 1.4 the finish adds them (``flow/fabric_plane/finish.tcl``).
+Release 1.3's worst VDD drop (1.80%) lay in that band too. On M9, straps 1.6 um wide run the full height of the die every
 10.8 um for each net, VDD and VSS alternating 5.4 um apart, 86 straps per net.
 These straps are the plane's supply pins. The LEF also lists the ends of the
 M1 and M2 rails and of the M6 and M8 straps at the west and east edges, but
@@ -328,16 +385,18 @@ the chip may add no drop of its own up to them. The measured drops are:
 =====  ===================  ===================  ================
 Rail   Tile (0.75%)         Top (2.25%)          Sum (3%)
 =====  ===================  ===================  ================
-VDD    0.13% (0.93 mV)      1.80% (12.57 mV)     1.93%
-VSS    0.14% (0.98 mV)      1.34% (9.37 mV)      1.48%
+VDD    0.12% (0.85 mV)      1.40% (9.82 mV)      1.52%
+VSS    0.10% (0.72 mV)      1.36% (9.52 mV)      1.46%
 =====  ===================  ===================  ================
 
 The tile figures come from the tile's sign-off and the top figures from the
 top's (``checks.ir`` in ``build/signoff/port_tile/report.json`` and
 ``build/signoff/fabric_plane/report.json``). The sum is a bound, since the
-worst points of the two runs need not lie on one path. The top's sign-off
-puts the plane at 170.3 mW (func, TT, workload test), with each tile counted
-at the 19.5 mW of its own run.
+worst points of the two runs need not lie on one path. The top's worst VDD
+point moved from the south edge band (1.80% in release 1.3, and 2.47% in
+release 1.4's first layout, before the finish added the band's missing vias)
+to the spine band. The top's sign-off puts the plane at 171.1 mW (func,
+TT, workload test), with each tile counted at the 19.71 mW of its own run.
 
 Scan
 ====
@@ -346,25 +405,29 @@ The plane has 16 scan chains. Chain ``j`` runs from ``scan_in[j]`` through a
 segment of spine flops and then through chain ``j mod 2`` of tile ``j / 2``
 (rounded down), whose ``scan_out`` drives the plane's ``scan_out[j]``. Each
 spine segment is ordered so that it ends beside its tile's ``scan_in`` pin.
-The chains of the routed top of release 1.3, as ``make scan-shift`` traced
+The chains of the routed top of release 1.4, as ``make scan-shift`` traced
 them (``build/checks/scan/fabric_plane``), are:
 
 ==============================  ============  ==========  ======  ============
 Chains                          Spine flops   Tile flops  Length  ``scan_out``
 ==============================  ============  ==========  ======  ============
-0, 2, 4, 6, 8, 9, 10, 12, 14    351           3,178       3,529   inverted
-1, 3, 5, 7, 11, 13, 15          352           3,178       3,530   as shifted
+0, 2, 4, 6, 8, 9, 10, 12, 13,   353           3,190       3,543   inverted
+14
+1, 3, 5, 7, 11, 15              354           3,190       3,544   as shifted
 ==============================  ============  ==========  ======  ============
 
-Both chains of the tile hold 3,178 flops, so the plane's chains differ only in
-their spine segments. Chain 9 has a segment of 351 flops, like the even chains.
+Both chains of the tile hold 3,190 flops, 12 of them spare flops, so the
+plane's chains differ only in their spine segments, which hold the top's 31
+spare flops among them. Chains 9 and 13 have segments of 353 flops, like the
+even chains (in release 1.3 chain 13 had 352 and was not inverted).
 
 The scan flops have only an inverting output, so each chain inverts at every
 stage. The scan check counts every inversion from ``scan_in`` to
 ``scan_out``. An odd count means that the bit read at ``scan_out[j]`` is the
 complement of the bit shifted in, as the last column shows. All
-56,473 registers are on chains except the synchronizer's two flops, which
-have an asynchronous clear and no scan twin. The check shifts a pattern
+56,696 registers (56,473 of the design and 223 spare flops) are on chains
+except the synchronizer's two flops, which have an asynchronous clear and no
+scan twin. The check shifts a pattern
 through all 16 chains in simulation of the routed netlist, with no mismatch.
 
 Shift mode runs ``clk`` at 100 MHz with ``scan_en`` high. ``scan_en``,
@@ -388,7 +451,7 @@ that depends on them is an estimate:
   standard cells.
 - SRAM power rests on the Liberty view and on a fixed figure per macro,
   1.6 mW per 256x64 and 0.4 mW per 64x21 (the specification, Static IR
-  drop). The tile's sign-off puts 13.6 mW of its 19.5 mW (func, TT,
+  drop). The tile's sign-off puts 13.6 mW of its 19.7 mW (func, TT,
   workload test) in the macros.
 - The SRAMs' share of the IR drop, at both levels, rests on that power.
 - Both GDS files hold no layout for the SRAMs, because the fakeram macros have
@@ -398,7 +461,7 @@ that depends on them is an estimate:
 Hand-off views
 ==============
 
-Release 1.3 hands off the routed layouts of both levels. ``make handoff``
+Release 1.4 hands off the routed layouts of both levels. ``make handoff``
 builds the views of both layouts and the hand-off SDCs, and lists every file
 below with its size and checksum in ``build/handoff/READY``.
 
@@ -416,6 +479,7 @@ netlist      ``build/port_tile/final.v``                              ``build/fa
 SPEF         ``build/port_tile/final.spef``                           ``build/fabric_plane/final.spef``, the top only
 SDC          ``build/handoff/port_tile/``                             ``build/handoff/fabric_plane/``
              ``port_tile_{func,shift}_{slow,typical,fast}.sdc``       ``fabric_plane_{func,shift}_{slow,typical,fast}.sdc``
+spares       ``build/handoff/port_tile/port_tile_spares.csv``         ``build/handoff/fabric_plane/fabric_plane_spares.csv``
 ===========  =======================================================  ======================================================
 
 ``make views-fabric_plane`` writes the plane's LEF and its three Liberty
@@ -536,10 +600,10 @@ A group can be off by the sum of the terms on its paths. The largest sum is
 the egress inputs stay under 2 ps, and the AHB, ``scan_en`` and ``scan_out``
 ports under 5 ps. The check allows 6 ps for every group, mode and corner.
 
-Figures of release 1.3
+Figures of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
 
-On the release 1.3 layouts and views, ``make plane-view-timing`` passes. The
+On the release 1.4 layouts and views, ``make plane-view-timing`` passes. The
 difference is the slack through the view less the routed slack, so a negative
 figure means that the view is the more pessimistic.
 
@@ -547,21 +611,24 @@ figure means that the view is the more pessimistic.
 Mode    Corner  Pairs  Largest difference (ps)   Worst setup, view     Worst hold, view
                                                  (ps)                  (ps)
 ======  ======  =====  ========================  ====================  ==================
-func    SS      69     -1.2, egress4 out hold    +11.0, ahb in         +63.5, ahb out
-func    FF      69     +3.1, egress5 out setup   +181.1, ahb in        +18.8, ahb out
-shift   SS      73     -1.2, scan in setup       +457.7, reset in      +63.5, ahb out
-shift   FF      73     +3.1, egress5 out setup   +479.5, reset in      +18.8, ahb out
+func    SS      69     -0.9, egress4 out hold    +14.8, ahb in         +60.8, ahb out
+func    FF      69     -0.8, ahb out hold        +184.1, ahb out       +8.7, ahb in
+shift   SS      73     +2.0, scan in hold        +463.0, reset in      +60.8, ahb out
+shift   FF      73     +2.0, scan in hold        +480.3, reset in      +8.7, ahb in
 ======  ======  =====  ========================  ====================  ==================
 
-The largest differences are on the egress outputs and the scan inputs, all
-within 3.1 ps. On the release 1.3 views ``make plane-view-timing-fault``
-fails on ``ingress3`` as it should.
+Every difference is within 2.0 ps. Without the common-path credit every port
+group meets its budget, routed and through the view, in both modes at SS and
+FF (``make no-credit-ports``). The least slack is +8.3 ps on the AHB inputs'
+hold at FF routed (+8.7 ps through the view), and +14.8 ps on their setup at
+SS through the view. Of the stream groups, the ingress outputs keep +40.7 ps
+at least (port 7, SS) and the egress groups +31.9 ps (port 2, output hold
+at FF). In release 1.3, on the flow's extraction, the stream groups kept
++13.4 ps at least and the AHB inputs +11.0 ps; restated on sign-off's
+extraction, +12.9 and +8.9 ps (``runs/correlation_1_4.rst``).
 
-Without the common-path credit every port group meets its budget, routed and
-through the view, in both modes at SS and FF (``make no-credit-ports``). The
-least slack is +11.0 ps on the AHB inputs through the view at SS (+11.4 ps
-routed), which the credit does not touch since a port has no clock path. The
-egress data outputs, which missed by up to 2.9 ps in release 1.2, now keep
-13.4 ps (port 0) to 19.7 ps (port 2) at SS without the credit, and 39.7 to
-46.1 ps with it. The shorter tree takes less derate on the launching tile
-registers' clock path, which the view has to count in full.
+The flow times output paths with a common-path credit that a chip timing
+through the view does not get, so since release 1.4 Vt recovery leaves every
+cell on a path to an output port in LVT. In the first layout of release 1.4
+the reset pipeline's path to ``ingress7_ready`` stood at -4.0 ps without the
+credit and +48.1 ps with it.

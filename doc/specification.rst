@@ -1059,35 +1059,48 @@ Budget
 ------
 
 One stage of the structure, a BUFx12f driving 116 um of M6 at twice the width,
-takes about 40 ps at SS and 27 ps at FF (mean of the early and late arrival,
-as the balance is judged). The trunk has five stages including the buffer at
-the pin, and an outer branch a root at the split and three stages, so the
-outer tile pins are nine stages from the clock pin. The inner branches have a
-root and one stage, and take the difference in three BUFx4 delay buffers ahead
-of their root, so no tile pin is padded at its leaf. Behind its pin the tile
-adds its own mean insertion, 225 ps at SS and 135 ps at FF at the slew that a
-branch delivers (the tile's views stage measures it, see below). That puts
-the floor of the tile registers' mean arrival at about 585 ps at SS and
-378 ps at FF.
+takes about 41 ps at SS and 28 ps at FF (mean of the early and late arrival,
+as the balance is judged). These are sign-off's figures. Until release 1.3
+this section gave 40 and 27 ps, from the flow's own extraction, which cut each
+straight run of wire into pieces and read the long runs 10 to 20% faster than
+sign-off's extractor, which keeps a run as one resistor with its coupling at
+one end (``runs/correlation_1_4.rst``). Since release 1.4 the flow extracts
+routed wires as sign-off does, so the figures below hold at sign-off.
+
+The trunk has five stages including the buffer at the pin, and an outer
+branch a root at the split and three stages, so the outer tile pins are nine
+stages from the clock pin, about 368 ps at SS and 254 ps at FF. The inner
+branches have a root and one stage, and take the difference in three BUFx4
+delay buffers ahead of their root, so no tile pin is padded at its leaf.
+Behind its pin the tile adds its own mean insertion at the slew that a branch
+delivers: 204 ps at SS and 121 ps at FF in release 1.4's tile, whose tree was
+built again with the spare cells, against 225 and 135 ps in the tile of
+releases 1.2 and 1.3. That puts the floor of the tile registers' mean arrival
+at about 572 ps at SS and 376 ps at FF. With release 1.3's tile the floor is
+593 and 389 ps, above the 377 ps goal at FF, which release 1.3 met only on
+the flow's extraction: restated on sign-off's, its tile registers' mean was
+599.1 and 390.7 ps.
 
 ==========================  ============  ============  ============  ============
 Segment                     Budget SS     Built SS      Budget FF     Built FF
 ==========================  ============  ============  ============  ============
-Trunk, pin to split         200           195.1         135           130.3
-Branch, split to tile pin   160           149.8-155.4   108           93.4-107.2
-Tile tree, mean             225           224.6-225.0   135           135.3-135.4
-Tile registers, mean        585           573.0         378           366.7
-Top registers, worst        30            21.3          30            20.7
-Plane, mean                 600           573.4         377           366.8
+Trunk, pin to split         205           204.6         140           138.8
+Branch, split to tile pin   164           158.2-163.5   112           100.0-115.8
+Tile tree, mean             204           202.8-205.4   121           120.9-121.9
+Tile registers, mean        572           569.5         376           367.3
+Top registers, worst        30            27.3          30            28.8
+Plane, mean                 600           569.4         377           367.8
 ==========================  ============  ============  ============  ============
 
-The built figures are those of the final layout of release 1.3: the top's
-structure report (``final_structure.rpt``) and, for the last two rows, flat
-timing. The branch and stem buffers take their sizes on the global routes, so
-that the tile pins meet within a few picoseconds at SS once routed (the
-placement's estimate had left them up to 25 ps apart). At FF the inner tile
-pins come about 10 ps before the outer ones, because the delay buffers at the
-split lose more of their delay from SS to FF than the outer branches' wire.
+The built figures are those of release 1.4's final layout: the top's
+structure and balance reports (``final_structure.rpt``, ``eco_balance.rpt``)
+on the flow's extraction, which is sign-off's, and for the last two rows flat
+timing (``make flat-timing``, ``make design-targets``). The branch and stem
+buffers take their sizes on the global routes and again on the routed wires,
+so that the tile pins meet within a few picoseconds at SS. At FF the inner
+tile pins come 10 to 16 ps before the outer ones, because the delay buffers
+at the split lose more of their delay from SS to FF than the outer branches'
+wire, so the tile registers' mean lies 9 ps under the floor there.
 
 Stems
 -----
@@ -1115,11 +1128,14 @@ reads the long wires 10 to 20% slower, and the AHB inputs missed setup there.
 So every region sees about the same mix of wire and cells as the tiles.
 
 Each stem is trimmed, once its subtree is built, with whole buffers at its
-root and then the size of its root buffer, and again on the global routes by
-the sizes of all its buffers, until its region's mean arrival at SS lies on
-the tile registers' mean. Mid-strip aims 3 ps late: the plane's port budgets
-count from the mean of the top's own registers, most of them at mid-strip, and
-the stream outputs have the least margin without the common-path credit. The
+root until its region's mean arrival at SS lies within half a stage of the
+tile registers' mean, and then by the sizes of its buffers, on the global
+routes and again on the routed wires, until its region's mean arrival at FF
+lies on the tile registers' mean. A region hangs from more wire than a tile's
+registers and scales less from SS to FF: trimmed at SS, as release 1.3 did,
+the top's registers stood about 6 ps later against the tiles at FF than at
+SS, and their latest clusters 37 ps after the tiles' mean at FF. Trimmed at
+FF they stand a few picoseconds early at SS, where the spread is smaller. The
 subtree's leaf clusters are then padded towards the mean, and a cluster that
 is late behind the strongest driver gets a stronger buffer further up.
 
@@ -1127,8 +1143,9 @@ Below a tap the registers of one region share nothing but the subtree's own
 upper levels, so a path between them can lose 5% of that depth late at its
 launch and 5% early at its capture. Release 1.2 hung every top register from
 one tree below the split, about 480 ps deep at SS. The subtrees of release 1.3
-are 204 ps deep at mid-strip (20 ps of setup at SS on the worst
-pair), 143 ps at the west end and 19 ps at the east end. Paths
+were 204 ps deep at mid-strip (20 ps of setup at SS on the worst
+pair), 143 ps at the west end and 19 ps at the east end, and those of
+release 1.4 are 221, 135 and 79 ps deep at SS (tap to the region's mean). Paths
 between regions share only the trunk and lose about 38 ps at SS. They are
 single register hops between the AHB slave, the reset pipelines and the
 request stations, with most of the period to spare.
@@ -1169,6 +1186,168 @@ from the tile mean may grow by no more than 2 ps against release 1.2, since
 the egress outputs gain only 5 to 8 ps from a shorter tree, so none of the
 three variants tried could be used and release 1.3 keeps release 1.2's tile
 (the run record of the clock tree revision).
+
+Spare cells
+===========
+
+Both levels carry spare cells in their base layers, so that a later
+functional fix can be made in metal and vias alone, by rewiring cells that
+are already placed. The spares stand in islands. A full island holds ten
+gates, a scan flop with its holder inverter, and its own tie cells:
+
+==================  =====  ===================================================
+Cell                Count  Serves
+==================  =====  ===================================================
+``INVx2``           2      polarity, and with a NAND or NOR an AND or OR
+``NAND2x1``         2      a term added to a decode or an enable
+``NOR2x1``          1      the same for active-low terms
+``AOI22x1``         1      an AND-OR (the design's most common gate) with an
+                           inverter
+``OAI22x1``         1      an OR-AND, likewise
+``XNOR2x1``         1      a bit of a compare
+``NAND4xp75``       1      a wide decode
+``BUFx4f``          1      a new long wire
+``SDFHx1``, holder  2      a new register, on a scan chain and a clock tree
+``INVx1``
+``TIEHIx1``,        2      the island's own constants
+``TIELOx1``
+==================  =====  ===================================================
+
+The mix follows the logic that synthesis builds. Of the tile's 16,646
+synthesized cells, 6,356 are registers, 3,250 inverters, and most of the rest
+AND-OR and OR-AND gates (1,890 AO and AOI, 2,291 OA and OAI, 1,115 AND, 1,070
+OR). A metal-only change builds those from NAND and NOR gates, the two
+complex gates and inverters. Every spare is LVT, the flavour that synthesis
+maps to. Vt recovery later moves cells with slack to RVT, which a metal-only
+change cannot do, so a spare must be fast as placed.
+
+A gate's inputs sit on its island's tie-low, the buffer's on its tie-high,
+and every output is left open. The flop's data input comes from its own
+output through the holder, so it holds its state, and no endpoint is left
+without a constraint. It is a scan flop with ``scan_en`` on its enable, and
+the islands are inserted after the first global placement, before the chains
+are stitched by location, so each flop joins a chain of its region. At the
+top each flop is a sink of its region's subtree. In the tile the flops stay
+off the tree builder's clusters, which they had pulled apart (the leaf
+buffers grew from ``BUFx4`` to ``BUFx6f`` and the tree drew 0.37 mW more),
+and each joins the leaf net of the nearest leaf buffer once the tree is built.
+The gates and ties are held from repair and removal from insertion on, the
+flops from the tree step on, and Vt recovery passes every spare over.
+
+Hung from ungated leaves, the tile's spare flops are clocked from 91 ps
+before to 3 ps after the tile registers' mean at SS (478 to 572 ps against
+569 ps in flat timing of release 1.4), and from 58 ps before to 12 ps after
+it at FF, because most of the tile's registers sit behind a clock gate. The top's spare flops lie within 20 ps of
+the mean. A fix that uses a spare flop times it where it stands, and may
+need a hold buffer from the same island.
+
+Count and placement
+-------------------
+
+=====================  ==============  =========================  ===========
+Level                  Islands         Cells                      Area
+=====================  ==============  =========================  ===========
+tile                   24              336 (2.0% of the 16,646    39.9 um2
+                                       synthesized cells)
+top                    31 full and     434 and 96, 530 in all     58.5 um2
+                       16 edge         (2.7% of 19,592)
+=====================  ==============  =========================  ===========
+
+Spares are counted apart from the design's cells in every report, so the
+frozen netlist's count and the tile's 53.00% at freeze keep their meaning.
+With the spares the tile's placed cells take 0.3 points more of its core, and
+its outline is unchanged. Sign-off's ``synth_cells`` figure reads the
+synthesized netlist with the islands added (16,986 at the tile), because its
+equivalence proof needs a partner for each spare flop.
+
+The rule is reach: every logic cell of the tile has a complete island within
+25 um of its centre, and every cell of the top's spine and west bands one
+within 40 um.
+
+- In the tile, two staggered rows of islands stand under the SRAMs, eight
+  columns 27.4 um apart at a quarter and three quarters of the 20 um of rows,
+  and two islands stand up each SRAM channel wider than 8 um, at a quarter and
+  three quarters of its height. The farthest logic cell is 23.7 um from an
+  island.
+- At the top, two rows run along the spine band 5 um inside its edges, clear
+  of the middle line where the clock structure stands. Their islands are
+  72 um apart, 48 um over the network's guide, where most of the top's logic
+  is, and the north row is offset by half a pitch. An island that would fall
+  in a station's guide moves 4 um past its end, and none stands within 6 um of
+  mid-strip's x, where the mid stem's buffers are. Three islands stand up the
+  west band, at y = 35, 72.5 and 130 um. That gives 31 full islands: the reach
+  rule sets the top's count, not the 2%. The farthest cell of the two bands is
+  33.6 um from an island in release 1.4's final layout.
+- The north and south edge bands are 3.24 um deep and hold the port buffers.
+  Each stream port's ingress and egress buffer group gets an edge island
+  (an ``INVx2``, a ``BUFx4f``, a ``NAND2x1``, a ``NOR2x1`` and ties) in the
+  middle of its band, at the mean x of the group's ports. The ingress groups
+  lie within 5.6 um of an island. An egress group reaches up to 61.2 um from
+  one, because its ``egress<p>_reset`` buffer sits about 45 um from the data
+  pins.
+
+No island enters a channel between tiles, a macro halo or a guide of the clock
+structure. ``make spare-check`` holds the final netlists and DEFs to the plan
+written at insertion: the count and mix of each island, every cell, its Vt,
+the ties, the open outputs, the flop's hold loop, clock, scan enable and
+chain, and the reach. The hand-off lists every spare with its cell and place.
+
+Paper ECOs
+----------
+
+Two changes were worked through the plan on release 1.4's routed tile.
+
+**Counter saturation (release 1.5).** The four 32-bit counters are to
+saturate at all ones instead of wrapping. Synthesis built each incrementer as
+a ripple chain over the registers' ``QN`` outputs, and its last stage carries
+the complement of the AND of bits 0 to 30, with an inverter behind it that
+carries the AND. That is the carry into bit 31, on these nets of the frozen
+netlist (the same names in the routed netlist):
+
+=======  ==============================  ==============================  =========
+Counter  AND of bits 0 to 30             Its complement                  Bit 31 QN
+=======  ==============================  ==============================  =========
+0        ``u_port_counters._0100_``      ``u_port_counters._0098_``      ``_0905_``
+1        ``u_port_counters._0181_``      ``u_port_counters._0179_``      ``_0937_``
+2        ``u_port_counters._0270_``      ``u_port_counters._0268_``      ``_0969_``
+3        ``u_port_counters._0360_``      ``u_port_counters._0359_``      ``_1001_``
+=======  ==============================  ==============================  =========
+
+A SAT proof of each net's cone against ``&value[30:0]`` passed in both
+netlists, and the same proof against ``&value[29:0]`` fails. A saturated
+counter must still clear on a config write and reset with the tile, and both
+reach it through its clock gate, so the gate's enable becomes clear or reset,
+or an event while not saturated. Each counter takes two cells of one island:
+a NOR2 of the carry's complement and bit 31's ``QN`` gives saturated, and an
+OAI22 of the inverted clear-or-reset term (with the island's tie-low), the
+event register's ``QN`` and saturated drives the gate's ``ENA``. The data path
+is unchanged. The counters' registers all lie within 10 um of (85, 25) um, and
+islands i18, i05, i06 and i07 stand within 25 um of all four, one island for
+each counter.
+
+The change does not meet timing as it stands. The clock gate's pin is
+clocked about 100 ps ahead of the counter registers and needs about 55 ps of
+setup at SS, while the carry leaves the ripple chain at up to 968 ps. With
+the two cells added to release 1.3's routed tile and no wire to the island,
+the enables missed setup by 34, 10 and 29 ps on counters 0, 1 and 3. A
+metal-only change cannot speed up the chain, so release 1.5 needs the change
+in the RTL, laid out again, or a detect that does not wait for the carry.
+
+**A change the size of release 1.1's port enable.** Release 1.1 added 96
+cells at the ingress: 69 gates, a register and 26 buffers. Built function for
+function from the mix, the gates take 131 island cells, because an AO32
+becomes four cells and an AND5 three, and the register takes an island's
+flop. An island's single NAND4 and single NOR2 bind first, so the change
+needs 15 islands, or 17 with its buffers. The ingress unit (centroid (30.7,
+55.5) um) has islands i17 and i16 within 25 um and the config target
+(centroid (83.4, 22.7) um) islands i18, i05, i06 and i07. The 17 islands
+nearest the middle of the two lie up to 88 um from it, so a change of that
+size can be made in metal, but with wires of tens of microns between its
+islands. The plan serves small fixes locally, and a change of release 1.1's
+size only at the cost of long wires.
+
+Metal-only changes may touch M1 to M5 and their vias in the tile, and M1 to
+M7 with their vias at the top. Every layer below M1 stays as released.
 
 Verification models
 ===================
@@ -1213,6 +1392,9 @@ Release     Change
             (the same function as release 1.1)
 1.3         the top's clock tree rebuilt as branches and stems (Clocking); the RTL and
             the tile are release 1.2's
+1.4         spare cells in both levels' base layers (Spare cells); the flow extracts
+            routed wires as sign-off does, and both levels are laid out again on
+            that; the RTL is release 1.2's
 ==========  =========================================================================
 
 RTL freeze
