@@ -64,3 +64,7 @@ port_tile_clock_2,2026-12-22,port_tile,final,0.0250,0.0,0.0157,,,,0b8e821 only g
 port_tile_clock_3,2026-12-22,port_tile,final,0.0255,0.0,0.0162,,,,wide gates as x4 leaves; 263.0/155.3 ps; port groups moved up to 10.9 ps; not kept
 release_1_3/port_tile,2026-12-23,port_tile,final and sign-off,0.037824,0.0,0.007943,,0,3895.5,make release from a clean clone at cdefe08 (exit 0); SIGNOFF PASS release (28 checks); DEF equal to release 1.2's; see runs/release_1_3.rst
 release_1_3/fabric_plane,2026-12-23,fabric_plane,final and sign-off,0.009177,0.0,0.010263,6,0,5129.0,make release from a clean clone at cdefe08 (exit 0); SIGNOFF PASS release (29 checks); own checks 8 of 8; hand-off READY with 29 files; see runs/release_1_3.rst
+spares_1_4/6 port_tile,2026-12-23,port_tile,final and sign-off,0.031761,0.0,0.015394,68,0,3924.0,24 spare islands; tree rebuilt with the spares; SIGNOFF PASS (28 checks); kept; see runs/spares_1_4.rst
+spares_1_4/6 fabric_plane,2026-12-23,fabric_plane,final and sign-off,0.014,0.0,0.0084,4,,5060.6,31 + 16 spare islands; regions trimmed at FF; output paths kept LVT; sign-off failed ir (VDD 2.47% in the south edge band); see runs/spares_1_4.rst
+spares_1_4/7 fabric_plane,2026-12-23,fabric_plane,final and ir only,0.0028,0.0,0.0021,11,,,soft blockages over the edge bands; drop 1.61%; a long net beside the trunk; plane mean 383.4 ps at FF; reverted
+spares_1_4/8 fabric_plane,2026-12-23,fabric_plane,final and sign-off,0.014,0.0,0.0084,4,0,5060.6,try 6 with 62 VDD vias added in the south edge band at the finish; drop 1.40%; kept; see runs/spares_1_4.rst

@@ -1,28 +1,28 @@
 name,figure,value
 fabric_plane,bench_ingress_gbps,16.016
-fabric_plane,cell_area_um2,5128.97
+fabric_plane,cell_area_um2,5060.63
 fabric_plane,core_area_um2,153689
 fabric_plane,die_area_um2,153689
 fabric_plane,excepted_endpoints,40
 fabric_plane,exceptions,7
-fabric_plane,hold_slack_ns,0.010263
+fabric_plane,hold_slack_ns,0.008421
 fabric_plane,max_delays_ns,0.5
 fabric_plane,period_ns,0.888
-fabric_plane,power_mw,170.263
-fabric_plane,setup_slack_ns,0.009177
-fabric_plane,synth_cells,19659
-fabric_plane,timed_endpoints,32853
-fabric_plane,wire_length_um,488521
+fabric_plane,power_mw,171.136
+fabric_plane,setup_slack_ns,0.01402
+fabric_plane,synth_cells,20182
+fabric_plane,timed_endpoints,33008
+fabric_plane,wire_length_um,481075
 port_tile,bench_ingress_gbps,16.016
-port_tile,cell_area_um2,3895.53
+port_tile,cell_area_um2,3923.96
 port_tile,core_area_um2,13614.8
 port_tile,die_area_um2,14228.3
 port_tile,excepted_endpoints,0
 port_tile,exceptions,1
-port_tile,hold_slack_ns,0.007943
+port_tile,hold_slack_ns,0.015394
 port_tile,period_ns,0.888
-port_tile,power_mw,19.546
-port_tile,setup_slack_ns,0.037824
-port_tile,synth_cells,16650
-port_tile,timed_endpoints,33913
-port_tile,wire_length_um,147204
+port_tile,power_mw,19.7067
+port_tile,setup_slack_ns,0.031761
+port_tile,synth_cells,16986
+port_tile,timed_endpoints,34033
+port_tile,wire_length_um,149125
