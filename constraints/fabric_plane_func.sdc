@@ -63,7 +63,8 @@ set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Reset
-# rst_n is asynchronous and only enters the two-flop synchronizer beside its pin at the west
-# edge, so it keeps a setup bound to the first stage and no hold check.
+# rst_n is asynchronous and only enters the synchronizer's two flops beside its pin at the
+# west edge, so it keeps a setup bound to them and no hold check. The register behind them
+# drives every load of the reset, on paths timed in clk.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 500
 set_false_path -hold -from [get_ports rst_n]

@@ -35,6 +35,8 @@ module ahb_slave
   logic transfer;
   logic pending;
   logic requested;
+  logic owed;
+  logic answer;
   logic lost;
   logic [15:0] address;
   logic write;
@@ -71,7 +73,7 @@ module ahb_slave
   // Data phase decisions
   // A reset shorter than the pipeline can end at the front end before it reaches the
   // tiles, so a request waits until no stage of the reset pipeline holds reset.
-  assign request_start = pending && !requested && !bad_access && front_rst_n && targets_rst_n;
+  assign request_start = pending && !requested && !owed && !bad_access && front_rst_n && targets_rst_n;
   assign error_start = pending && (bad_access || lost) && !ahb_hresp;
 
   // The request of this access has gone out
@@ -83,6 +85,22 @@ module ahb_slave
     end
   end
 
+  // An answer is owed from the request until the tile gives it, also after a reset of the
+  // AHB bus alone has ended the access. A new request waits for it, and only the answer to
+  // this access's own request completes the access. The tiles and stations drop answers in
+  // their reset.
+  always_ff @(posedge clk) begin
+    if (!targets_rst_n) begin
+      owed <= 1'b0;
+    end else if (request_start) begin
+      owed <= 1'b1;
+    end else if (config_read_valid) begin
+      owed <= 1'b0;
+    end
+  end
+
+  assign answer = config_read_valid && requested;
+
   // The answer to a request that was out when the front end entered reset is never
   // trusted, because the tile may have been reset before it answered.
   always_ff @(posedge clk) begin
@@ -93,17 +111,23 @@ module ahb_slave
     end
   end
 
-  // Response
+  // Response. An ERROR whose first cycle has been given is completed in reset, because the
+  // master cancels its next transfer on the pair. The hready term keeps a random hresp at
+  // power-up from lasting.
   always_ff @(posedge clk) begin
     if (!front_rst_n) begin
-      ahb_hreadyout <= !(ahb_hready ? transfer : pending);
-      ahb_hresp <= 1'b0;
+      if (!ahb_hready && ahb_hresp) begin
+        ahb_hreadyout <= 1'b1;
+      end else begin
+        ahb_hreadyout <= !(ahb_hready ? transfer : pending);
+        ahb_hresp <= 1'b0;
+      end
     end else if (ahb_hready) begin
       ahb_hreadyout <= !transfer;
       ahb_hresp <= 1'b0;
     end else if (error_start) begin
       ahb_hresp <= 1'b1;
-    end else if (ahb_hresp || config_read_valid) begin
+    end else if (ahb_hresp || answer) begin
       ahb_hreadyout <= 1'b1;
     end
   end

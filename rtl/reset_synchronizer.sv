@@ -1,4 +1,5 @@
-// Reset synchronizer from two library flops with asynchronous set and clear
+// Reset synchronizer from two library flops with asynchronous set and clear, and one
+// register behind them that drives every load
 module reset_synchronizer (
   input  logic clk,
   input  logic rst_async_n,
@@ -6,6 +7,7 @@ module reset_synchronizer (
 );
 
   logic first_stage;
+  logic second_stage;
 
   // The cell has only an inverted output. The first flop is cleared in reset, so its QN
   // is high until a clock after release, and the second is set, so its QN is low.
@@ -22,7 +24,14 @@ module reset_synchronizer (
     .D      (first_stage),
     .RESETN (1'b1),
     .SETN   (rst_async_n),
-    .QN     (rst_sync_n)
+    .QN     (second_stage)
   );
+
+  // The second flop's output falls as soon as rst_async_n does. Its loads have synchronous
+  // resets spread over the strip, so they take it through this register and see assertion
+  // and release at the same clock edge.
+  always_ff @(posedge clk) begin
+    rst_sync_n <= second_stage;
+  end
 
 endmodule

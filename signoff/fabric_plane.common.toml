@@ -71,7 +71,7 @@ reason = "HTRANS[0] only tells SEQ from NONSEQ, and the slave treats both transf
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "asynchronous reset pin, taken in by the two-flop synchronizer at the west edge"
+reason = "asynchronous reset pin, taken in by the two-flop synchronizer at the west edge, whose output is registered once more before any load"
 
 # Bumps on the M9 straps, each net every 43.2 um along four staggered rows. Each bump is a
 # 16 um pad on the centre line of one of its own straps, fed at ten points 1.6 um apart along

@@ -133,6 +133,7 @@ module ahb_slave_tb;
   int errors = 0;
   int answer_delay = 2;
   int requests_seen = 0;
+  int writes_answered = 0;
   logic [20:0] group_word [PORTS][GROUPS];
   logic [31:0] counter [PORTS][4];
   logic control [PORTS];
@@ -140,6 +141,7 @@ module ahb_slave_tb;
   for (genvar p = 0; p < PORTS; p++) begin : g_tile
     int countdown;
     logic [31:0] answer;
+    logic answer_write;
 
     always @(posedge clk) begin
       tile_answer_valid[p] <= 1'b0;
@@ -177,6 +179,7 @@ module ahb_slave_tb;
             $error("port %0d: request for word %h", p, tile_address);
             errors++;
           end
+          answer_write = tile_write;
           countdown = answer_delay;
         end else if (countdown > 1) begin
           countdown--;
@@ -184,8 +187,24 @@ module ahb_slave_tb;
           countdown = 0;
           tile_answer_valid[p] <= 1'b1;
           tile_answer_data[p] <= answer;
+          if (answer_write) begin
+            writes_answered++;
+          end
         end
       end
+    end
+  end
+
+  // Requests out of the slave and answers back to it
+  int requests_out = 0;
+  int answers_in = 0;
+
+  always @(posedge clk) begin
+    if (request_valid) begin
+      requests_out++;
+    end
+    if (answer_valid) begin
+      answers_in++;
     end
   end
 
@@ -320,6 +339,135 @@ module ahb_slave_tb;
     repeat (cycles) @(posedge clk);
     #2 rst_n = 1'b1;
   endtask
+
+  // Plane reset over a bad access: rst_n falls in data cycle fall_cycle and is seen low by
+  // pulse_edges clock edges. The front end takes rst_n one edge late, so the address check is
+  // always made out of reset and the response is the check's wait state and a whole ERROR pair.
+  task automatic error_across_reset(input int fall_cycle, input int pulse_edges);
+    string responses = "";
+    int cycles = 0;
+    int count_before;
+    count_before = requests_seen;
+
+    @(negedge clk);
+    start_address(1'b0, 16'h0540, 3'd2);
+    take_address();
+    end_address();
+    fork
+      begin
+        repeat (fall_cycle - 1) @(negedge clk);
+        pulse_reset(pulse_edges);
+      end
+      begin
+        while (cycles < 40) begin
+          responses = {responses, $sformatf(" %b,%b", ahb_hreadyout, ahb_hresp)};
+          cycles++;
+          if (ahb_hreadyout === 1'b1) begin
+            break;
+          end
+          @(negedge clk);
+        end
+      end
+    join
+
+    if (responses != " 0,0 0,1 1,1") begin
+      $error("%0d-edge reset from data cycle %0d: hreadyout,hresp%s, expected 0,0 0,1 1,1",
+             pulse_edges, fall_cycle, responses);
+      errors++;
+    end
+
+    repeat (RESET_PIPE_DEPTH + 5) @(posedge clk);
+    wait (front_rst_n && tile_rst_n);
+    if (requests_seen != count_before) begin
+      $error("bad access 0540 reached a tile");
+      errors++;
+    end
+    read_word(1, 5, 32'(1000 + 5));
+  endtask
+
+  // Read abandoned by a reset of the AHB bus alone, cut_cycles into its data phase. The
+  // interconnect takes bus_rst_n at a clock edge, so bus_rst_n falls in the last data cycle
+  // and hready is high, with the bus idle, for the next reset_cycles cycles.
+  task automatic abandon_read(input logic [15:0] address, input int cut_cycles, input int reset_cycles);
+    @(negedge clk);
+    start_address(1'b0, address, 3'd2);
+    take_address();
+    end_address();
+    repeat (cut_cycles - 1) begin
+      if (ahb_hreadyout) begin
+        $error("read %h completed before the bus reset", address);
+        errors++;
+      end
+      @(negedge clk);
+    end
+
+    bus_rst_n = 1'b0;
+    repeat (reset_cycles) begin
+      @(negedge clk);
+      if (!ahb_hready) begin
+        $error("hready low in a bus reset");
+        errors++;
+      end
+    end
+    bus_rst_n = 1'b1;
+  endtask
+
+  // Access that must complete on its own tile's answer: when it completes, its request has
+  // gone out and every request sent has been answered. A write must also have been answered
+  // by its tile, which does the write before it answers.
+  task automatic own_answer_access(input string label, input logic write, input logic [15:0] address,
+                                   input logic [31:0] data, input int unanswered);
+    int requests_before;
+    int writes_before;
+    requests_before = requests_out;
+    writes_before = writes_answered;
+
+    if (write) begin
+      access(1'b1, address, 3'd2, data, 1'b0, 1'b0, '0);
+    end else begin
+      access(1'b0, address, 3'd2, '0, 1'b0, 1'b1, data);
+    end
+
+    if (requests_out == requests_before) begin
+      $error("%s: %s %h completed before its request went out", label, write ? "write" : "read", address);
+      errors++;
+    end
+    if (requests_out - answers_in != unanswered) begin
+      $error("%s: %s %h completed after %0d wait states with requests unanswered (%0d)",
+             label, write ? "write" : "read", address, waits, requests_out - answers_in - unanswered);
+      errors++;
+    end
+    if (write && writes_answered == writes_before) begin
+      $error("%s: write %h given OKAY before its tile had done it", label, address);
+      errors++;
+    end
+  endtask
+
+  // Accesses after two bus resets, each cutting a read of port 0 group 5 whose answer is
+  // still out when the next access starts
+  task automatic accesses_after_bus_reset(input int cut_cycles, input int reset_cycles);
+    string label;
+    int unanswered;
+    label = $sformatf("%0d-cycle bus reset after data cycle %0d", reset_cycles, cut_cycles);
+    group_word[0][5] = 21'h0AA;
+    group_word[1][6] = 21'h155;
+
+    // Requests dropped in earlier plane resets are never answered, so the balance starts here
+    unanswered = requests_out - answers_in;
+
+    abandon_read(16'h0014, cut_cycles, reset_cycles);
+    own_answer_access(label, 1'b0, 16'h0418, 32'h155, unanswered);
+    own_answer_access(label, 1'b0, 16'h0418, 32'h155, unanswered);
+
+    abandon_read(16'h0014, cut_cycles, reset_cycles);
+    own_answer_access(label, 1'b1, 16'h0418, 32'h1FF, unanswered);
+    own_answer_access(label, 1'b0, 16'h0418, 32'h1FF, unanswered);
+
+    repeat (answer_delay + 2 * CONFIG_STATIONS + 4) @(posedge clk);
+  endtask
+
+  // Data cycles after which a bus reset cuts an access
+  localparam int BUS_RESET_CUTS [5] = '{1, 2, 4, 7, 10};
 
   initial begin
     logic response;
@@ -474,14 +622,19 @@ module ahb_slave_tb;
       expect_error(1'b0, 16'h0A00, 3'd2);
     join
 
-    // A reset in the first data cycle, before the request goes out, only delays the access
+    // A reset in the first data cycle, before the request goes out, only delays the access.
+    // rst_n falls in the address phase, because the front end enters reset at the next edge.
     @(negedge clk);
     start_address(1'b1, 16'h1420, 3'd2);
+    rst_n = 1'b0;
     take_address();
     end_address();
     ahb_hwdata = 32'h0000_4242;
-    rst_n = 1'b0;
-    repeat (3) @(posedge clk);
+    if (front_rst_n) begin
+      $error("front end not in reset in the first data cycle");
+      errors++;
+    end
+    repeat (2) @(posedge clk);
     #2 rst_n = 1'b1;
     @(negedge clk);
     finish_data(response, read_data);
@@ -533,10 +686,16 @@ module ahb_slave_tb;
 
     // A reset pulse between two clock edges, with an access captured while the front end is
     // in reset: the front end is out again before the pulse reaches the tiles, so the request
-    // must wait for the whole reset pipeline or its answer is lost in the tiles' reset
+    // must wait for the whole reset pipeline or its answer is lost in the tiles' reset.
+    // The address phase comes a cycle after the pulse, once the front end has taken it.
     @(negedge clk);
     #1 rst_n = 1'b0;
     #2 rst_n = 1'b1;
+    @(negedge clk);
+    if (front_rst_n) begin
+      $error("front end not in reset after a short pulse");
+      errors++;
+    end
     start_address(1'b1, 16'h0C24, 3'd2);
     take_address();
     end_address();
@@ -547,6 +706,21 @@ module ahb_slave_tb;
       errors++;
     end
     read_word(3, 9, 32'h0000_5151);
+
+    // Plane reset over the ERROR response
+    for (int fall_cycle = 1; fall_cycle <= 3; fall_cycle++) begin
+      for (int pulse_edges = 1; pulse_edges <= 3; pulse_edges++) begin
+        error_across_reset(fall_cycle, pulse_edges);
+      end
+    end
+
+    // Reset of the AHB bus alone while an access waits for its tile
+    answer_delay = 12;
+    foreach (BUS_RESET_CUTS[i]) begin
+      for (int reset_cycles = 1; reset_cycles <= 4; reset_cycles++) begin
+        accesses_after_bus_reset(BUS_RESET_CUTS[i], reset_cycles);
+      end
+    end
 
     repeat (10) @(posedge clk);
     $display("ahb_slave_tb: %0d requests reached the tiles, %0d errors", requests_seen, errors);
