@@ -1,6 +1,7 @@
 # Clock arrivals and worst slacks of one layout at one corner, to set beside sign-off's
 
 source flow/common/checks.tcl
+source scripts/annotation.tcl
 
 proc fail {message} {
   puts "CORRELATION FAIL $message"
@@ -91,44 +92,8 @@ load_parasitics
 set_cmd_units -time ps
 
 # Annotation
-# An output that drives nothing (a full adder's unused carry, an unused input port)
-# has no wire to annotate.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set handle [open $out/annotation.rpt w]
-puts $handle $annotation
-close $handle
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
-  fail "the annotation report could not be read, see $out/annotation.rpt"
-}
-set unannotated 0
-set open_outputs 0
-set listing 0
-foreach line [split $annotation "\n"] {
-  if {[regexp {^Found \d+ unannotated drivers} $line]} {
-    set listing 1
-    continue
-  }
-  if {[string match Found* $line] || [string trim $line] eq ""} {
-    set listing 0
-    continue
-  }
-  if {!$listing} continue
-  set name [string trim $line]
-  set driver [get_pins -quiet $name]
-  if {![llength $driver]} {
-    set driver [get_ports -quiet $name]
-  }
-  if {[llength $driver]} {
-    set net [get_nets -quiet -of_objects $driver]
-    if {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-      incr open_outputs
-      continue
-    }
-  }
-  incr unannotated
-}
-if {$unannotated + $open_outputs != $count} {
-  fail "the annotation report lists [expr {$unannotated + $open_outputs}] of its $count drivers"
+if {[catch {unannotated_loaded_drivers $out/annotation.rpt} unannotated]} {
+  fail "$unannotated, see $out/annotation.rpt"
 }
 if {$unannotated > $unannotated_limit} {
   fail "$unannotated drivers with loads have no parasitics (limit $unannotated_limit), see $out/annotation.rpt"

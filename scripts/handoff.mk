@@ -36,8 +36,8 @@ HANDOFF_LEFS_port_tile = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SRAM_LEFS)
 HANDOFF_LEFS_fabric_plane = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(HANDOFF_DIR)/fabric_plane/inputs/port_tile.lef
 HANDOFF_TILE_LIB_fabric_plane = $(HANDOFF_DIR)/fabric_plane/inputs/port_tile_$(1).lib
 
-# $(call handoff_env,LEVEL,OUT)
-handoff_env = HANDOFF_LEVEL=$(1) HANDOFF_INPUTS=$(HANDOFF_DIR)/$(1)/inputs HANDOFF_OUT=$(2) SOURCE_DATE_EPOCH=$(SOURCE_DATE_EPOCH) \
+# $(call handoff_env,LEVEL,OUT[,INPUTS])
+handoff_env = HANDOFF_LEVEL=$(1) HANDOFF_INPUTS=$(or $(3),$(HANDOFF_DIR)/$(1)/inputs) HANDOFF_OUT=$(2) SOURCE_DATE_EPOCH=$(SOURCE_DATE_EPOCH) \
 	HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_LEFS="$(HANDOFF_LEFS_$(1))" \
 	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(handoff_libs_$(corner)) $(call HANDOFF_TILE_LIB_$(1),$(corner))")
 
@@ -47,8 +47,8 @@ handoff_generate = $(call handoff_env,$(1),$(HANDOFF_DIR)/$(1)) HANDOFF_STEP=$(2
 	> $(HANDOFF_DIR)/$(1)/generate_$(2)$(if $(3),_$(3)).out 2>&1 \
 	|| { grep -h 'Error' $(HANDOFF_DIR)/$(1)/generate_$(2)$(if $(3),_$(3)).out || tail -5 $(HANDOFF_DIR)/$(1)/generate_$(2)$(if $(3),_$(3)).out; exit 1; }
 
-# Check of one corner: $(call handoff_check,LEVEL,CORNER,SDC_FOLDER,OUT)
-handoff_check = mkdir -p $(4) && $(call handoff_env,$(1),$(4)) HANDOFF_CORNER=$(2) HANDOFF_SDC_DIR=$(3) \
+# Check of one corner: $(call handoff_check,LEVEL,CORNER,SDC_FOLDER,OUT[,INPUTS])
+handoff_check = mkdir -p $(4) && $(call handoff_env,$(1),$(4),$(5)) HANDOFF_CORNER=$(2) HANDOFF_SDC_DIR=$(3) \
 	$(call check_timing_run,$(4)/session.log,scripts/handoff_check.tcl) > $(4)/session.out 2>&1 \
 	|| { grep -h 'HANDOFF FAIL' $(4)/session.out || tail -5 $(4)/session.out; exit 1; }
 
@@ -122,6 +122,17 @@ handoff-sdc-faults:
 	expect_failure handoff_port_delay 'disagree by more than'; \
 	expect_failure handoff_source 'sources a file'; \
 	expect_failure handoff_corner_variable 'uses the variable handoff_corner'; \
+	folder=$(HANDOFF_FAULTS_DIR)/handoff_spef_cut; mkdir -p $$folder/inputs; \
+	cp $(HANDOFF_DIR)/port_tile/inputs/final.v $$folder/inputs/; \
+	if ! awk -f tests/cases/handoff_spef_cut.awk $(HANDOFF_DIR)/port_tile/inputs/final.spef > $$folder/inputs/final.spef; then \
+		missed=$$((missed + 1)); echo "handoff_spef_cut: the SPEF could not be cut"; \
+	elif ( $(call handoff_check,port_tile,slow,$(HANDOFF_DIR)/port_tile,$$folder/slow,$$folder/inputs) ) > $$folder/check.log 2>&1; then \
+		missed=$$((missed + 1)); echo "handoff_spef_cut: the check passed on a bad input"; \
+	elif ! grep -m1 -E 'drivers with loads and without parasitics' $$folder/check.log > $$folder/sign.txt; then \
+		missed=$$((missed + 1)); echo "handoff_spef_cut: the check failed, but not on the fault, see $$folder/check.log"; \
+	else \
+		caught=$$((caught + 1)); echo "handoff_spef_cut: fails as it should: $$(cat $$folder/sign.txt)"; \
+	fi; \
 	echo "$$caught faults caught, $$missed missed"; \
 	test $$missed -eq 0
 

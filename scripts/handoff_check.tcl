@@ -1,6 +1,7 @@
 # Hand-off SDCs against the project's mode SDCs, at one corner a session
 
 source flow/common/checks.tcl
+source scripts/annotation.tcl
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -104,12 +105,11 @@ proc time_sdc {label sdc} {
       fail "$sdc leaves clock [get_name $clock] ideal"
     }
   }
-  with_output_to_variable annotation {report_parasitic_annotation}
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    fail "the annotation report under $sdc could not be read"
+  if {[catch {unannotated_loaded_drivers} unannotated]} {
+    fail "$unannotated under $sdc"
   }
   if {$unannotated > $::unannotated_limit} {
-    fail "$unannotated drivers without parasitics under $sdc"
+    fail "$unannotated drivers with loads and without parasitics under $sdc"
   }
 
   set figures {}

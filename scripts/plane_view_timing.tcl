@@ -1,6 +1,7 @@
 # Port groups of the plane, timed as routed or through its Liberty view, one side, mode and corner a session
 
 source flow/common/checks.tcl
+source scripts/annotation.tcl
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -173,37 +174,8 @@ if {$side eq "plane"} {
   read_mode_sdc $sdc {set_max_delay record_max_delay}
   read_spef $spef
 
-  # A driver that drives nothing (a spare gate's open output) has no wire to annotate
-  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
-    fail "the annotation report could not be read"
-  }
-  set unannotated 0
-  set open_outputs 0
-  set listing 0
-  foreach line [split $annotation "\n"] {
-    if {[regexp {^Found \d+ unannotated drivers} $line]} {
-      set listing 1
-      continue
-    }
-    if {[string match Found* $line] || [string trim $line] eq ""} {
-      set listing 0
-      continue
-    }
-    if {!$listing} continue
-    set pin [get_pins -quiet [string trim $line]]
-    if {[llength $pin]} {
-      set net [get_nets -quiet -of_objects $pin]
-      if {![llength $net] || (![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-                              && ![llength [get_ports -quiet -of_objects $net]])} {
-        incr open_outputs
-        continue
-      }
-    }
-    incr unannotated
-  }
-  if {$unannotated + $open_outputs != $listed} {
-    fail "the annotation report lists [expr {$unannotated + $open_outputs}] of its $listed drivers"
+  if {[catch {unannotated_loaded_drivers} unannotated]} {
+    fail $unannotated
   }
   if {$unannotated > $unannotated_limit} {
     fail "$unannotated drivers with loads and without parasitics"
