@@ -298,10 +298,11 @@ Reset
 =====
 
 ``rst_n`` is asynchronous and active low. It enters a two-flop synchronizer
-beside its pin, whose output resets the AHB front end at once and, three
-pipeline registers later, the rest of the spine and all eight tiles. The
-clock must run during reset, because every flop except the synchronizer's
-resets synchronously.
+beside its pin, and one register behind the two flops drives every load of the
+reset. That register resets the AHB front end directly and, through three
+pipeline registers, the rest of the spine and all eight tiles, so every load
+sees both assertion and release at a clock edge. The clock must run during
+reset, because every flop outside the synchronizer resets synchronously.
 
 ``ingress<p>_reset`` and ``egress<p>_reset`` are the inverse of tile ``p``'s
 reset input, through an inverter with no register, so they are high in
@@ -311,20 +312,20 @@ fall in the very cycle in which the tile enters reset. The eight tiles have
 pipelines of equal depth, so all sixteen reset outputs rise and fall in the
 same cycle. Counted in rising edges of ``clk``:
 
-=========================================================  ============================
+=========================================================  ==============================
 Event                                                      When
-=========================================================  ============================
-AHB front end enters reset                                 at once, when ``rst_n`` falls
-tiles enter reset: ``*_reset`` rise, ``ingress<p>_ready``  3rd edge after ``rst_n`` falls
+=========================================================  ==============================
+AHB front end enters reset                                 1st edge after ``rst_n`` falls
+tiles enter reset: ``*_reset`` rise, ``ingress<p>_ready``  4th edge after ``rst_n`` falls
 and ``egress<p>_valid`` fall
-AHB front end leaves reset                                 2nd edge after ``rst_n`` rises
-tiles leave reset: ``*_reset`` fall                        5th edge after ``rst_n`` rises
-=========================================================  ============================
+AHB front end leaves reset                                 3rd edge after ``rst_n`` rises
+tiles leave reset: ``*_reset`` fall                        6th edge after ``rst_n`` rises
+=========================================================  ==============================
 
 A tile thus stays in reset for two cycles more than the number of ``clk``
 edges that see ``rst_n`` low, and even a pulse of ``rst_n`` that no edge sees gives
 a two-cycle tile reset. At power-up the reset outputs are unknown until the
-third edge with ``rst_n`` low.
+fourth edge with ``rst_n`` low.
 
 While ``ingress<p>_reset`` is high, the source clears its beat count and
 drops what it has sent of a partial cell. It may keep ``valid`` high, since
@@ -336,8 +337,11 @@ partial, and its group table keeps its contents.
 
 If ``rst_n`` is not the AHB bus reset, the master may see wait states during
 the plane's reset, and an access whose request had reached a tile when the
-front end entered reset ends in ERROR after the reset (the interface
-document, Reset of the front end).
+front end entered reset ends in ERROR after the reset. An ERROR response that
+has begun is completed in reset. The plane has no input for the bus reset, so
+a reset of the AHB bus alone abandons the access in progress at the plane.
+That access may or may not have been done, and every later access completes
+normally (the interface document, Reset of the front end).
 
 Power
 =====

@@ -200,7 +200,8 @@ after its request went to the tile
 ==========================================  ========================================
 
 An ERROR takes two cycles, ``hreadyout`` low and then high, with ``hresp``
-high in both. A good access is sent to its tile and completes only when the
+high in both, and an ERROR that has begun is completed even if the front end
+enters reset. A good access is sent to its tile and completes only when the
 tile answers, a write too, so an OKAY for a write means that the write has been
 done. Without contention an access takes about ten cycles. A group access can
 wait for the table port in addition (see below), so the master must accept any
@@ -209,11 +210,14 @@ number of wait states.
 Reset of the front end
 ----------------------
 
-The AHB front end takes its reset straight from the synchronizer, so it enters
-and leaves reset ``RESET_PIPE_DEPTH`` (3) cycles before the tiles. Its address
-capture keeps working in reset:
+The AHB front end takes its reset straight from the synchronizer, at the first
+rising edge of ``clk`` after ``rst_n`` falls, and enters and leaves reset
+``RESET_PIPE_DEPTH`` (3) cycles before the tiles. Its address capture keeps
+working in reset:
 
 - While nothing is pending, ``hreadyout`` is high and ``hresp`` low in reset.
+- An ERROR response whose first cycle (``hreadyout`` low, ``hresp`` high) has
+  been given is completed in reset, so the master always sees both cycles.
 - An address phase taken while the front end is in reset is kept, and its data
   phase has wait states. It is performed once the tiles have left reset and
   then completes as usual, with OKAY or ERROR.
@@ -225,6 +229,11 @@ capture keeps working in reset:
 
 An access in the first cycle after the front end leaves reset is kept with wait
 states until the tiles leave reset three cycles later, and is then performed.
+
+The plane has no input for the AHB bus reset. A reset of the bus alone, while
+``rst_n`` stays high, abandons the access in progress at the plane. That
+access may or may not have been done, and every later access completes
+normally with its own answer.
 
 Collisions
 ==========

@@ -643,12 +643,15 @@ be lost. Only one access is outstanding at a time.
 Reset
 =====
 
-``rst_n`` is asynchronous and active low. It enters a two-flop reset
-synchronizer at the west edge. The synchronizer output resets the AHB front
-end (address capture, ``hreadyout``, ``hresp``) directly, and passes three
-pipeline registers of equal depth to the rest of the spine and to every tile,
-so all tiles enter and leave reset in the same cycle, three cycles after the
-front end. Every flop other than the synchronizer's has a synchronous reset.
+``rst_n`` is asynchronous and active low. It enters a reset synchronizer at
+the west edge, made of two library flops with asynchronous set and clear and
+one register without reset behind them. That register drives every load of
+the reset: the AHB front end's registers directly, and nine pipelines of
+``RESET_PIPE_DEPTH`` registers, one to the rest of the spine and one to each
+tile. Every load therefore sees assertion and release at a clock edge. The
+front end enters reset at the first edge after ``rst_n`` falls, and all tiles
+enter and leave reset in the same cycle, three cycles after the front end.
+Every flop other than the synchronizer's has a synchronous reset.
 
 Tiles in reset
 --------------
@@ -681,6 +684,18 @@ the tiles leave reset, ``RESET_PIPE_DEPTH`` cycles after the front end does.
 Counting those cycles matters for a short reset: a front end reset of two
 cycles ends before the tiles enter theirs, and a request sent in between would
 be cleared in a station and never answered.
+
+An ERROR response whose first cycle (``hreadyout`` low, ``hresp`` high) has
+been given is completed in reset, with ``hreadyout`` high and ``hresp`` held,
+because the master cancels its next transfer on that pair.
+
+The plane has no input for the AHB bus reset. It sees a reset of the bus alone
+as ``hready`` high with no transfer, which ends the access as the bus sees it
+while its request may still wait for the tile. The slave therefore owes an
+answer from every request until the tile gives it. A new request waits for
+the owed answer, and only the answer to an access's own request completes the
+access. The tiles and stations drop answers in their reset, which also clears
+the owed answer.
 
 The address capture and the pending flag are the only front end flops that
 ignore the reset. While no access is pending, ``hreadyout`` is high and
