@@ -492,12 +492,14 @@ misses a target, and minor otherwise.
        missed by 2.9 ps without the credit. An egress register that a rebuilt
        tile tree leaves 6 ps later than in release 1.2 fails again.
      - minor
-     - The tile's stream port register groups may move their mean offset
-       from the tile mean by no more than 2 ps in size against release 1.2,
-       at SS and FF. Every rebuilt tile tree tried broke it, so release 1.3
-       keeps release 1.2's tile.
-     - ``make design-targets`` (rows for the tile's stream port offsets, on
-       ``make tile-arrivals`` against ``runs/port_tile_port_offsets_1_2.csv``)
+     - Release 1.3 keeps release 1.2's tile. A rebuilt tile tree is bound by
+       the port budgets without common-path credit, which every stream port
+       group must meet routed and through the plane's view, in both modes at
+       SS and FF. The stream port register offsets from the tile mean are
+       reported against release 1.3, with no limit.
+     - ``make no-credit-ports``; ``make design-targets`` reports the offsets
+       (on ``make tile-arrivals`` against
+       ``runs/port_tile_port_offsets_1_2.csv``)
    * - C5 (1.3)
      - The Liberty clock tree path arcs give the tile's earliest and latest
        registers. A subtree target taken from the latest puts every top

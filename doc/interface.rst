@@ -121,8 +121,8 @@ low between the beats of one cell. The cell is counted as sent when its fourth
 beat is taken.
 
 Cells from one input to one port leave in the order in which they entered.
-Cells that arrive at a port in the same slot leave in lane order, and the order
-between cells of different inputs is otherwise free.
+Cells leave a port in the order of the slots in which they arrive, and cells
+of one slot in lane order.
 
 Stream reset
 ------------
@@ -192,18 +192,21 @@ Access                                      Response
 IDLE or BUSY                                OKAY with no wait state
 word access to a group, counter or word     OKAY after wait states, read data in the
 0x44                                        last cycle
-``hsize`` other than 2, ``haddr[1:0]``      ERROR
+``hsize`` other than 2, ``haddr[1:0]``      ERROR after one wait state
 not zero, ``haddr[15:13]`` not zero, or
 word 0x45 to 0xFF
 access cut by a reset of the front end      ERROR after the reset
 after its request went to the tile
 ==========================================  ========================================
 
-An ERROR takes two cycles, ``hreadyout`` low and then high, with ``hresp``
-high in both, and an ERROR that has begun is completed even if the front end
-enters reset. A good access is sent to its tile and completes only when the
-tile answers, a write too, so an OKAY for a write means that the write has been
-done. Without contention an access takes about ten cycles. A group access can
+An ERROR response has one wait state with ``hresp`` low (more if a reset
+holds the access), then takes two cycles, ``hreadyout`` low and then high,
+with ``hresp`` high in both. For example, an access to word 0x45 with its
+address phase in cycle ``A`` gives ``hreadyout`` and ``hresp`` 0 and 0 in
+``A+1``, 0 and 1 in ``A+2``, and 1 and 1 in ``A+3``. An ERROR that has begun
+is completed even if the front end enters reset. A good access is sent to its
+tile and completes only when the tile answers, a write too, so an OKAY for a
+write means that the write has been done. Without contention an access takes about ten cycles. A group access can
 wait for the table port in addition (see below), so the master must accept any
 number of wait states.
 
@@ -223,8 +226,11 @@ working in reset:
   then completes as usual, with OKAY or ERROR.
 - The front end sends nothing to the tiles from the cycle in which it enters
   reset until the tiles leave reset.
-- An access whose request had gone to a tile when the front end entered reset
-  ends with ERROR after the reset. A write may or may not have been done, so
+- The request of an access goes to the tile at the end of its first
+  data-phase cycle (later only if a reset holds it). An access is performed
+  after the reset if the front end is in reset in that cycle, and ends with
+  ERROR after the reset if the front end enters reset later and before the
+  access completes. A write that ends so may or may not have been done, so
   software reads the entry back.
 
 An access in the first cycle after the front end leaves reset is kept with wait
@@ -275,9 +281,15 @@ Reset in mid-cell on egress             The plane drops the rest of the cell. Th
                                         discards what it holds and restarts at a first beat
                                         when ``egress<p>_reset`` falls.
 Counter clear and counter event in the  Both take effect: the counter becomes 1, so no event
-same cycle                              is lost.
+same cycle at the tile                  is lost.
 Counter read and counter event in the   The read returns the value before the event.
-same cycle
+same cycle at the tile
+Counter access and counter events at    A counter access that completes in cycle ``K``
+the top pins                            (``hreadyout`` high with OKAY) counts the
+                                        fourth-beat handshakes up to cycle ``K-7`` (words
+                                        0x40 and 0x41) and the blocked slots whose phase 15
+                                        is at ``K-6`` or earlier (word 0x43). A clear that
+                                        completes in ``K`` keeps the later ones.
 ``ENABLE`` cleared while a first beat   The clear governs from cycle ``K-3`` of its write.
 is offered                              A first beat offered in ``K-3`` or later is not
                                         taken, one taken in ``K-4`` or earlier starts a

@@ -92,6 +92,10 @@ Signal (tile pin)      Phase    Meaning
 ``lane_data``          7 to 6   payload arriving in slot k+1: header at phase 7,
                                 flits at phases 8 to 23 (5 of slot k+2), zero
                                 at phase 6
+``egress_valid``       12       first beat of a cell of reservation k in slot
+                                k+2 at the earliest, 48 cycles after phase 0
+                                of slot k for every port pair (egress idle and
+                                ready)
 =====================  =======  ================================================
 
 A header flit has bit 15 set and carries the egress label in bits 9:0. Bits
@@ -396,7 +400,8 @@ other three beats.
 The input queue holds 128 cells in two 256x64 SRAMs. Beat ``b`` of the cell in
 entry ``e`` is in bank ``b[0]`` at address ``{e, b[1]}``. Each cell's group
 is kept in registers. Entries are taken and freed in order, so the queue is a
-ring.
+ring. An entry freed by the payload read at phase 10 takes a new first beat
+from phase 13.
 
 ==========  ================================================
 Phase       Input queue bank access
@@ -422,7 +427,10 @@ The head cell is the oldest cell whose mask is not yet empty. When a cell
 reaches the head, its group entry is taken from the group table: mask,
 priority and label. The remaining mask starts as the group's mask. A cell
 whose group has an empty mask is dropped at the head and counted, and its
-entry is freed.
+entry is freed. Drops take one group read each, at most one every four
+cycles, so a cell behind ``n`` dropped cells can take the head up to ``4n``
+cycles later than without them, and its tag can leave as many cycles later,
+rounded up to whole slots. It is never overtaken.
 
 In each slot the head cell's tag leaves at phase 2 with the remaining mask
 and the priority. The acknowledgment at phase 14 is registered at phase 15,
@@ -430,7 +438,9 @@ and its mask is cleared from the remaining mask. When the acknowledgment mask
 is not zero, the cell's payload is read from phase 16 and sent in the next
 slot, with its label in the header. When the remaining mask becomes empty the
 next cell takes the head, and its tag leaves at phase 2 of the next slot. A
-tag never carries a destination that was acknowledged before.
+cell whose fourth beat is taken by phase 13 can be in the next slot's tag.
+One taken later waits a slot more. A tag never carries a destination that was
+acknowledged before.
 
 The group entry of the cell after the head is read ahead, so that a completed
 cell costs no slot. A table write completed before a cell reaches the head
@@ -601,8 +611,10 @@ Slot timer
 ``slot_timer`` counts phases 0 to 17 and drives ``slot_start`` so that it is
 high at every tile pin at phase 0, through the same stations as the other
 spine-to-tile buses. It also holds the 6-bit rotation counter. Both start
-from zero when the spine leaves reset, and the first ``slot_start`` reaches
-the tiles within 18 cycles of that.
+from zero when the spine leaves reset. The first cycle after the tiles leave
+reset is phase 0 of slot 0, and slot k uses rotation k mod 64. The first
+``slot_start`` reaches the tiles at phase 0 of slot 1, and the first tag
+leaves at phase 2 of slot 2.
 
 Stations
 --------
@@ -1196,11 +1208,12 @@ ideal edge), and the reference register's early-to-late spread at FF is
 The tree has room: with the x2 gates driving their flops directly it came out
 at 206.9 ps at SS and 121.9 ps at FF. But the tree builder then moved two wide
 gates of the head-of-line unit a level up, and their port registers came 10
-to 13 ps early against the tile mean. The offsets of the stream port registers
-from the tile mean may grow by no more than 2 ps against release 1.2, since
-the egress outputs gain only 5 to 8 ps from a shorter tree, so none of the
-three variants tried could be used and release 1.3 keeps release 1.2's tile
-(the run record of the clock tree revision).
+to 13 ps early against the tile mean, and release 1.3 keeps release 1.2's
+tile (the run record of the clock tree revision). A tile tree is bound by the
+port budgets without common-path credit, which every stream port group must
+meet routed and through the plane's view, in both modes at SS and FF. The
+offsets of the stream port registers from the tile mean are reported against
+release 1.3 and have no limit of their own.
 
 Spare cells
 ===========
