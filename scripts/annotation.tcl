@@ -3,6 +3,7 @@
 # Drivers without parasitics, apart from those that drive nothing (a spare
 # gate's open output, a full adder's unused carry, an unused input port has no
 # wire to annotate). The report must name every driver that it counts.
+# Returns the drivers with loads and the open outputs.
 proc unannotated_loaded_drivers {{report ""}} {
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
   if {$report ne ""} {
@@ -44,5 +45,5 @@ proc unannotated_loaded_drivers {{report ""}} {
   if {$loaded + $open_outputs != $listed} {
     error "the annotation report lists [expr {$loaded + $open_outputs}] of its $listed drivers"
   }
-  return $loaded
+  return [list $loaded $open_outputs]
 }

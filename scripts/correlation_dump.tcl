@@ -92,9 +92,10 @@ load_parasitics
 set_cmd_units -time ps
 
 # Annotation
-if {[catch {unannotated_loaded_drivers $out/annotation.rpt} unannotated]} {
-  fail "$unannotated, see $out/annotation.rpt"
+if {[catch {unannotated_loaded_drivers $out/annotation.rpt} counts]} {
+  fail "$counts, see $out/annotation.rpt"
 }
+lassign $counts unannotated open_outputs
 if {$unannotated > $unannotated_limit} {
   fail "$unannotated drivers with loads have no parasitics (limit $unannotated_limit), see $out/annotation.rpt"
 }

@@ -105,9 +105,10 @@ proc time_sdc {label sdc} {
       fail "$sdc leaves clock [get_name $clock] ideal"
     }
   }
-  if {[catch {unannotated_loaded_drivers} unannotated]} {
-    fail "$unannotated under $sdc"
+  if {[catch {unannotated_loaded_drivers} counts]} {
+    fail "$counts under $sdc"
   }
+  set unannotated [lindex $counts 0]
   if {$unannotated > $::unannotated_limit} {
     fail "$unannotated drivers with loads and without parasitics under $sdc"
   }

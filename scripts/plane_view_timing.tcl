@@ -174,9 +174,10 @@ if {$side eq "plane"} {
   read_mode_sdc $sdc {set_max_delay record_max_delay}
   read_spef $spef
 
-  if {[catch {unannotated_loaded_drivers} unannotated]} {
-    fail $unannotated
+  if {[catch {unannotated_loaded_drivers} counts]} {
+    fail $counts
   }
+  set unannotated [lindex $counts 0]
   if {$unannotated > $unannotated_limit} {
     fail "$unannotated drivers with loads and without parasitics"
   }
