@@ -218,7 +218,7 @@ handoff:
 	$(MAKE) handoff-sdc-fabric_plane
 	$(MAKE) spare-lists SPARE_LIST_DIR=$(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
-	{ echo "Hand-off of the fabric plane, release 1.4, at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
+	{ echo "Hand-off of the fabric plane, release 1.5, at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
 	  echo "bytes  sha256  file"; \
 	  for file in $(HANDOFF_FILES); do \
 		test -s $$file || { echo "missing hand-off file $$file" >&2; exit 1; }; \

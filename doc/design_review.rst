@@ -529,7 +529,7 @@ misses a target, and minor otherwise.
        ``constrained`` and ``slack``; ``make spare-check`` (Vt, chain, clock,
        hold loop, count)
    * - SP2 (1.4)
-     - The release 1.5 counter change built from 4-input NANDs takes 64
+     - The counter saturation change built from 4-input NANDs takes 64
        cells, 32 of them NAND4, against about 27 NAND4 in the whole tile and
        a few islands within reach of the counters.
      - serious

@@ -194,26 +194,36 @@ against the ``clk`` pin with the insertion delay included, so chip timing with
 those views needs no figure from this table. The table is for planning the
 chip's clock tree and the neighbours' clocks.
 
-The chip's clock tree must be balanced to release 1.4's figures below.
-Release 1.4's figures are measured on sign-off's extraction: since release
-1.4 the flow extracts routed wires as sign-off does. Release 1.3's figures,
-as released, came from the flow's own extraction, which read the long clock
-wires 10 to 20% fast, and are restated here on sign-off's: release 1.3's
-plane was 26.9 ps later at SS, 25.9 ps at TT and 24.7 ps at FF than its
-integration notes said (``runs/correlation_1_4.rst``). Releases 1.1 and 1.2
-are given as released, on the flow's extraction, and were not restated.
+The chip's clock tree must be balanced to release 1.5's figures below. The
+figures of releases 1.5 and 1.4 are measured on sign-off's extraction, since
+from release 1.4 on the flow extracts routed wires as sign-off does. Release
+1.3's figures, as released, came from the flow's own extraction, which read
+the long clock wires 10 to 20% fast, and are restated here on sign-off's:
+release 1.3's plane was 26.9 ps later at SS, 25.9 ps at TT and 24.7 ps at FF
+than its integration notes said (``runs/correlation_1_4.rst``). Releases 1.1
+and 1.2 are given as released, on the flow's extraction, and were not
+restated.
 
 Release 1.4 laid both levels out again with spare cells. The tile's tree was
 built again, so the tile's own insertion fell by 25.5 ps at SS, and the
-top's stems were trimmed to the new tile. The plane's mean arrival is 30.9 ps
-earlier than release 1.3's restated at SS and 23.7 ps at FF, and 4.0 ps
-earlier and 1.0 ps later than release 1.3's as released.
+top's stems were trimmed to the new tile. Release 1.5 keeps release 1.4's
+tile and lays out the top again. The plane's mean arrival in release 1.5 is
+31.7 ps earlier than release 1.3's restated at SS and 22.2 ps at FF, and
+4.8 ps earlier and 2.5 ps later than release 1.3's as released.
 
 ====================================  ========  =========  ========  ======================
 Mean clock arrival (ps)               SS        TT         FF        Run
 ====================================  ========  =========  ========  ======================
-release 1.4, tile, its own clock pin  216.7     159.4      127.3     tile sign-off
-to the mean of its registers
+release 1.4 and 1.5, tile, its own    216.7     159.4      127.3     tile sign-off
+clock pin to the mean of its
+registers
+release 1.5, plane, ``clk`` to the    568.6     442.2      369.3     flat timing, func mode
+mean of all 56,531 flop and SRAM
+clock pins
+release 1.5, plane, the tile          568.6     442.3      369.4     flat timing, func mode
+registers
+release 1.5, plane, the top           568.2     441.3      368.6     flat timing, func mode
+registers
 release 1.4, plane, ``clk`` to the    569.4     441.2      367.8     flat timing, func mode
 mean of all 56,529 flop and SRAM
 clock pins
@@ -239,24 +249,24 @@ The tile figures are ``clock_arrival_clk_func_{SS,TT,FF}_ns`` in
 early and late arrival of each clock pin in
 ``build/checks/flat/func/{slow,typical,fast}/arrivals.txt``, written by
 ``make flat-timing`` from the top's netlist with the eight tile netlists
-linked in, each under the tile's parasitics. The 56,529 pins are the 56,473
-flops and the 56 SRAM clocks. The clock gates and the 223 spare flops (24 in
-each tile, 31 at the top) are not counted. At SS every counted pin lies
-between 549.0 and 596.4 ps, at TT between 424.2 and 468.0 ps, and at FF
-between 350.8 and 396.0 ps. The tile's spare flops hang from ungated leaves
-and are clocked earlier (478.2 to 572.1 ps at SS, 309.6 to 378.8 ps at FF;
-the specification, Spare cells). The release 1.2 figures come from the same
-script on the layouts of ``6d00594``, and the release 1.1 figures on those of
-``32a5584`` (``runs/release_1_2.rst``).
+linked in, each under the tile's parasitics. Release 1.5's 56,531 pins are
+the 56,475 flops and the 56 SRAM clocks. The clock gates and the 223 spare
+flops (24 in each tile, 31 at the top) are not counted. In release 1.5 every
+counted pin lies between 548.4 and 590.9 ps at SS, between 424.4 and
+467.5 ps at TT, and between 353.2 and 396.3 ps at FF. The tile's spare flops
+hang from ungated leaves and are clocked earlier (478.0 to 573.9 ps at SS,
+312.8 to 381.2 ps at FF; the specification, Spare cells). The release 1.2
+figures come from the same script on the layouts of ``6d00594``, and the
+release 1.1 figures on those of ``32a5584`` (``runs/release_1_2.rst``).
 
 The plane's Liberty views carry the insertion delay as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` in
 ``fabric_plane_slow.lib``, ``fabric_plane_typical.lib`` and
 ``fabric_plane_fast.lib``. For a rising edge at zero input transition they
-give 453.3 to 589.8 ps at SS, 353.4 to 464.1 ps at TT and 296.8 to 395.2 ps at
+give 452.5 to 586.3 ps at SS, 355.6 to 464.5 ps at TT and 299.8 to 394.9 ps at
 FF, which bracket the measured means above. The minimum arcs are set by the
 tile's spare flops: without them the earliest early arrival of a clock pin is
-509.6 ps at SS, 394.1 ps at TT and 327.1 ps at FF. Release 1.3's arcs,
+508.0 ps at SS, 394.3 ps at TT and 329.0 ps at FF. Release 1.3's arcs,
 restated on sign-off's extraction, were 541.2 to 629.1 ps at SS, 420.7 to
 497.7 ps at TT and 351.0 to 422.4 ps at FF (516.2 to 594.4, 396.7 to 464.6
 and 328.2 to 391.3 ps as released). A chip's clock tree tool that reads
@@ -389,18 +399,19 @@ the chip may add no drop of its own up to them. The measured drops are:
 =====  ===================  ===================  ================
 Rail   Tile (0.75%)         Top (2.25%)          Sum (3%)
 =====  ===================  ===================  ================
-VDD    0.12% (0.85 mV)      1.40% (9.82 mV)      1.52%
-VSS    0.10% (0.72 mV)      1.36% (9.52 mV)      1.46%
+VDD    0.12% (0.85 mV)      1.48% (10.35 mV)     1.60%
+VSS    0.10% (0.72 mV)      1.34% (9.38 mV)      1.44%
 =====  ===================  ===================  ================
 
 The tile figures come from the tile's sign-off and the top figures from the
 top's (``checks.ir`` in ``build/signoff/port_tile/report.json`` and
 ``build/signoff/fabric_plane/report.json``). The sum is a bound, since the
 worst points of the two runs need not lie on one path. The top's worst VDD
-point moved from the south edge band (1.80% in release 1.3, and 2.47% in
-release 1.4's first layout, before the finish added the band's missing vias)
-to the spine band. The top's sign-off puts the plane at 171.1 mW (func,
-TT, workload test), with each tile counted at the 19.71 mW of its own run.
+point lies in the spine band, at a clock leaf buffer at (546.5, 69.4) um. It
+lay in the south edge band in release 1.3 (1.80%) and in release 1.4's first
+layout (2.47%), before the finish added the band's missing vias. The top's
+sign-off puts the plane at 170.6 mW (func, TT, workload test), with each tile
+counted at the 19.71 mW of its own run.
 
 Scan
 ====
@@ -409,30 +420,31 @@ The plane has 16 scan chains. Chain ``j`` runs from ``scan_in[j]`` through a
 segment of spine flops and then through chain ``j mod 2`` of tile ``j / 2``
 (rounded down), whose ``scan_out`` drives the plane's ``scan_out[j]``. Each
 spine segment is ordered so that it ends beside its tile's ``scan_in`` pin.
-The chains of the routed top of release 1.4, as ``make scan-shift`` traced
+The chains of the routed top of release 1.5, as ``make scan-shift`` traced
 them (``build/checks/scan/fabric_plane``), are:
 
 ==============================  ============  ==========  ======  ============
 Chains                          Spine flops   Tile flops  Length  ``scan_out``
 ==============================  ============  ==========  ======  ============
-0, 2, 4, 6, 8, 9, 10, 12, 13,   353           3,190       3,543   inverted
-14
-1, 3, 5, 7, 11, 15              354           3,190       3,544   as shifted
+0, 2, 4, 6, 8, 10, 12, 14       353           3,190       3,543   inverted
+1, 3, 5, 7, 9, 11, 13, 15       354           3,190       3,544   as shifted
 ==============================  ============  ==========  ======  ============
 
 Both chains of the tile hold 3,190 flops, 12 of them spare flops, so the
 plane's chains differ only in their spine segments, which hold the top's 31
-spare flops among them. Chains 9 and 13 have segments of 353 flops, like the
-even chains (in release 1.3 chain 13 had 352 and was not inverted).
+spare flops among them. The even chains have segments of 353 flops and the
+odd chains 354. In release 1.4 chains 9 and 13 had 353 and were inverted, and
+in release 1.3 chain 13 had 352 and was not inverted.
 
 The scan flops have only an inverting output, so each chain inverts at every
 stage. The scan check counts every inversion from ``scan_in`` to
 ``scan_out``. An odd count means that the bit read at ``scan_out[j]`` is the
-complement of the bit shifted in, as the last column shows. All
-56,696 registers (56,473 of the design and 223 spare flops) are on chains
-except the synchronizer's two flops, which have an asynchronous clear and no
-scan twin. The check shifts a pattern
-through all 16 chains in simulation of the routed netlist, with no mismatch.
+complement of the bit shifted in, as the last column shows. All 56,698
+registers (56,475 of the design and 223 spare flops) are on chains except the
+synchronizer's two flops, which have an asynchronous clear and no scan twin.
+The register behind them has no reset and is on a chain like the others. The
+check shifts a pattern through all 16 chains in simulation of the routed
+netlist, with no mismatch.
 
 Shift mode runs ``clk`` at 100 MHz with ``scan_en`` high. ``scan_en``,
 ``scan_in`` and ``scan_out`` are timed in shift mode with a 2 ns budget at
@@ -465,7 +477,7 @@ that depends on them is an estimate:
 Hand-off views
 ==============
 
-Release 1.4 hands off the routed layouts of both levels. ``make handoff``
+Release 1.5 hands off the routed layouts of both levels. ``make handoff``
 builds the views of both layouts and the hand-off SDCs, and lists every file
 below with its size and checksum in ``build/handoff/READY``.
 
@@ -548,12 +560,12 @@ session of the same mode and corner:
   otherwise, as the timer takes them.
 - The ``rst_n`` bound ignores clock latency, while the view folds the
   synchronizer's latency into its ``rst_n`` arc. The wrapper shortens the
-  bound by the early latency of that flop beyond the plane's pin (638.9 ps at
-  SS, 397.0 ps at FF).
+  bound by the early latency of that flop beyond the plane's pin (521.7 ps at
+  SS, 345.3 ps at FF).
 - The view can't give an output the credit for the clock path that its
   launching register shares with the reference register. We compare with the
   routed plane timed without that credit. With it, the routed outputs gain up
-  to 47.9 ps at SS and 30.6 ps at FF.
+  to 27.4 ps at SS and 42.0 ps at FF.
 
 The view's check arcs carry the plane's derates, but its clock-to-output arcs
 carry none. The chip's own cell derate must therefore apply to the plane cell,
@@ -579,13 +591,13 @@ interpolation, plane view        checks                                  0.5
 interpolation, tile view         checks                                  0.5
                                  stream outputs                          0.35
                                  ``scan_out``                            1.7
-port nets at the plane's pins    stream ports                            0.04
-                                 AHB                                     3.3
-                                 ``scan_in``, ``scan_en``, ``scan_out``  5.05, 1.9, 0.6
-                                 ``rst_n``, ``clk``                      0.4, 0.14
-port nets at the tile pins       ``ingress_*``, ``egress_ready``         0.06
-                                 ``egress_*`` outputs                    4.0
-                                 ``scan_*``                              0.6
+port nets at the plane's pins    stream ports                            0.03
+                                 AHB                                     2.53
+                                 ``scan_in``, ``scan_en``, ``scan_out``  8.35, 1.40, 0.70
+                                 ``rst_n``, ``clk``                      2.12, 0.13
+port nets at the tile pins       ``ingress_*``, ``egress_ready``         0.39
+                                 ``egress_*`` outputs                    0.51
+                                 ``scan_*``                              1.60
 ===============================  ======================================  ==========
 
 The interpolation bounds come from the second differences of each table
@@ -599,15 +611,17 @@ in place of the routed net changes its delay by less than that wire delay,
 because the net's resistance shields only the capacitance behind it.
 
 A group can be off by the sum of the terms on its paths. The largest sum is
-5.8 ps on the egress outputs (1.2 + 0.04 + 0.35 + 4.0 + 0.14), followed by
-5.7 ps on ``scan_in`` (0.5 + 5.05 + 0.14). The ingress groups, ``rst_n`` and
-the egress inputs stay under 2 ps, and the AHB, ``scan_en`` and ``scan_out``
-ports under 5 ps. The check allows 6 ps for every group, mode and corner.
+9.0 ps on ``scan_in`` (0.5 + 8.35 + 0.13), followed by 5.3 ps on
+``scan_out`` (1.2 + 0.70 + 1.7 + 1.60 + 0.13). The ``scan_en``, AHB and
+``rst_n`` ports stay under 4.5 ps, and the stream groups under 2.5 ps. The
+check allows 6 ps for every group, mode and corner, which is less than the
+sum on ``scan_in``. It compares the worst slack of each group, and that of the
+scan inputs comes from ``scan_en`` at SS and FF.
 
-Figures of release 1.4
+Figures of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~
 
-On the release 1.4 layouts and views, ``make plane-view-timing`` passes. The
+On the release 1.5 layouts and views, ``make plane-view-timing`` passes. The
 difference is the slack through the view less the routed slack, so a negative
 figure means that the view is the more pessimistic.
 
@@ -615,19 +629,20 @@ figure means that the view is the more pessimistic.
 Mode    Corner  Pairs  Largest difference (ps)   Worst setup, view     Worst hold, view
                                                  (ps)                  (ps)
 ======  ======  =====  ========================  ====================  ==================
-func    SS      69     -0.9, egress4 out hold    +14.8, ahb in         +60.8, ahb out
-func    FF      69     -0.8, ahb out hold        +184.1, ahb out       +8.7, ahb in
-shift   SS      73     +2.0, scan in hold        +463.0, reset in      +60.8, ahb out
-shift   FF      73     +2.0, scan in hold        +480.3, reset in      +8.7, ahb in
+func    SS      69     -1.4, reset in setup      +11.4, ahb in         +53.6, ahb in
+func    FF      69     -1.2, reset in setup      +186.2, ahb in        +13.3, ahb in
+shift   SS      73     -1.4, reset in setup      +392.1, reset in      +53.6, ahb in
+shift   FF      73     -1.2, reset in setup      +446.4, reset in      +13.3, ahb in
 ======  ======  =====  ========================  ====================  ==================
 
-Every difference is within 2.0 ps. Without the common-path credit every port
-group meets its budget, routed and through the view, in both modes at SS and
-FF (``make no-credit-ports``). The least slack is +8.3 ps on the AHB inputs'
-hold at FF routed (+8.7 ps through the view), and +14.8 ps on their setup at
-SS through the view. Of the stream groups, the ingress outputs keep +40.7 ps
-at least (port 7, SS) and the egress groups +31.9 ps (port 2, output hold
-at FF). In release 1.3, on the flow's extraction, the stream groups kept
+The largest difference is 1.4 ps, on the setup of ``rst_n`` at SS. Without
+the common-path credit every port group meets its budget, routed and through
+the view, in both modes at SS and FF (``make no-credit-ports``). The least
+slack is +11.4 ps on the AHB inputs' setup at SS through the view (+12.2 ps
+routed), and +13.0 ps on their hold at FF routed (+13.3 ps through the view).
+Of the stream groups, the ingress groups keep +38.3 ps at least (port 0,
+input hold at FF) and the egress groups +36.9 ps (port 3, output hold at
+FF). In release 1.3, on the flow's extraction, the stream groups kept
 +13.4 ps at least and the AHB inputs +11.0 ps; restated on sign-off's
 extraction, +12.9 and +8.9 ps (``runs/correlation_1_4.rst``).
 

@@ -1111,23 +1111,23 @@ the flow's extraction: restated on sign-off's, its tile registers' mean was
 ==========================  ============  ============  ============  ============
 Segment                     Budget SS     Built SS      Budget FF     Built FF
 ==========================  ============  ============  ============  ============
-Trunk, pin to split         205           204.6         140           138.8
-Branch, split to tile pin   164           158.2-163.5   112           100.0-115.8
-Tile tree, mean             204           202.8-205.4   121           120.9-121.9
-Tile registers, mean        572           569.5         376           367.3
-Top registers, worst        30            27.3          30            28.8
-Plane, mean                 600           569.4         377           367.8
+Trunk, pin to split         205           206.6         140           141.6
+Branch, split to tile pin   164           157.0-163.7   112           101.1-115.4
+Tile tree, mean             204           202.4-204.3   121           120.8-121.3
+Tile registers, mean        572           569.0         376           369.5
+Top registers, worst        30            20.3          30            22.0
+Plane, mean                 600           568.6         377           369.3
 ==========================  ============  ============  ============  ============
 
-The built figures are those of release 1.4's final layout: the top's
+The built figures are those of release 1.5's final layout: the top's
 structure and balance reports (``final_structure.rpt``, ``eco_balance.rpt``)
 on the flow's extraction, which is sign-off's, and for the last two rows flat
 timing (``make flat-timing``, ``make design-targets``). The branch and stem
 buffers take their sizes on the global routes and again on the routed wires,
 so that the tile pins meet within a few picoseconds at SS. At FF the inner
-tile pins come 10 to 16 ps before the outer ones, because the delay buffers
+tile pins come 6 to 14 ps before the outer ones, because the delay buffers
 at the split lose more of their delay from SS to FF than the outer branches'
-wire, so the tile registers' mean lies 9 ps under the floor there.
+wire, so the tile registers' mean lies 6.5 ps under the floor there.
 
 Stems
 -----
@@ -1325,7 +1325,7 @@ Paper ECOs
 
 Two changes were worked through the plan on release 1.4's routed tile.
 
-**Counter saturation (release 1.5).** The four 32-bit counters are to
+**Counter saturation.** The four 32-bit counters are to
 saturate at all ones instead of wrapping. Synthesis built each incrementer as
 a ripple chain over the registers' ``QN`` outputs, and its last stage carries
 the complement of the AND of bits 0 to 30, with an inverter behind it that
@@ -1358,8 +1358,8 @@ clocked about 100 ps ahead of the counter registers and needs about 55 ps of
 setup at SS, while the carry leaves the ripple chain at up to 968 ps. With
 the two cells added to release 1.3's routed tile and no wire to the island,
 the enables missed setup by 34, 10 and 29 ps on counters 0, 1 and 3. A
-metal-only change cannot speed up the chain, so release 1.5 needs the change
-in the RTL, laid out again, or a detect that does not wait for the carry.
+metal-only change cannot speed up the chain, so the change needs the RTL,
+laid out again, or a detect that does not wait for the carry.
 
 **A change the size of release 1.1's port enable.** Release 1.1 added 96
 cells at the ingress: 69 gates, a register and 26 buffers. Built function for
@@ -1423,6 +1423,10 @@ Release     Change
 1.4         spare cells in both levels' base layers (Spare cells); the flow extracts
             routed wires as sign-off does, and both levels are laid out again on
             that; the RTL is release 1.2's
+1.5         a register behind the reset synchronizer drives every load of the reset
+            (Reset); the front end completes an ERROR pair in reset and holds a new
+            request while an answer is owed; the top is laid out again, and the tile
+            is release 1.4's
 ==========  =========================================================================
 
 RTL freeze
@@ -1434,4 +1438,5 @@ called for by the top's timing report (review row L1). From the freeze on, an
 RTL change needs a reason from a report, a review or a failing test, named in
 its commit message, and both latencies are measured again after it. Release
 1.1 leaves ``rtl/`` as it was frozen: its change is the patch ``eco/rtl.patch``,
-which make applies to a copy.
+which make applies to a copy. Releases 1.2 and 1.5 change ``rtl/`` itself and
+lay the changed levels out again, so the freeze stands at commit ``9690268``.
