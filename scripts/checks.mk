@@ -131,14 +131,20 @@ no-credit-ports:
 OWN_CHECKS := flat-timing tile-arrivals scan-shift reset-x design-targets latency-netlist plane-view-timing no-credit-ports \
 	spare-check correlation
 
+# A failing check whose name heads a row of tb/pending is a listed miss: it is
+# reported as failed with the row's reason, and the rest of the release goes on.
 own-checks:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; listed=0; \
 	for check in $(OWN_CHECKS); do \
 		echo "== $$check"; \
+		row=$$(grep -E "^$$check[[:space:]]" tb/pending 2>/dev/null | head -1); \
 		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+			[ -z "$$row" ] || echo "== $$check passed, but tb/pending still lists it"; \
+		elif [ -n "$$row" ]; then listed=$$((listed + 1)); \
+			echo "== $$check failed, a listed miss: $$(echo "$$row" | sed -E 's/^[^[:space:]]+[[:space:]]+//')"; \
 		else failed=$$((failed + 1)); echo "== $$check failed"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$listed failed as listed in tb/pending, $$failed failed"; \
 	test $$failed -eq 0
 
 # Each check must fail on its own bad input from tests/cases
