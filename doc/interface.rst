@@ -322,4 +322,20 @@ after reset                                set, and every reset clears it
 ``ingress_ready`` gated with ``rst_n``     gated with ``rst_n`` and with the port enable
 =========================================  ==============================================
 
+Release 1.5 changes the reset timing and two cases of the AHB front end:
+
+=========================================  ==============================================
+Release 1.4                                Release 1.5
+=========================================  ==============================================
+the front end enters reset when ``rst_n``  at the 1st edge after ``rst_n`` falls, and
+falls and leaves at the 2nd edge after it  leaves at the 3rd after it rises
+rises
+tiles in reset from the 3rd edge after     from the 4th edge after ``rst_n`` falls to the
+``rst_n`` falls to the 5th after it rises  6th after it rises
+a plane reset can cut an ERROR pair        an ERROR pair that has begun is completed
+after a reset of the AHB bus alone, an     every access completes on its own tile's
+access can complete on the answer to the   answer
+abandoned one
+=========================================  ==============================================
+
 Everything else at the ports and registers is unchanged.

@@ -98,3 +98,7 @@ Hand-off
 
 Not written: see above. The spare lists, views and SDCs of the hand-off were
 not listed.
+
+The hand-off check was mended in ``afac27c``. Release 1.4 was not built
+again as such: release 1.5 carries its tile unchanged and lays the top out
+again (``runs/release_1_5.rst``).
