@@ -133,11 +133,14 @@ OWN_CHECKS := flat-timing tile-arrivals scan-shift reset-x design-targets latenc
 
 # A failing check whose name heads a row of tb/pending is a listed miss: it is
 # reported as failed with the row's reason, and the rest of the release goes on.
+OWN_CHECKS_PENDING ?= tb/pending
+
 own-checks:
-	@passed=0; failed=0; listed=0; \
+	@test -f $(OWN_CHECKS_PENDING) || { echo "no $(OWN_CHECKS_PENDING)"; exit 1; }; \
+	passed=0; failed=0; listed=0; \
 	for check in $(OWN_CHECKS); do \
 		echo "== $$check"; \
-		row=$$(grep -E "^$$check[[:space:]]" tb/pending 2>/dev/null | head -1); \
+		row=$$(awk -v name="$$check" '$$1 == name { print; exit }' $(OWN_CHECKS_PENDING)); \
 		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 			[ -z "$$row" ] || echo "== $$check passed, but tb/pending still lists it"; \
 		elif [ -n "$$row" ]; then listed=$$((listed + 1)); \
