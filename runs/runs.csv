@@ -68,3 +68,9 @@ spares_1_4/6 port_tile,2026-12-23,port_tile,final and sign-off,0.031761,0.0,0.01
 spares_1_4/6 fabric_plane,2026-12-23,fabric_plane,final and sign-off,0.014,0.0,0.0084,4,,5060.6,31 + 16 spare islands; regions trimmed at FF; output paths kept LVT; sign-off failed ir (VDD 2.47% in the south edge band); see runs/spares_1_4.rst
 spares_1_4/7 fabric_plane,2026-12-23,fabric_plane,final and ir only,0.0028,0.0,0.0021,11,,,soft blockages over the edge bands; drop 1.61%; a long net beside the trunk; plane mean 383.4 ps at FF; reverted
 spares_1_4/8 fabric_plane,2026-12-23,fabric_plane,final and sign-off,0.014,0.0,0.0084,4,0,5060.6,try 6 with 62 VDD vias added in the south edge band at the finish; drop 1.40%; kept; see runs/spares_1_4.rst
+release_1_4/port_tile,2026-12-23,port_tile,final and sign-off,0.031761,0.0,0.015394,68,0,3924.0,make release from a clean clone at 38b5e0f (exit 2); SIGNOFF PASS release (28 checks); own checks 10 of 10; stopped at the hand-off SDC check; see runs/release_1_4.rst
+release_1_4/fabric_plane,2026-12-23,fabric_plane,final and sign-off,0.01402,0.0,0.008421,4,0,5060.6,make release from a clean clone at 38b5e0f (exit 2); SIGNOFF PASS release (29 checks); hand-off not written; see runs/release_1_4.rst
+reset_1_5 port_tile,2026-12-23,port_tile,final and sign-off,0.031761,0.0,0.015394,68,0,3924.0,tile RTL unchanged; final DEF equal to release 1.4's; SIGNOFF PASS (29 checks); see runs/release_1_5.rst
+reset_1_5 fabric_plane,2026-12-23,fabric_plane,final and sign-off,0.012056,0.0,0.01003,4,0,4932.1,reset register behind the synchronizer and AHB front-end mends; top laid out again; SIGNOFF PASS (29 checks); correlation misses global routing at FF by 4.3 ps (listed); see runs/release_1_5.rst
+release_1_5/port_tile,2026-12-24,port_tile,final and sign-off,0.031761,0.0,0.015394,68,0,3924.0,make release from a clean clone at 08cbab9 (exit 0); SIGNOFF PASS release (28 checks); DEF equal to release 1.4's; see runs/release_1_5.rst
+release_1_5/fabric_plane,2026-12-24,fabric_plane,final and sign-off,0.012056,0.0,0.01003,4,0,4932.1,make release from a clean clone at 08cbab9 (exit 0); SIGNOFF PASS release (29 checks); own checks 9 of 10 with correlation listed; hand-off READY with 31 files; see runs/release_1_5.rst
