@@ -88,7 +88,9 @@ early-place-fabric_plane: $(FABRIC_PLANE_DIR)/place.odb
 
 # ---------------------------------------------------------------- fabric plane: clock tree to sign-off
 
-FABRIC_PLANE_BACKEND := flow/common/checks.tcl flow/common/reports.tcl flow/fabric_plane/tiles.tcl \
+# Every common script that the stages source (the estimate's values in extract.tcl among
+# them), so that a change to any of them redoes the stages from the clock tree on
+FABRIC_PLANE_BACKEND := $(FABRIC_PLANE_FLOW) flow/fabric_plane/tiles.tcl \
                         $(FABRIC_PLANE_SDC) $(FABRIC_PLANE_TILE_LIB) $(FABRIC_PLANE_TILE_FAST_LIB) $(PORT_TILE_INSERTIONS)
 
 $(FABRIC_PLANE_DIR)/cts.stamp: $(FABRIC_PLANE_DIR)/place.odb $(FABRIC_PLANE_BACKEND) flow/fabric_plane/clock.tcl FORCE
