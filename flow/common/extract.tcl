@@ -20,31 +20,65 @@ proc extract_wires {spef} {
 }
 
 # Estimates on the global routes
-# The estimate halves the resistance of the clock structure's wires for their double width,
-# which sign-off's rules do not credit, and spreads their coupling along them, where sign-off
-# keeps each straight run's coupling at one end of it. So each rule of those nets gets a
-# resistance per layer of its own, in further estimates whose parasitics are read over the
-# first. The values (kOhm and pF per um) were fitted to the summed wire delay of each rule's
-# nets at sign-off on two layouts (runs/correlation_1_4.rst): the trunk's runs read faster
-# at sign-off than the branches'. The caller gives the estimate's own settings.
+# The clock structure's nets keep every other net 0.32 um away in detailed routing, where
+# the extraction rules give no coupling, so their capacitance is their own and follows the
+# wires that cross them: on the routed wires of release 1.5's second layout an M6 run over
+# the network's guide, where M5 and M7 are crowded, read 0.209 pF/mm, one beside the
+# stations and request stations 0.135 (trunk) to 0.148 (branches), against the layer's
+# 0.139 in the estimate. So each rule of those nets, and within it the nets that run mostly
+# over the network's guide, gets values per layer of its own (kOhm and pF per um), in
+# further estimates whose parasitics are read over the first. The values were fitted net by
+# net to the flow's extraction, which is sign-off's, of that layout (runs/release_1_5.rst).
+# The caller gives the estimate's own settings.
 set structure_wire_rc {
-  clock_trunk {M6 0.0210 0.139}
-  clock_branch {M6 0.0310 0.139 M7 0.0270 0.1375}
+  clock_trunk {
+    open {M6 0.0121 0.135}
+    network {M6 0.0121 0.209}
+  }
+  clock_branch {
+    open {M6 0.0126 0.148 M7 0.0130 0.1617}
+    network {M6 0.0126 0.209 M7 0.0130 0.1617}
+  }
+}
+
+# A structure net runs over the network when half of its pins' span along the band or more
+# lies within the network guide's; without that guide (the tile) every net is open
+proc structure_net_class {net} {
+  set block [ord::get_db_block]
+  set region [$block findRegion network]
+  if {$region eq "NULL"} {
+    return open
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set xs {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+    }
+  }
+  if {[llength $xs] < 2} {
+    return open
+  }
+  set low [tcl::mathfunc::min {*}$xs]
+  set high [tcl::mathfunc::max {*}$xs]
+  set inside [expr {min($high, [$box xMax]) - max($low, [$box xMin])}]
+  expr {$inside >= 0.5 * max($high - $low, 1) ? "network" : "open"}
 }
 
 proc estimate_global_routes {folder settings} {
   uplevel #0 $settings
   set ::structure_estimates {}
-  dict for {rule values} $::structure_wire_rc {
-    set names {}
-    foreach net [[ord::get_db_block] getNets] {
-      set net_rule [$net getNonDefaultRule]
-      if {$net_rule ne "NULL" && [$net_rule getName] eq $rule} {
-        lappend names [$net getName]
-      }
+  set classes {}
+  foreach net [[ord::get_db_block] getNets] {
+    set net_rule [$net getNonDefaultRule]
+    if {$net_rule ne "NULL" && [dict exists $::structure_wire_rc [$net_rule getName]]} {
+      dict lappend classes "[$net_rule getName] [structure_net_class $net]" [$net getName]
     }
-    if {![llength $names]} continue
-    foreach {layer kohm_per_um pf_per_um} $values {
+  }
+  dict for {key names} $classes {
+    lassign $key rule class
+    foreach {layer kohm_per_um pf_per_um} [dict get $::structure_wire_rc $rule $class] {
       set_layer_rc -layer $layer -resistance $kohm_per_um -capacitance $pf_per_um
     }
     set all [file join $folder structure_estimate_all.spef]
@@ -64,7 +98,7 @@ proc estimate_global_routes {folder settings} {
     }
     foreach file $written {
       set scene [string range [file rootname [file tail $file]] [string length structure_estimate_all_] end]
-      set filtered [file join $folder ${rule}_estimate[expr {$scene ne "" ? "_$scene" : ""}].spef]
+      set filtered [file join $folder ${rule}_${class}_estimate[expr {$scene ne "" ? "_$scene" : ""}].spef]
       filter_structure_spef $file $filtered $names
       file delete $file
       lappend ::structure_estimates $scene $filtered

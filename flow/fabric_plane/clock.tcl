@@ -52,13 +52,24 @@ set split_net [$clock_net getName]
 foreach inst [lrange $trunk_insts 0 end-1] {
   lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
 }
+# The trunk's buffers join the guide they stand in, as the other structure cells do. The
+# last stage stands inside the network's guide: outside its group, legalizing moved it
+# 15.7 um north, out of the band, and its wire left the trunk's line for the band's north
+# edge over 31 um of M5, beside mid-strip's signal nets, with 14 fF of coupling that the
+# global routes did not foresee (11 to 14 ps at the inner tile pins at FF).
+join_standing_guides
 detailed_placement
+check_trunk_line
 
 # Trunk wires
 # On the default rule each trunk stage took 70 to 85 ps at SS, mostly in the wire, and every
 # picosecond of latency costs the port paths a tenth of one in derates. The trunk is held on
-# M6 at twice the width and spacing, which halves its delay.
-create_ndr -name clock_trunk -width {M6 *2} -spacing {M6 *2}
+# M6, straight along the band's middle line, at the layer's width and a wider spacing. Global
+# routing keeps the rule's nets on M6 and M7 up to five times the spacing (at six it moved
+# them to M4 and M5); the detailed route takes ten (route.tcl). Wider wires are not kept: the
+# router writes a wide rule on M6 and M7 at the least width and without the rule's spacing,
+# since the layers' tables of widths lack 0.064 um.
+create_ndr -name clock_trunk -spacing {M6 *5}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
   set_net_routing -layers M6 [get_nets $net]
@@ -115,12 +126,21 @@ dict for {column ports} $columns {
   set x [dict get $column_x $column]
   set side [expr {$x < $mid_x ? "west" : "east"}]
   set stages [expr {max(1, int(round(abs($x - $mid_x) / 116.0)))}]
+  # The four roots stand 2 um apart across the band, apart from the trunk's last stage,
+  # all between the pairs of M6 power straps at 4.4 um either side of the middle line. Each
+  # branch runs along its root's line and only its last buffer, next to the tiles, stands on
+  # the middle line. Along the middle line the west branch shared the trunk's line and met a
+  # trunk buffer at every stage: global routing took it round them, and its estimate read
+  # the west tiles 8 ps later against the rest than the routed wires. With the roots 4 um
+  # apart the outer ones lay between the straps of a pair, where global routing found too
+  # few M6 tracks for the rule and took the west branch's first stage onto M4.
+  set root_y [expr {$spine_middle + ($column - 1.5) * 2.0}]
   set points {}
   for {set stage $stages} {$stage >= 1} {incr stage -1} {
-    lappend points [list [expr {$mid_x + ($x - $mid_x) * $stage / $stages}] $spine_middle]
+    lappend points [list [expr {$mid_x + ($x - $mid_x) * $stage / $stages}] \
+      [expr {$stage == $stages ? $spine_middle : $root_y}]]
   }
-  # The four roots stand 4 um apart across the band, apart from the trunk's last stage
-  lappend points [list $mid_x [expr {$spine_middle + ($column - 1.5) * 4.0}]]
+  lappend points [list $mid_x $root_y]
   dict set branch_inputs $column [clock_chain [tile_clock_pins $ports] $points $branch_cell clock_branch_$column]
   puts [format "branch to column %d (%s, ports %s) at x %.1f um: %d stages" $column $side $ports $x $stages]
 }
@@ -196,9 +216,9 @@ dict for {region sinks} $region_sinks {
 
 # Structure wires
 # Every stage of the branches runs along the spine on M6, their last nets drop to the tile
-# pins on M7, and mid-strip's stem runs up and down the centre channel on M7, all at twice
-# the width and spacing like the trunk.
-create_ndr -name clock_branch -width {M6:M7 *2} -spacing {M6:M7 *2}
+# pins on M7, and mid-strip's stem runs up and down the centre channel on M7, all on the
+# trunk's spacing.
+create_ndr -name clock_branch -spacing {M6:M7 *5}
 assign_ndr -ndr clock_branch -net $split_net
 set_net_routing -layers M6 [get_nets $split_net]
 foreach inst [$block getInsts] {
@@ -393,6 +413,7 @@ estimate_parasitics -placement
 check_macros
 check_supplies
 check_built_endpoints
+check_trunk_line
 
 write_db $build/cts.odb
 write_def $build/cts.def

@@ -170,11 +170,20 @@ while {$round < 3 && ($setup_slack < $setup_target || $hold_slack < $hold_target
     $round $setup_slack $hold_slack $worst_offset $slew_faults]
 
   # A round that leaves a measure worse than before, and short of its target, is taken back
-  # with its wiring, and the ECO ends there
+  # with its wiring, and the ECO ends there, unless it brought a measure that was short to
+  # its target and a round is left to mend the other: the clock trims move the port paths'
+  # setup by 10 ps, which the next round's setup repair takes back.
   lassign $measures setup_before hold_before offset_before
-  if {($hold_slack < $hold_target && $hold_slack < $hold_before - 0.5)
-      || ($setup_slack < $setup_target && $setup_slack < $setup_before - 0.5)
-      || ($worst_offset > 25.0 && $worst_offset > $offset_before + 0.5)} {
+  set worse [expr {($hold_slack < $hold_target && $hold_slack < $hold_before - 0.5)
+    || ($setup_slack < $setup_target && $setup_slack < $setup_before - 0.5)
+    || ($worst_offset > 25.0 && $worst_offset > $offset_before + 0.5)}]
+  set gained [expr {($hold_before < $hold_target && $hold_slack >= $hold_target)
+    || ($setup_before < $setup_target && $setup_slack >= $setup_target)
+    || ($offset_before > 25.0 && $worst_offset <= 25.0)}]
+  if {$worse && $gained && $round < 3} {
+    puts $report "round $round kept: it met a target that was short, and the next round mends the rest"
+  }
+  if {$worse && (!$gained || $round == 3)} {
     end_trial -undo
     lassign $measures setup_slack hold_slack worst_offset
     extract_wires $build/eco.spef

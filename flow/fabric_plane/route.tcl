@@ -86,6 +86,27 @@ if {$antenna_faults > 0} {
 }
 write_db $build/groute.odb
 
+# Structure spacing
+# The extraction rules give M6 and M7 wires no coupling beyond 0.288 um. At the least spacing
+# the structure's 116 um runs took 0 to 16 fF of coupling from long buses and from each
+# other, which set the tile pins up to 12 ps apart at FF and which the estimate on the global
+# routes cannot foresee. The detailed route keeps every other net 0.32 um (ten times the
+# layer's spacing) from them, twice what global routing reserves (clock.tcl).
+set block [ord::get_db_block]
+foreach rule_name {clock_trunk clock_branch} {
+  set widened {}
+  foreach layer_rule [[$block findNonDefaultRule $rule_name] getLayerRules] {
+    set layer [$layer_rule getLayer]
+    if {[$layer getName] in {M6 M7}} {
+      $layer_rule setSpacing [expr {10 * [$layer getSpacing]}]
+      lappend widened [$layer getName]
+    }
+  }
+  if {[llength $widened] == 0} {
+    error "structure spacing: the rule $rule_name has no M6 or M7 layer rule"
+  }
+}
+
 # Detailed route
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 set antenna_faults [check_antennas]
@@ -99,6 +120,7 @@ filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 check_built_endpoints
+check_trunk_line
 
 write_db $build/route.odb
 write_def $build/route.def

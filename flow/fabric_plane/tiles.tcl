@@ -574,6 +574,24 @@ proc join_standing_guides {} {
   puts "clock: $joined structure cells joined the guide they stand in"
 }
 
+# The trunk's buffers stand on the band's middle line, within a micron
+proc check_trunk_line {} {
+  global spine_y0 spine_y1
+  set middle [expr {($spine_y0 + $spine_y1) / 2.0}]
+  set trunk 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^clock_trunk_[0-9]+$} [$inst getName]]} continue
+    incr trunk
+    set y [ord::dbu_to_microns [lindex [$inst getLocation] 1]]
+    if {abs($y - $middle) > 1.0} {
+      error [format "trunk: %s stands at y %.2f um, off the trunk's line at %.2f um" [$inst getName] $y $middle]
+    }
+  }
+  if {$trunk == 0} {
+    error "trunk: no trunk buffers"
+  }
+}
+
 # Repair cells out of the guides
 # A buffer that repair puts behind a guided driver joins the driver's group, even when all
 # its loads lie elsewhere. One such buffer was held in the west band with its net running
