@@ -59,6 +59,20 @@ for {set round 1} {$round <= 2} {incr round} {
   estimate_global_routes $build $estimate_settings
 }
 set_dont_touch [get_cells -quiet {clkbuf_* clock_pad* clock_trunk_*}]
+
+# Structure trims again
+# Sizes alone cannot always bring a region to its aim before padding: the east stem's
+# BUFx4 was its slowest size at its light load, and its region stood 7.3 ps early. The
+# padding then left it 4 ps late, which the ECO trimmed on the routed wires by a whole size
+# (6 ps at FF, 11 ps at SS), after global routing. The structure is trimmed once more on
+# the padded tree, as the ECO does.
+unset_dont_touch [get_cells -quiet {clock_branch_* clock_stem_*}]
+global_route -start_incremental
+tune_clock_structure
+detailed_placement
+global_route -end_incremental
+estimate_global_routes $build $estimate_settings
+set_dont_touch [get_cells -quiet {clock_branch_* clock_stem_*}]
 read_sdc_checked $::env(FABRIC_PLANE_SDC)
 
 # Repair on the global routes, setup at SS and hold at SS and FF
