@@ -207,9 +207,10 @@ restated.
 Release 1.4 laid both levels out again with spare cells. The tile's tree was
 built again, so the tile's own insertion fell by 25.5 ps at SS, and the
 top's stems were trimmed to the new tile. Release 1.5 keeps release 1.4's
-tile and lays out the top again. The plane's mean arrival in release 1.5 is
-31.7 ps earlier than release 1.3's restated at SS and 22.2 ps at FF, and
-4.8 ps earlier and 2.5 ps later than release 1.3's as released.
+tile and lays out the top again, with its clock structure's wires kept clear
+of other nets (the specification, Clocking), so the structure no longer
+carries their coupling. The plane's mean arrival in release 1.5 is 35.9 ps
+earlier than release 1.4's at SS, 31.0 ps at TT and 28.1 ps at FF.
 
 ====================================  ========  =========  ========  ======================
 Mean clock arrival (ps)               SS        TT         FF        Run
@@ -217,12 +218,12 @@ Mean clock arrival (ps)               SS        TT         FF        Run
 release 1.4 and 1.5, tile, its own    216.7     159.4      127.3     tile sign-off
 clock pin to the mean of its
 registers
-release 1.5, plane, ``clk`` to the    568.6     442.2      369.3     flat timing, func mode
+release 1.5, plane, ``clk`` to the    533.5     410.2      339.7     flat timing, func mode
 mean of all 56,531 flop and SRAM
 clock pins
-release 1.5, plane, the tile          568.6     442.3      369.4     flat timing, func mode
+release 1.5, plane, the tile          533.4     410.1      339.6     flat timing, func mode
 registers
-release 1.5, plane, the top           568.2     441.3      368.6     flat timing, func mode
+release 1.5, plane, the top           534.0     410.6      340.2     flat timing, func mode
 registers
 release 1.4, plane, ``clk`` to the    569.4     441.2      367.8     flat timing, func mode
 mean of all 56,529 flop and SRAM
@@ -252,10 +253,10 @@ early and late arrival of each clock pin in
 linked in, each under the tile's parasitics. Release 1.5's 56,531 pins are
 the 56,475 flops and the 56 SRAM clocks. The clock gates and the 223 spare
 flops (24 in each tile, 31 at the top) are not counted. In release 1.5 every
-counted pin lies between 548.4 and 590.9 ps at SS, between 424.4 and
-467.5 ps at TT, and between 353.2 and 396.3 ps at FF. The tile's spare flops
-hang from ungated leaves and are clocked earlier (478.0 to 573.9 ps at SS,
-312.8 to 381.2 ps at FF; the specification, Spare cells). The release 1.2
+counted pin lies between 511.9 and 552.2 ps at SS, between 392.0 and
+431.8 ps at TT, and between 323.8 and 363.2 ps at FF. The tile's spare flops
+hang from ungated leaves and are clocked earlier (445.1 to 535.2 ps at SS,
+284.1 to 347.8 ps at FF; the specification, Spare cells). The release 1.2
 figures come from the same script on the layouts of ``6d00594``, and the
 release 1.1 figures on those of ``32a5584`` (``runs/release_1_2.rst``).
 
@@ -263,10 +264,10 @@ The plane's Liberty views carry the insertion delay as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` in
 ``fabric_plane_slow.lib``, ``fabric_plane_typical.lib`` and
 ``fabric_plane_fast.lib``. For a rising edge at zero input transition they
-give 452.5 to 586.3 ps at SS, 355.6 to 464.5 ps at TT and 299.8 to 394.9 ps at
+give 424.7 to 552.3 ps at SS, 328.3 to 431.6 ps at TT and 273.3 to 363.2 ps at
 FF, which bracket the measured means above. The minimum arcs are set by the
 tile's spare flops: without them the earliest early arrival of a clock pin is
-508.0 ps at SS, 394.3 ps at TT and 329.0 ps at FF. Release 1.3's arcs,
+473.3 ps at SS, 363.4 ps at TT and 301.0 ps at FF. Release 1.3's arcs,
 restated on sign-off's extraction, were 541.2 to 629.1 ps at SS, 420.7 to
 497.7 ps at TT and 351.0 to 422.4 ps at FF (516.2 to 594.4, 396.7 to 464.6
 and 328.2 to 391.3 ps as released). A chip's clock tree tool that reads
@@ -629,22 +630,24 @@ figure means that the view is the more pessimistic.
 Mode    Corner  Pairs  Largest difference (ps)   Worst setup, view     Worst hold, view
                                                  (ps)                  (ps)
 ======  ======  =====  ========================  ====================  ==================
-func    SS      69     -1.4, reset in setup      +11.4, ahb in         +53.6, ahb in
-func    FF      69     -1.2, reset in setup      +186.2, ahb in        +13.3, ahb in
-shift   SS      73     -1.4, reset in setup      +392.1, reset in      +53.6, ahb in
-shift   FF      73     -1.2, reset in setup      +446.4, reset in      +13.3, ahb in
+func    SS      69     -1.7, reset in setup      +12.3, ahb in         +56.3, ahb in
+func    FF      69     -1.4, reset in setup      +181.7, ahb in        +10.4, ahb in
+shift   SS      73     -1.7, reset in setup      +383.2, reset in      +56.3, ahb in
+shift   FF      73     -1.4, reset in setup      +442.9, reset in      +10.4, ahb in
 ======  ======  =====  ========================  ====================  ==================
 
-The largest difference is 1.4 ps, on the setup of ``rst_n`` at SS. Without
-the common-path credit every port group meets its budget, routed and through
-the view, in both modes at SS and FF (``make no-credit-ports``). The least
-slack is +11.4 ps on the AHB inputs' setup at SS through the view (+12.2 ps
-routed), and +13.0 ps on their hold at FF routed (+13.3 ps through the view).
-Of the stream groups, the ingress groups keep +38.3 ps at least (port 0,
-input hold at FF) and the egress groups +36.9 ps (port 3, output hold at
-FF). In release 1.3, on the flow's extraction, the stream groups kept
-+13.4 ps at least and the AHB inputs +11.0 ps; restated on sign-off's
-extraction, +12.9 and +8.9 ps (``runs/correlation_1_4.rst``).
+The table leaves out the scan ports, whose difference is explained above
+(1.9 ps at most, the scan inputs' hold in shift at FF); of the others the
+largest is 1.7 ps, on the setup of ``rst_n`` at SS. Without the common-path
+credit every port group meets its budget, routed and through the view, in
+both modes at SS and FF (``make no-credit-ports``). The least slack is +9.9
+ps on the AHB inputs' hold at FF routed (+10.4 ps through the view), and
++12.3 ps on their setup at SS through the view (+12.7 ps routed). Of the
+stream groups, the ingress groups keep +36.0 ps at least (port 6, output
+hold at FF, through the view) and the egress groups +34.0 ps (port 3, output
+hold at FF, through the view). In release 1.3, on the flow's extraction, the
+stream groups kept +13.4 ps at least and the AHB inputs +11.0 ps; restated
+on sign-off's extraction, +12.9 and +8.9 ps (``runs/correlation_1_4.rst``).
 
 The flow times output paths with a common-path credit that a chip timing
 through the view does not get, so since release 1.4 Vt recovery leaves every

@@ -1046,9 +1046,15 @@ Clocking
 ``clk`` enters at the west edge in the middle of the spine band. A trunk runs
 east along the band to mid-strip, where the clock splits into a branch for
 each column of tiles and a stem for mid-strip's registers. The trunk and the
-branches are a fixed structure of BUFx12f buffers about 116 um apart on the
-band's middle line, routed on M6 at twice the width and spacing of the layer,
-with the last stage of a branch dropping to the two tile pins of its column.
+branches are a fixed structure of BUFx12f buffers about 116 um apart, routed
+on M6 at the layer's width, with the last stage of a branch dropping to the
+two tile pins of its column on M7. The trunk runs on the band's middle line.
+Each branch runs on a line of its own, its root's, 1 or 3 um beside the
+middle line and between the pairs of M6 power straps 4.4 um either side of
+it, and only its last buffer stands on the middle line, where it drives both
+tiles of its column over equal stubs. The structure's wires keep every other
+net 0.32 um away, beyond the 0.288 um within which the extraction rules give
+coupling, so their delay does not depend on what is routed beside them.
 Below each stem the tree builder makes the subtree of its region.
 
 Every port budget counts from one arrival, the mean clock arrival at the tile
@@ -1085,49 +1091,40 @@ reach it with less.
 Budget
 ------
 
-One stage of the structure, a BUFx12f driving 116 um of M6 at twice the width,
-takes about 41 ps at SS and 28 ps at FF (mean of the early and late arrival,
-as the balance is judged). These are sign-off's figures. Until release 1.3
-this section gave 40 and 27 ps, from the flow's own extraction, which cut each
-straight run of wire into pieces and read the long runs 10 to 20% faster than
-sign-off's extractor, which keeps a run as one resistor with its coupling at
-one end (``runs/correlation_1_4.rst``). Since release 1.4 the flow extracts
-routed wires as sign-off does, so the figures below hold at sign-off.
+One stage of the structure, a BUFx12f driving 116 um of M6, takes about 37 ps
+at SS and 25 ps at FF beside the stations, and 44 and 31.5 ps over the
+network's guide, where the crowded M5 and M7 wires that cross it add half
+again to the wire's capacitance (mean of the early and late arrival, as the
+balance is judged). These are sign-off's figures: since release 1.4 the flow
+extracts routed wires as sign-off does (``runs/correlation_1_4.rst``).
 
-The trunk has five stages including the buffer at the pin, and an outer
-branch a root at the split and three stages, so the outer tile pins are nine
-stages from the clock pin, about 368 ps at SS and 254 ps at FF. The inner
-branches have a root and one stage, and take the difference in three BUFx4
-delay buffers ahead of their root, so no tile pin is padded at its leaf.
-Behind its pin the tile adds its own mean insertion at the slew that a branch
-delivers: 204 ps at SS and 121 ps at FF in release 1.4's tile, whose tree was
-built again with the spare cells, against 225 and 135 ps in the tile of
-releases 1.2 and 1.3. That puts the floor of the tile registers' mean arrival
-at about 572 ps at SS and 376 ps at FF. With release 1.3's tile the floor is
-593 and 389 ps, above the 377 ps goal at FF, which release 1.3 met only on
-the flow's extraction: restated on sign-off's, its tile registers' mean was
-599.1 and 390.7 ps.
+The trunk has five stages including the buffer at the pin, the last of them
+over the network's guide. An outer branch has a root at the split and three
+stages, the first over the network's guide, and the inner branches have a
+root and one stage and take the difference in three BUFx4 delay buffers
+ahead of their root, so no tile pin is padded at its leaf. Behind its pin
+the tile adds its own mean insertion at the slew that a branch delivers.
 
-==========================  ============  ============  ============  ============
-Segment                     Budget SS     Built SS      Budget FF     Built FF
-==========================  ============  ============  ============  ============
-Trunk, pin to split         205           206.6         140           141.6
-Branch, split to tile pin   164           157.0-163.7   112           101.1-115.4
-Tile tree, mean             204           202.4-204.3   121           120.8-121.3
-Tile registers, mean        572           569.0         376           369.5
-Top registers, worst        30            20.3          30            22.0
-Plane, mean                 600           568.6         377           369.3
-==========================  ============  ============  ============  ============
+==========================  ============  ============  ====================
+Segment                     Built SS      Built FF      Limit
+==========================  ============  ============  ====================
+Trunk, pin to split         182.2         121.8
+Branch, split to tile pin   148.6-149.5   92.2-101.9
+Tile tree, mean             202.3-202.7   120.8-120.9
+Tile registers, mean        533.9         339.8
+Top registers, worst        21.5          23.6          30 from the tile mean
+Plane, mean                 533.5         339.7         600 SS, 377 FF
+==========================  ============  ============  ====================
 
 The built figures are those of release 1.5's final layout: the top's
-structure and balance reports (``final_structure.rpt``, ``eco_balance.rpt``)
-on the flow's extraction, which is sign-off's, and for the last two rows flat
-timing (``make flat-timing``, ``make design-targets``). The branch and stem
-buffers take their sizes on the global routes and again on the routed wires,
-so that the tile pins meet within a few picoseconds at SS. At FF the inner
-tile pins come 6 to 14 ps before the outer ones, because the delay buffers
-at the split lose more of their delay from SS to FF than the outer branches'
-wire, so the tile registers' mean lies 6.5 ps under the floor there.
+structure and balance reports (``final_structure.rpt``,
+``final_balance.rpt``) on the flow's extraction, which is sign-off's, and
+for the last two rows flat timing (``make flat-timing``, ``make
+design-targets``). The branch and stem buffers take their sizes on the
+global routes, again once the tree is padded, and on the routed wires, so
+that the tile pins meet within a picosecond at SS. At FF the inner tile pins
+come 9 ps before the outer ones, because the delay buffers at the split lose
+more of their delay from SS to FF than the outer branches' wire.
 
 Stems
 -----
@@ -1140,7 +1137,7 @@ the common delay down to a tap:
   5,476 registers and the network's clock gates). Its stem starts at the split
   and stands in for a branch, so it is built like one, mostly of wire: four
   BUFx12f stages up the centre channel to the north edge, down to the south
-  edge and back to the band, on M7 at twice the width.
+  edge and back to the band, on M7 with the branches' spacing.
 - The west end (AHB slave, synchronizer, the first request station, 145
   registers) and the east end (four reset pipeline registers). Their stems
   start at the outer column's branch and are chains of BUFx4 buffers spread
@@ -1157,7 +1154,8 @@ So every region sees about the same mix of wire and cells as the tiles.
 Each stem is trimmed, once its subtree is built, with whole buffers at its
 root until its region's mean arrival at SS lies within half a stage of the
 tile registers' mean, and then by the sizes of its buffers, on the global
-routes and again on the routed wires, until its region's mean arrival at FF
+routes, again once the tree is padded and on the routed wires, until its
+region's mean arrival at FF
 lies on the tile registers' mean. A region hangs from more wire than a tile's
 registers and scales less from SS to FF: trimmed at SS, as release 1.3 did,
 the top's registers stood about 6 ps later against the tiles at FF than at
@@ -1172,7 +1170,8 @@ launch and 5% early at its capture. Release 1.2 hung every top register from
 one tree below the split, about 480 ps deep at SS. The subtrees of release 1.3
 were 204 ps deep at mid-strip (20 ps of setup at SS on the worst
 pair), 143 ps at the west end and 19 ps at the east end, and those of
-release 1.4 are 221, 135 and 79 ps deep at SS (tap to the region's mean). Paths
+release 1.4 were 221, 135 and 79 ps deep at SS (tap to the region's mean),
+and release 1.5's are 178, 126 and 85 ps. Paths
 between regions share only the trunk and lose about 38 ps at SS. They are
 single register hops between the AHB slave, the reset pipelines and the
 request stations, with most of the period to spare.
@@ -1262,11 +1261,11 @@ and each joins the leaf net of the nearest leaf buffer once the tree is built.
 The gates and ties are held from repair and removal from insertion on, the
 flops from the tree step on, and Vt recovery passes every spare over.
 
-Hung from ungated leaves, the tile's spare flops are clocked from 91 ps
-before to 3 ps after the tile registers' mean at SS (478 to 572 ps against
-569 ps in flat timing of release 1.4), and from 58 ps before to 12 ps after
-it at FF, because most of the tile's registers sit behind a clock gate. The top's spare flops lie within 20 ps of
-the mean. A fix that uses a spare flop times it where it stands, and may
+Hung from ungated leaves, the tile's spare flops are clocked from 88 ps
+before to 2 ps after the tile registers' mean at SS (445 to 535 ps against
+533 ps in flat timing of release 1.5), and from 56 ps before to 8 ps after
+it at FF, because most of the tile's registers sit behind a clock gate. The
+top's spare flops lie within 24 ps of the mean. A fix that uses a spare flop times it where it stands, and may
 need a hold buffer from the same island.
 
 Count and placement
