@@ -74,3 +74,15 @@ reset_1_5 port_tile,2026-12-23,port_tile,final and sign-off,0.031761,0.0,0.01539
 reset_1_5 fabric_plane,2026-12-23,fabric_plane,final and sign-off,0.012056,0.0,0.01003,4,0,4932.1,reset register behind the synchronizer and AHB front-end mends; top laid out again; SIGNOFF PASS (29 checks); correlation misses global routing at FF by 4.3 ps (listed); see runs/release_1_5.rst
 release_1_5/port_tile,2026-12-24,port_tile,final and sign-off,0.031761,0.0,0.015394,68,0,3924.0,make release from a clean clone at 08cbab9 (exit 0); SIGNOFF PASS release (28 checks); DEF equal to release 1.4's; see runs/release_1_5.rst
 release_1_5/fabric_plane,2026-12-24,fabric_plane,final and sign-off,0.012056,0.0,0.01003,4,0,4932.1,make release from a clean clone at 08cbab9 (exit 0); SIGNOFF PASS release (29 checks); own checks 9 of 10 with correlation listed; hand-off READY with 31 files; see runs/release_1_5.rst
+structure_1_5 trial 1,2026-12-24,fabric_plane,final (flow figures),0.0187,0.0,0.0099,not kept,not kept,not kept,trunk buffers join their guide; global routes 8 to 12 ps early at FF at three columns; structure wires routed as taper; not signed off; see runs/release_1_5.rst
+structure_1_5 trial 2,2026-12-24,fabric_plane,final (flow figures),0.0124,0.0,0.0101,not kept,not kept,not kept,ten times the spacing with twice the width; still taper; not signed off; see runs/release_1_5.rst
+structure_1_5 trial 3,2026-12-24,fabric_plane,final (flow figures),0.0127,0.0,0.0100,not kept,not kept,not kept,ten times the spacing at the least width; kept by the detailed router; global routes on M4 and M5; not signed off; see runs/release_1_5.rst
+structure_1_5 trial 4,2026-12-24,fabric_plane,final (flow figures),0.0288,0.0,0.0100,not kept,not kept,not kept,five times the spacing in global routing and ten in detailed routing; no coupling; estimate 35 to 71 ps late; not signed off; see runs/release_1_5.rst
+structure_1_5 trial 5,2026-12-24,fabric_plane,final (flow figures),0.0122,0.0,0.0101,not kept,not kept,not kept,branches on their roots' lines 4 um apart; west branch's first stage on M4 in global routing; not signed off; see runs/release_1_5.rst
+structure_1_5 trial 6,2026-12-24,fabric_plane,final (flow figures),0.0198,0.0,0.0031,not kept,not kept,not kept,roots 2 um apart; estimate values fitted by region on this layout; ECO round taken back; hold short of the ECO's 10 ps; not signed off; see runs/release_1_5.rst
+structure_1_5 trial 7a,2026-12-24,fabric_plane,final (flow figures),0.0124,0.0,0.0101,not kept,not kept,not kept,ECO goes on after a round that meets a target; routing stage still on the old estimate values; not signed off; see runs/release_1_5.rst
+structure_1_5 trial 7b,2026-12-24,fabric_plane,final (flow figures),0.0139,0.0,0.0101,2,0,not kept,stages depend on every common script; global routes within 2.4 ps of the routed tile pins; its sign-off run was stopped for trial 8 before its DRC ended; correlation on that run's SPEF put the east registers 13.4 ps off at SS; see runs/release_1_5.rst
+layout2_1_5 port_tile,2026-12-24,port_tile,final and sign-off,0.031761,0.0,0.015394,68,0,3924.0,tile rebuilt byte for byte at 3db6460; SIGNOFF PASS (29 checks); see runs/release_1_5.rst
+layout2_1_5 fabric_plane,2026-12-24,fabric_plane,final and sign-off,0.012687,0.0,0.010076,2,0,4956.1,structure trimmed again after padding (trial 8) at 3db6460; SIGNOFF PASS (29 checks; --record); own checks 10 of 10; global routing within 2.9 ps of sign-off; see runs/release_1_5.rst
+release_1_5b/port_tile,2026-12-24,port_tile,final and sign-off,0.031761,0.0,0.015394,68,0,3924.0,make release from a clean clone at 33fd8e7 (exit 0); SIGNOFF PASS release (28 checks); DEF equal to release 1.4's; see runs/release_1_5.rst
+release_1_5b/fabric_plane,2026-12-24,fabric_plane,final and sign-off,0.012687,0.0,0.010076,2,0,4956.1,make release from a clean clone at 33fd8e7 (exit 0); SIGNOFF PASS release (29 checks); own checks 10 of 10; hand-off READY with 31 files; see runs/release_1_5.rst
